@@ -1,0 +1,176 @@
+===========================
+Euphrates-VFE design review
+===========================
+
+The plan was reviewed before design work began, from the requirements and the
+plan alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 28 21
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The macros did not fit the die as drawn. H0, H1 and AL stacked over WB
+       and WA above the crossing band made a west column of 160 um with halos
+       in a 141 um core, and F0..F3 two over two needed 168 um.
+     - Serious
+     - H0, H1 and AL moved to the north band and F0..F3 into one row of four on
+       the crossing band. The west column is 120 um.
+     - Floorplan check (macros in the core, no overlap, halos, pin edges
+       facing their logic) and the floorplan picture
+   * - R2
+     - Fewer than 32 lanes missed the throughput rule. At 28 lanes layer 1
+       needs two passes and layer 2 three, 14 + 96 = 110 lane cycles against
+       2,560 / 28 = 91. Every count from 24 to 31 gives 110, and WA would
+       need 96 rows.
+     - Serious
+     - ``LANES`` is 32 and the RTL rejects other values. The planned size is
+       corrected to the first synthesis instead.
+     - Elaboration check of ``LANES``, and ``workload`` against the locked
+       goals for lanes and cycles per point
+   * - R3
+     - The kit's SRAM models OR a write into the stored word, and WA and WB
+       had no model. A stored feature byte 0x05 raised to the maximum 0x06 was
+       stored as 0x07, and the drain's clearing write left all hash entries
+       valid, so the next tile matched old keys.
+     - Serious
+     - A project model of each macro type (a write replaces the word, a read
+       returns the old word, unknown output without ``ce_in``) in all RTL and
+       netlist simulations
+     - ``tiles`` (tiles sharing keys, a max-pool byte that is not a bit
+       superset of the old one)
+   * - R4
+     - WB's single port was claimed twice at each point boundary. The next
+       point's seven layer-1 rows (about cycles 83 to 89) fell where units 1
+       and 2 needed their first pass-1 bias and scale rows (86 and 90).
+     - Serious
+     - A WB timetable modulo 80, with the pass-1 parameter rows read early
+       into a four-row prefetch buffer (about 1,000 cells, now in the size
+       estimate)
+     - The assertion that no SRAM port is claimed twice in a cycle, on
+       ``workload`` at one point per 80 cycles
+   * - R5
+     - A registered ``pt_tready`` with a skid buffer took a second point in
+       the cycle after the first when ``pt_tvalid`` stayed high. That point
+       waited 79 cycles and had a latency of 185 instead of 106.
+     - Serious
+     - Points are accepted only in the first cycle of a free-running 80-cycle
+       slot, and there is no skid buffer for points.
+     - ``workload`` with ``pt_tvalid`` always high and ``tiles`` with random
+       gaps, each with equal minimum and maximum latency
+   * - R6
+     - The hash table was not cleared after reset or power-up. A key left by
+       a tile cut short by ``rst_n`` matched in the next tile, so nothing was
+       appended to AL and the slot map pointed at a voxel that did not exist.
+     - Serious
+     - Both hash banks are written to zero in 256 cycles after ``rst_n`` is
+       released, with ``pt_tready`` low. The wrappers hold ``ce_in`` low in
+       scan shift.
+     - ``core_reset``, and the netlist runs from random SRAM contents
+   * - R7
+     - Gated register banks did not see their synchronous reset. With
+       ``lite_rst_n`` low no write opened their clock gates, so the pitches and
+       shifts kept random values and the first header copied unknowns into the
+       core.
+     - Serious
+     - A clock gate in front of a register with a reset value is enabled by
+       the load condition or by the reset.
+     - The four-state simulation after reset, and ``lite_reset``
+   * - R8
+     - A ready input that only fed a flop broke AXI on the outputs. The block
+       saw a ``vox_tready`` handshake a cycle late, so under a stall it sent a
+       beat twice or lost one.
+     - Serious
+     - ``vox_tready``, ``csr_bready`` and ``csr_rready`` drive the load enable
+       of their output slice in the same cycle, within the port budgets.
+     - ``tiles`` with random back-pressure on ``vox_tready`` and ``window``
+       with random back-pressure on ``csr_bready`` and ``csr_rready``, checked
+       beat for beat against the model
+   * - R9
+     - A port was ready in the first cycle of its reset. ``pt_tready`` was
+       cleared from the registered reset, so a beat offered as ``rst_n`` fell
+       was accepted and lost.
+     - Minor
+     - The ready and valid flops of each port take their reset from the reset
+       port itself.
+     - The bench assertion that no handshake completes while the port's reset
+       is in effect, in ``core_reset`` and ``lite_reset``
+   * - R10
+     - The AXI4-Lite budget used the core period, 0.9375 - 0.750 - 0.030 =
+       0.1575 ns, where the lite clock gives 1.875 - 0.750 - 0.030 = 1.095 ns.
+     - Minor
+     - Port budgets use the period of the port's own clock.
+     - The sign-off timing of the ``csr_*`` port delays against ``lite_clk``
+   * - R11
+     - The drain time ignored AL's single port. Four coordinates a beat need
+       four AL reads, so 256 voxels take 256 cycles, not 64, and the drain
+       about 1,793 cycles.
+     - Minor
+     - AL is read ahead while the drain waits for the last write, and the
+       drain takes about 1,700 cycles.
+     - ``patches``, which measures the drain of a full tile
+   * - R12
+     - SRAM input hold at FF was not budgeted. 50 ps of typical hold, plus 10%
+       and 8 ps, needs about 63 ps, while a flop's clock-to-QN at FF is 27 to
+       37 ps, so about 1,200 SRAM inputs would need hold cells.
+     - Minor
+     - The SRAM clock pins are tree sinks about 50 ps ahead of the registers
+       that drive them, and remaining hold cells count in the utilization.
+     - Hold at FF after the clock tree in sign-off, and the clock arrival
+       report at the SRAM pins
+   * - R13
+     - About 40 broadcast and control clones made after the chains were
+       stitched would be on no chain, or would unbalance a chain by up to 32
+       flops.
+     - Minor
+     - The chains are stitched by location after the cloning stage.
+     - The scan shift simulation through all chains, and the chain check
+
+
+Second review
+=============
+
+A second review of the corrected plan found four more cases, which the
+specification now settles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 28 21
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The plain key {z, y, x} sent compact patches to few home slots. An
+       aligned 16 x 16 ground patch kept only 52 of its 256 voxels.
+     - Serious
+     - A bit permutation of the key before the reduction mod 511. An aligned
+       16 x 16 ground or wall patch now takes 256 different home slots.
+     - ``patches``
+   * - S2
+     - After a core reset in mid-tile, the rest of the tile from the sorter
+       could hang the input or be taken as a false tile.
+     - Serious
+     - Beats that arrive with no tile open are accepted, discarded and counted
+       until the next header.
+     - ``core_reset``
+   * - S3
+     - A core reset during a weight access could leave the AXI4-Lite master
+       waiting for a response.
+     - Serious
+     - A four-phase handshake, held until it is answered, and an abort with
+       SLVERR when STATUS.ready falls during the access
+     - ``window``
+   * - S4
+     - ``enable`` had no defined effect.
+     - Minor
+     - ``enable`` resets to 0 and holds headers off, and the idle status bit
+       tells software when weights and configuration can change.
+     - ``enable`` and ``lite_reset``

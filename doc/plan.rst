@@ -1,0 +1,801 @@
+===========================
+Euphrates-VFE specification
+===========================
+
+Euphrates-VFE is the sparse voxel feature encoder of the automotive lidar SoC.
+It receives lidar points from the SoC's point sorter, binned by scene tile.
+Each point is quantized to a voxel of its tile, and the voxel is found or
+created in a hash table. A two-layer INT8 point MLP then runs on the point,
+and its 64 results are max-pooled into the voxel's features. When a tile ends,
+the block sends the voxel coordinates, the features and the slot-to-voxel map
+to the sparse convolution engine, its south neighbour, and clears the table for
+the next tile.
+
+One instance serves the front lidar and the two corner lidars, 7.5 M points/s
+together. Within a tile the block takes one point every 80 cycles, which is
+13.3 M points/s. It is hardened flat in ASAP7 and closed at 1.0667 GHz
+(0.9375 ns) at the SS corner (0.63 V, 100 C), with hold met at SS and FF. It
+contains nine single-port SRAMs and about 48,000 standard cells. The camera
+ISP's 288-bit stream to the NPU crosses the block from west to east through two
+flop stages.
+
+Ports, beat formats and control registers are specified in *Euphrates-VFE
+interface*. The cycle table of a point and the WB read timetable are given in
+*Point schedule*.
+
+
+Structure
+=========
+
+The top level ``vfe_top`` holds three instances. ``u_core`` (``vfe_core``) and
+``u_crossing`` (``vfe_crossing``) run on ``clk``, and ``u_csr`` (``vfe_csr``)
+runs on ``lite_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 44 16
+
+   * - Unit
+     - Instance
+     - Function
+     - SRAMs
+   * - input
+     - ``u_core/u_input``
+     - Point stream slave, slotted accept, header and point decode, tile end,
+       clearing of the hash table after reset, arbitration of weight access
+     -
+   * - quantizer
+     - ``u_core/u_quant``
+     - Voxel coordinate, range check, seven feature bytes
+     -
+   * - voxel hash
+     - ``u_core/u_hash``
+     - Home slot, eight probes, insertion, voxel and probe caps
+     - H0, H1
+   * - active-site list
+     - ``u_core/u_sites``
+     - Coordinate and point count of each voxel
+     - AL
+   * - MLP
+     - ``u_core/u_mlp``
+     - Weight port (``u_weights``), 32 lanes (``u_lanes``), requantizer pool
+       of three units (``u_requant``), max-pool (``u_pool``)
+     - WA, WB, F0..F3
+   * - drain
+     - ``u_core/u_drain``
+     - Output sections, slot map and table clear, output register slice
+     -
+   * - control registers
+     - ``u_csr``
+     - AXI4-Lite slave, configuration, counter and status reads, weight window
+     -
+   * - crossing
+     - ``u_crossing``
+     - Two flop stages from ``isp_in`` to ``isp_out``
+     -
+
+
+Tile processing
+===============
+
+A tile opens with a header beat that carries the tile origin and the tile
+number. When the header is accepted, the core copies the three reciprocal
+pitches and the two shifts from the control registers and holds them for the
+whole tile. From the second cycle after the header, the input runs a
+free-running slot of 80 cycles and can accept one point in the first cycle of
+each slot.
+
+Each accepted point follows the same fixed schedule: quantization, hash
+lookup, layer 1, layer 2 in two passes, requantization and the max-pool update
+of its voxel's features. The beat that carries ``pt_tlast`` is the last point
+of the tile. The drain then waits for that point's last feature write, sends the
+tile on the voxel stream and clears the hash table while it reads the slot map.
+No beat is accepted from the last beat of a tile until the drain ends. A header
+that also carries ``pt_tlast`` is an empty tile and drains at once.
+
+
+Function
+========
+
+The function below is defined bit for bit, and the reference model follows it.
+
+Quantizer
+---------
+
+For each axis, with ``p`` the point coordinate and ``o`` the tile origin (both
+signed 16-bit centimetres) and ``r`` the axis's reciprocal pitch (16-bit
+unsigned, Q0.16)::
+
+    d = p - o           17-bit signed
+    q = d * r           33-bit signed, exact
+    c = q >>> 16        arithmetic shift, so c = floor(d * r / 2^16)
+
+The voxel edge is 2^16 / r centimetres, so r = 0x1000 gives 16 cm voxels. A
+point is in range when 0 <= cx <= 1023, 0 <= cy <= 1023 and 0 <= cz <= 31,
+tested on the full signed values. Its voxel coordinate is then x = cx[9:0],
+y = cy[9:0] and z = cz[4:0]. A point out of range is counted as a range drop,
+gets no hash lookup and writes no features.
+
+The seven feature bytes are INT8 (two's complement):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 20 40
+
+   * - Byte
+     - Value
+     - Range
+     - Meaning
+   * - f0, f1, f2
+     - qx[15:8] - 128, qy[15:8] - 128, qz[15:8] - 128
+     - -128 to 127
+     - Offset from the voxel centre
+   * - f3, f4
+     - x[9:3], y[9:3]
+     - 0 to 127
+     - Position in the tile
+   * - f5
+     - z[4:0] * 4
+     - 0 to 124
+     - Height in the tile
+   * - f6
+     - intensity[7:1]
+     - 0 to 127
+     - Intensity
+
+Voxel key and home slot
+-----------------------
+
+The key of a voxel is K = {z, y, x}, 25 bits with x in K[9:0], y in K[19:10]
+and z in K[24:20]. Table entries store K itself. The home slot is computed
+from a bit permutation P of the key, which spreads compact ground and wall
+patches over the table. P is cut into three digits:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Digit
+     - Bits of P
+     - Key bits, most significant first
+   * - D0
+     - P[8:0]
+     - z[0] y[3] y[2] y[1] y[0] x[3] x[2] x[1] x[0]
+   * - D1
+     - P[17:9]
+     - x[4] z[2] x[9] x[5] z[3] x[7] z[4] y[8] x[6]
+   * - D2
+     - P[24:18]
+     - z[1] x[8] y[7] y[6] y[4] y[9] y[5]
+
+::
+
+    home = (D0 + D1 + D2) mod 511
+
+Because 2^9 = 1 (mod 511), the home slot equals P mod 511. It is computed with
+two 9-bit end-around-carry additions, in which the carry out of bit 8 is added
+back at bit 0 (the modulo 2^n - 1 adders of "Modulo Addition and Subtraction",
+section 2.2, chapter 2 of P. V. Ananda Mohan, *Residue Number Systems*). The
+adders can return 511, their second form of zero, which is slot 0.
+
+Two examples: x = 15, y = 15, z = 1 gives D0 = 511 and home slot 0, and
+x = 9, y = 15, z = 1 gives home slot 505, whose probe window wraps from slot 510
+to slot 0.
+
+A 16 x 16 patch aligned to multiples of 16 in both of its axes (ground in x
+and y, or a wall in x and z or in y and z) takes 256 different home slots, so
+a tile that holds only such a patch keeps every voxel. A patch that is not
+aligned can put several voxels on one home slot and lose some of them to the
+probe cap.
+
+Probing, insertion and caps
+---------------------------
+
+Slot s is held in H0 when s is even and in H1 when s is odd, at address
+s[8:1]. Probe k (k = 0 to 7) reads slot (home + k) mod 511. Consecutive probes
+alternate between the banks, except across the wrap from slot 510 to slot 0,
+where both slots are in H0. All eight probes are read for each point in range,
+so the lookup time does not depend on the data.
+
+The first probe (lowest k) whose entry is empty (valid = 0) or holds K decides:
+
+- A match gives the voxel's index. The voxel's point count in AL is raised by
+  one and saturates at 127.
+- An empty slot, with fewer than 256 voxels in the tile, makes a new voxel.
+  Its index is the number of voxels so far. Entry {1, K, index} is written to
+  the slot and {1, z, y, x} to AL at the index.
+- An empty slot with 256 voxels already in the tile is a voxel-cap drop.
+- Eight probes without a decision are a probe-cap drop.
+
+A dropped point is counted and runs through the MLP, but its features are not
+written. Voxel indices follow the order of first appearance in the tile.
+Because slots are not emptied within a tile, no probe after an empty slot can
+hold the key.
+
+Points are at least 80 cycles apart, and a lookup with its insertion ends by
+cycle 20 of its point, so consecutive lookups need no bypass.
+
+MLP
+---
+
+Layer 1 maps the seven feature bytes to 32 activations, and layer 2 maps those
+to the 64 features::
+
+    acc1[j]    = sum over i = 0..6  of w1[j][i] * f[i]     j = 0..31
+    a[j]       = RQ(acc1[j], bias1[j], scale1[j], shift1)
+    acc2[k]    = sum over j = 0..31 of w2[k][j] * a[j]     k = 0..63
+    feature[k] = RQ(acc2[k], bias2[k], scale2[k], shift2)
+
+Weights are INT8, products are INT8 x INT8 (a[j] is 0 to 127) and accumulators
+are 32 bits. No sum can exceed 32 x 128 x 127 in magnitude, so the accumulators
+never wrap.
+
+Requantizer
+-----------
+
+::
+
+    t = acc + bias                          33-bit signed, exact
+    p = t * scale                           exact
+    u = p + 2^(shift-1)   when shift > 0,   u = p when shift = 0
+    s = u >>> shift                         arithmetic shift
+    y = 0 when s < 0,  127 when s > 127,  s otherwise
+
+The bias is 32-bit signed, the scale 16-bit unsigned and the shift 0 to 31
+(``shift1`` for layer 1 and ``shift2`` for layer 2, copied at the header).
+Halves round up, toward plus infinity.
+
+Max-pool
+--------
+
+The 64 features of a point update the features of its voxel v::
+
+    F[v][k] = feature[k]                     first point of voxel v
+    F[v][k] = max(F[v][k], feature[k])       each later point
+
+Features are never negative, so the first write equals a maximum taken with
+zero, and a new voxel's row needs no clearing. Dropped and out-of-range points
+write nothing.
+
+Memory layouts
+--------------
+
+The weight window reaches word w (w = 0 to 7) of a 256-bit row, which is bits
+[32w+31:32w].
+
+WA holds the layer-2 weights for the two passes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Row
+     - Contents
+   * - 32p + j (pass p = 0, 1, input j = 0 to 31)
+     - Byte l (bits [8l+7:8l]) = w2[32p + l][j], for lane l
+
+WB holds the layer-1 weights and the parameters of both layers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Row
+     - Contents
+   * - i = 0 to 6
+     - Byte j = w1[j][i], for lane j
+   * - 7
+     - Unused
+   * - 8 to 15
+     - Layer-1 parameters, channel j in row 8 + j/4, slot j mod 4
+   * - 16 to 31
+     - Layer-2 parameters, channel k in row 16 + k/4, slot k mod 4
+   * - 32 to 63
+     - Unused
+
+Parameter slot s of a row is bits [64s+63:64s]. Bits [64s+31:64s] hold the
+bias, bits [64s+47:64s+32] the scale, and bits [64s+63:64s+48] are ignored and
+written as zero. Window word 2s of a parameter row is therefore the bias of
+slot s, and word 2s + 1 carries its scale in bits [15:0].
+
+The other memories:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Memory
+     - Address
+     - Word
+   * - F0..F3
+     - Voxel index v
+     - Fm holds features 16m to 16m + 15 of voxel v, feature 16m + i in byte i
+       (bits [8i+7:8i])
+   * - H0, H1
+     - s[8:1] of slot s, in H(s[0])
+     - [33] valid, [32:8] key K, [7:0] voxel index. H1 address 255 would be
+       slot 511, which does not exist.
+   * - AL
+     - Voxel index
+     - [31:25] point count, [24:20] z, [19:10] y, [9:0] x
+
+
+Schedule outline
+================
+
+Cycle 0 of a point is the cycle of its handshake, and the input register holds
+the beat in cycle 1. The quantizer presents the feature bytes in cycle 5, and
+the hash lookup presents its result (write or drop, new voxel, voxel index) in
+cycle 20. Both hold until the same cycle of the next point.
+
+The lanes are output-stationary. Each cycle one activation is broadcast to all
+32 lanes, and each lane takes its byte of a 256-bit weight row. Layer 1 takes 7
+cycles and layer 2 two passes of 32 cycles (outputs 0 to 31, then 32 to 63), so
+the lanes are busy 71 of every 80 cycles. Each pass ends with a copy of the
+accumulators into a shadow bank, so that the lanes can go on while the three
+requantizer units work. The pass-1 activations are replayed from a 32-byte
+activation buffer.
+
+The max-pool reads the voxel's old features after the previous point's last
+write, and the point's last feature write is presented to the macro in cycle
+106, before the next point's read. WB has one port for the layer-1 weight rows
+and the bias and scale rows. Its reads follow a fixed timetable modulo 80, in
+which the pass-1 parameter rows are read early into a four-row prefetch buffer
+because the next point's layer-1 rows take the port when they would be needed.
+
+The use of each unit and SRAM port is a fixed function of the slot phase.
+Any stage added for timing comes out of the four cycles between 106 and the
+latency bound of 110. If more are needed, the tail of pass 1 is split over all
+three requantizer units.
+
+
+Throughput and latency
+======================
+
+A point is accepted only in the first cycle of an 80-cycle slot, so the block
+takes at most one point every 80 cycles. At 1.0667 GHz that is 13.3 M points/s,
+1.78 times the load of the three lidars. A beat offered just after a slot opens
+waits for the next slot.
+
+The point latency is 106 cycles (99.4 ns), from the handshake to the cycle in
+which the last feature write is presented to the macro. It is the same for
+every point, because the accept is always cycle 0 of the schedule, the probe
+window always takes eight reads and nothing stalls inside a point. The bound is
+the cycles per point plus 30, which is 110.
+
+Lanes times cycles per point must not exceed 2,560, with whole passes.
+32 x 80 = 2,560. Any lane count from 24 to 31 needs two layer-1 passes and three
+layer-2 passes, 110 lane cycles a point against at most 2,560 / 24 = 107, and
+WA would need 96 rows. ``LANES`` therefore is 32, and the RTL rejects any other
+value. If synthesis lands far from the planned size, the planned size is
+corrected, not the lane count.
+
+Each tile adds the header, two cycles before its first slot, and the drain.
+
+
+Drain
+=====
+
+The drain starts when the last point's last feature write has been issued, or
+at once for an empty tile. It sends a header beat, the coordinate list, the
+features and the slot map, in the order and formats given in *Euphrates-VFE
+interface*. AL has a single port, so its entries are read one a cycle, starting
+while the drain waits for the last write. The slot map reads each address of
+both hash banks and writes it to zero in the next cycle, which clears the table
+for the next tile. This takes 8 cycles for each slot-map beat.
+
+A full tile of 256 voxels sends 1,153 beats (one header, 64 coordinate beats,
+1,024 feature beats and 64 slot-map beats). Without back-pressure its drain
+takes about 1,700 cycles, of which 512 go to the slot map. The figure is an
+estimate until the RTL measures it.
+
+The hash table is also cleared after ``rst_n`` is released. Both banks are
+written to zero at addresses 0 to 255, in the same cycles, over 256 cycles,
+while the input accepts nothing. This is needed because the SRAMs keep their
+contents through a reset and hold random data at power-up.
+
+
+Memories
+========
+
+All nine SRAMs are the kit's single-port macros, each behind a project wrapper
+whose macro instance is ``u_macro``. Read data is valid in the cycle after the
+read and is registered in that cycle. The wrappers hold ``ce_in`` low while
+``scan_en`` is high, so scan shift writes no SRAM. Simulation uses a project
+model of each macro type, in which a write replaces the word, a read returns the
+old word and ``rd_out`` is unknown in a cycle without ``ce_in``, because the
+kit's models OR a written word into the old one and fakeram7_64x256 has none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 27 19 13 24 8
+
+   * - Name
+     - Instance
+     - Macro
+     - Size (um)
+     - Contents
+     - IR (mW)
+   * - H0, H1
+     - ``u_core/u_hash/u_h0``, ``u_h1``
+     - fakeram7_256x34
+     - 8.93 x 42.0
+     - Hash table, even and odd slots
+     - 1
+   * - AL
+     - ``u_core/u_sites/u_al``
+     - fakeram7_256x32
+     - 8.36 x 42.0
+     - Active-site list
+     - 1
+   * - WA
+     - ``u_core/u_mlp/u_weights/u_wa``
+     - fakeram7_64x256
+     - 33.25 x 46.8
+     - Layer-2 weights
+     - 3
+   * - WB
+     - ``u_core/u_mlp/u_weights/u_wb``
+     - fakeram7_64x256
+     - 33.25 x 46.8
+     - Layer-1 weights, biases, scales
+     - 3
+   * - F0..F3
+     - ``u_core/u_mlp/u_pool/u_f0`` to ``u_f3``
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - Voxel features
+     - 3
+
+The signal pins of these macros all lie on one edge, the west edge in
+orientation R0, on M4. The read data of fakeram7_64x256
+occupies the lowest 12.3 um of that edge.
+
+Where several requesters share one SRAM port, the schedule keeps them apart, and
+an assertion in the RTL checks that at most one of them claims the port in any
+cycle:
+
+- WA and WB, between the point schedule and the weight window, which the core
+  grants only when no tile is open.
+- F0..F3, between the max-pool and the drain, which reads after the tile's last
+  write.
+- H0 and H1, between probes, insertions, the drain and the clear after reset.
+- AL, between appends and count updates and the drain.
+
+The SRAM Liberty views are typical-only (0.7 V, 25 C). They are used at all
+corners with a 10% derate, so all timing and power figures that depend on
+them are estimates.
+
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk``
+     - 0.9375 ns (1.0667 GHz)
+     - Core and crossing. Fabric clock, locked to the LPDDR5X-8533 command
+       clock.
+   * - ``lite_clk``
+     - 1.875 ns (533.3 MHz)
+     - Control registers. Divided by two from the core clock outside the block
+       and phase-aligned with it.
+
+Both clocks run at 10 ns in scan shift (mode ``shift``, ``scan_en`` = 1). In
+mode ``func`` the two domains are timed as synchronous and no synchronizer is
+used. The control registers and the core exchange requests by level signals,
+which hold for at least one ``lite_clk`` cycle and so for at least two core
+cycles.
+
+Resets are synchronous and active low, ``rst_n`` for the ``clk`` domain and
+``lite_rst_n`` for the ``lite_clk`` domain, because the ASAP7 scan flops have no
+asynchronous reset. Each domain registers its reset once and resets its logic
+from that copy. The ready and valid flops of the domain's ports take the reset
+port itself, so the ports close at the first edge that sees the reset, a cycle
+ahead of the logic behind them. A port is in reset from the first rising edge
+of its clock at which its reset is sampled low until the first edge at which it
+is sampled high. *Euphrates-VFE interface*, section Resets, gives the exact
+cycles and what is seen at each port. The crossing flops have no reset.
+
+A reset of one domain clears that domain only:
+
+- ``rst_n`` alone clears the input, quantizer, hash and MLP control, the drain,
+  the counters and the status. The tile in progress is lost, along with any
+  part of it not yet drained. The SRAMs keep their contents, so WA and WB keep
+  the weights, and the hash table is swept to zero after the release. The
+  control registers keep their values, so with ``enable`` still 1 the input
+  resumes after the sweep.
+- ``lite_rst_n`` alone returns the control registers to their reset values,
+  which sets ``enable`` to 0. The core goes on, so an open tile finishes with
+  the configuration it copied at its header and drains, and then no header is
+  accepted until ``enable`` is written to 1. The counters and status live in
+  the core and are kept.
+
+The crossing passes data through either reset.
+
+
+Clock gating and scan
+=====================
+
+Every register bank with an enable is clocked through ``vfe_clock_gate``, a
+wrapper around the kit's ICG cell whose SE input is ``scan_en``. This covers the
+lane accumulators, shadow banks, activation buffer, weight row, max-pool
+register, control registers and the other wide enabled banks. A gated register
+with a reset value has its gate enabled by its load condition or by its reset,
+so that it resets. The crossing flops are neither gated nor reset.
+
+The block has full scan. All flops become scan flops (SDFH, QN output) in
+the flow, which stitches 16 chains on ``clk``, balanced so that their lengths
+differ by at most one flop, and one chain on ``lite_clk``. The chains are
+stitched by location after the placement stage that clones the broadcast and
+lane control registers, so the clones are on the chains. In shift both clocks
+run at 10 ns with ``scan_en`` high, which opens all clock gates and keeps the
+SRAMs disabled. In the RTL, ``scan_en`` reaches only the clock gates and the
+SRAM wrappers. The chain length follows from the flop count of the first
+synthesis.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is 3:2 with the long side east-west, at a starting utilization of
+53% (standard cells and macros over the core area), and is fixed at RTL freeze.
+The planned size follows from the estimated cell area:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 28 46
+
+   * - Quantity
+     - Value
+     - Basis
+   * - Macro area
+     - 9,831 um2
+     - The nine macros of the memories table
+   * - Cell area
+     - 6,000 um2, estimate
+     - 48,000 cells at a mean of 0.125 um2 (about 9,000 scan flops of
+       0.36 um2, the rest mostly small gates and adder cells)
+   * - Core area
+     - 29,870 um2
+     - (6,000 + 9,831) / 0.53
+   * - Core
+     - 212.2 x 140.7 um
+     - 3:2, on rows of 0.27 um and sites of 0.054 um
+   * - Die
+     - 214.4 x 142.8 um
+     - Core plus 1.08 um on each side
+
+The first synthesis gives the real cell area, which replaces the estimate in
+this derivation before the outline is frozen. Cells that the flow adds later
+(clones, repair buffers, hold cells) come out of the remaining 47%. Positions
+below are given in um from the lower-left corner of the core at the planned
+size, and they move with the outline.
+
+Macro placement
+---------------
+
+The plan follows the data flow from north to south and from west to east. Each
+macro has a 2 um halo. In the sketch, K marks the 10 um keep-out, W the
+weight-row column and c a pin-access channel.
+
+::
+
+     north: pt_*   clk rst_n scan_*   lite_clk lite_rst_n   csr_*
+    +----------------------------------------------------------------------+
+    | input,       | H0 c H1 c AL c  hash      | control registers         |
+    | quantizer    | (MY)            control   |                           |
+    |---------+    +---------------------------+---------------------------|
+    | WB (MY) | K | W |                        | c F0 c F1 c F2 c F3       |
+    |         | K | W |  lane array,           | (R0)                      |
+    |---------| K | W |  8 rows of 4 lanes,    |                           |
+    | WA (MY) | K | W |  shadow banks          |                           |
+    |         | K | W |                        |                           |
+    |----------------------------------------------------------------------|
+    | stage 1 |  crossing band: isp wires on M6, drain, output  | stage 2  |
+    +----------------------------------------------------------------------+
+     south: vox_*
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 56 24
+
+   * - Macro
+     - Orient.
+     - Rule
+     - Lower left at planned size
+   * - WA
+     - MY
+     - West edge of the core, on the crossing band
+     - (2.0, 24.0)
+   * - WB
+     - MY
+     - Directly on WA (neither has pins on its north or south edge)
+     - (2.0, 70.8)
+   * - H0, H1, AL
+     - MY
+     - One row at the north edge, east of the weight-row column, next to the
+       quantizer, each with a 6.5 um pin-access channel on its east side
+     - (47.3, 96.7), (62.7, 96.7), (78.2, 96.7)
+   * - F0..F3
+     - R0
+     - One row of four at the east edge, on the crossing band, each with a
+       6.5 um pin-access channel on its west side facing the max-pool logic
+     - (123.8, 24.0), (147.1, 24.0), (170.3, 24.0), (193.5, 24.0)
+
+The west column is 22 um of crossing band, 2 um of halo, 93.6 um of WA and WB
+and 2 um of halo, 119.6 um of the 140.7 um core height. The input and
+quantizer use the 21 um above it. The F row is 4 x (6.5 + 16.72) + 2 = 94.9 um
+wide and 22 + 2 + 84 + 2 = 110 um high, and the control registers sit in the
+30.7 um above it. The H row is 2 + 2 x 8.93 + 8.36 + 3 x 6.5 = 47.7 um wide and
+46 um high.
+
+Weight row and lane array
+-------------------------
+
+WA and WB are mirrored so that their pins face east. Their 512 read-data wires
+leave 2 x 12.3 um of that edge and must spread over the height of the lane
+array. A hard placement blockage 10 um wide therefore runs along the pin edge
+of both macros over their 93.6 um, including the halo. Free of cells, it offers
+277 M3, 208 M5 and 156 M7 tracks for the vertical jogs, more than one for each
+of the 512 wires. The weight-row register and the WA/WB select are placed in a
+region 5 um wide against the east side of the blockage, over the height of the
+lane array (24.0 to 94.7).
+
+The 32 lanes are placed in bit order in a grid of 8 rows of 4 lanes east of
+the weight-row column, lane j in row j/4 from the south, so that each lane's
+weight byte runs straight east. The RTL holds one broadcast activation register
+(``bcast_act_q``) and one lane control register group (``lane_ctrl_q``). After
+placement the flow clones them by location, one copy for each group of nearby
+lanes, so that after routing no activation-broadcast or lane-control register
+drives more than 16 loads, counted through buffers and inverters.
+
+Crossing band
+-------------
+
+The 288-bit crossing runs in a band 22 um high along the south edge, away from
+the lane array. Stage 1 (``u_crossing`` ``stage1_q``) is placed in a region
+within 10 um of the west edge and stage 2 (``stage2_q``) in a region within
+10 um of the east edge, both over the height of the band. Each region is 220
+um2 and takes 288 scan flops of 0.36 um2, 105 um2 or 48%. The path from stage 1
+to stage 2 crosses the die in one cycle on M6, about 200 um and 40 ps of wire.
+The 288 wires take 288 of the band's 343 M6 tracks. The drain and the output
+register slice use the rest of the band.
+
+Pins
+----
+
+Pins on the north and south edges are on M5 and M7. Pins on the west and east
+edges are on M4 and M6. The project writes the pin order of all four edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 10 40
+
+   * - Edge
+     - Ports, west to east or south to north
+     - Pins
+     - Placement
+   * - North
+     - ``pt_*``, ``clk``, ``rst_n``, ``scan_*``, ``lite_clk``,
+       ``lite_rst_n``, ``csr_*``
+     - 213
+     - ``pt_*`` over the input, ``csr_*`` over the control registers, the
+       clock root in the middle
+   * - South
+     - ``vox_*``
+     - 133
+     - Over the drain in the middle of the band
+   * - West
+     - ``isp_in[287:0]``
+     - 288
+     - Within the crossing band
+   * - East
+     - ``isp_out[287:0]``
+     - 288
+     - Within the crossing band, each bit level with its ``isp_in`` bit
+
+On the west and east edges, 144 pins on M4 at every third track take 20.7 um,
+and 144 pins on M6 at every second track take 18.4 um, so both fit the 22 um
+band. Buses are ordered by bit, with bit 0 at the south end of the west and
+east edges and at the west end of the north and south edges.
+
+
+Power grid and IR drop
+======================
+
+The grid has M1 and M2 followpins on the cell rows and straps on M8
+(horizontal) and M9 (vertical), which carry the current across the block. M5
+to M7 are used only where the via stacks and the SRAMs' M4 supply pins need
+them. Signals route on M1 to M7 only.
+
+The supply enters at the SoC's bumps over the block. They are taken as a grid
+50 um apart for each rail, about 12 bumps a rail over the die, and each bump is
+modelled as the points of the M9 straps under a 16 um pad. The M9 straps of each
+net are therefore at most 16 um apart, so that each pad lands on a strap of its
+net. The bumps sit over the block with no SoC grid between them, so the block's
+grid takes the whole limit.
+
+Static IR drop is judged at the typical corner and must stay within 2% on each
+rail, which is 14 mV on VDD and 14 mV on VSS at 0.7 V. The SRAMs are taken at
+the powers of the memories table, 21 mW in all, and the cells at the activity
+of the sustained-load testbench run.
+
+
+Clock tree
+==========
+
+One tree on ``clk`` starts at the north edge, with its trunk on M5 and M6 under
+a double-width, double-spacing rule. The clock gates are nodes of the tree.
+Skew across the lane array is held near 30 ps, and the port registers are kept
+near the tree's mean insertion delay, from which the port budgets are counted.
+
+The SRAM inputs need about 63 ps of hold at FF, which is 50 ps of typical-only
+hold plus the 10% derate and the 8 ps uncertainty. A flop's clock-to-QN at FF
+is 27 to 37 ps, so about 1,200 SRAM inputs would each need a hold cell. The SRAM
+clock pins are therefore sinks of the tree placed about 50 ps ahead of the
+registers that drive them, which gives at least 27 + 50 - 63 = 14 ps of hold.
+The SRAM inputs lose those 50 ps of setup and the SRAM outputs gain them. Hold
+cells that remain count in the utilization.
+
+The ``lite_clk`` tree is small and is balanced to the mean arrival of the core
+tree, so that paths between the domains see no more skew than paths within
+the core.
+
+``scan_en`` is not a clock but reaches all clock gates and SRAM wrappers, and
+it gets a buffer tree of its own.
+
+
+Timing budget
+=============
+
+Setup is closed at SS (0.63 V, 100 C), hold at SS and FF. OCV is 5% on cells
+and nets and 10% on the SRAMs. The uncertainty is 30 ps for setup and 8 ps for
+hold in both modes. SLVT cells may be at most 32% of the cells, and LVT and
+RVT are unrestricted.
+
+A register-to-register stage has about 0.8 ns for logic and wires: 0.9375 ns
+less the 30 ps uncertainty, about 60 ps of clock-to-QN and 25 ps of setup at
+SS, and the 5% derate on the path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Path
+     - Budget
+   * - Lane operand register to product register, 8 x 8 signed multiply
+     - One cycle
+   * - Lane 32-bit accumulate loop
+     - One cycle, the loop that fixes the stage length
+   * - Requantizer, 33 x 16 multiply
+     - Two stages
+   * - Hash probe read to compare and decide
+     - One stage after the read register
+   * - SRAM read into a register
+     - rd_out 0.218 ns plus 10%, 0.240 ns. With the SRAM clock 50 ps ahead,
+       about 0.69 ns remain for the wire, so rd_out goes straight into a
+       register
+   * - Register into an SRAM input
+     - Setup 0.050 ns plus 10%, 0.055 ns. With the SRAM clock 50 ps ahead and
+       60 ps of clock-to-QN, about 0.74 ns remain for logic and wire
+   * - Crossing stage 1 to stage 2
+     - One cycle for about 200 um on M6
+   * - Between ``clk`` and ``lite_clk``
+     - One core period, the distance of the nearest edges
+   * - Ports
+     - The port clock's period less the external delay less 0.030 ns, counted
+       from the mean clock arrival
+
+The port budgets are listed with the ports in *Euphrates-VFE interface*. The
+ready inputs ``vox_tready``, ``csr_bready`` and ``csr_rready`` must reach the
+load enable of their output slices within those budgets. No long carry chain or
+wide multiplexer is placed in one cycle.
