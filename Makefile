@@ -1,0 +1,116 @@
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD ?= build
+SYN_DIR := $(BUILD)/syn
+PNR_DIR := $(BUILD)/pnr
+RTL_FILES ?= rtl/vfe_pkg.sv $(filter-out rtl/vfe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC_FUNC := constraints/vfe_func.sdc
+MACROS := fakeram7_256x34 fakeram7_256x32 fakeram7_64x256 fakeram_256x128
+
+export PLATFORM_DIR
+export PNR_DIR
+export SDC_FILE := $(SDC_FUNC)
+export NETLIST := $(SYN_DIR)/vfe_top.v
+
+include tools/tools.mk
+include tools/late.mk
+include tools/checks.mk
+
+PNR_STAGES := floorplan tapcell power_grid scan_swap global_place clone scan_stitch repair_place
+
+.PHONY: all synth place report image check check-test equivalence eq-synth eq-flow early ci-flow clean $(PNR_STAGES)
+all: report image check
+
+synth: $(SYN_DIR)/vfe_top.v
+$(SYN_DIR)/vfe_top.v: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
+	mkdir -p $(SYN_DIR)
+	$(SYNTH_RUN) $(SYN_DIR) $(SDC_FUNC) $(RTL_FILES) > $(SYN_DIR)/synth.log 2>&1 || (tail -20 $(SYN_DIR)/synth.log; exit 1)
+	tail -12 $(SYN_DIR)/synth.log
+
+# each stage reads the one before it and writes NAME.odb, NAME.def and NAME.v
+define pnr_stage
+$(1): $(PNR_DIR)/$(1).odb
+$(PNR_DIR)/$(1).odb: flow/$(1).tcl flow/common.tcl $(wildcard flow/settings/*.tcl) $(2)
+	mkdir -p $(PNR_DIR)
+	$(PNR_RUN) flow/$(1).tcl > $(PNR_DIR)/$(1).log 2>&1 || (tail -30 $(PNR_DIR)/$(1).log; exit 1)
+endef
+$(eval $(call pnr_stage,floorplan,$(SYN_DIR)/vfe_top.v $(SDC_FUNC)))
+$(eval $(call pnr_stage,tapcell,$(PNR_DIR)/floorplan.odb))
+$(eval $(call pnr_stage,power_grid,$(PNR_DIR)/tapcell.odb))
+$(eval $(call pnr_stage,scan_swap,$(PNR_DIR)/power_grid.odb))
+$(eval $(call pnr_stage,global_place,$(PNR_DIR)/scan_swap.odb))
+$(eval $(call pnr_stage,clone,$(PNR_DIR)/global_place.odb))
+$(eval $(call pnr_stage,scan_stitch,$(PNR_DIR)/clone.odb))
+$(eval $(call pnr_stage,repair_place,$(PNR_DIR)/scan_stitch.odb))
+
+place: repair_place
+
+clean:
+	rm -rf $(SYN_DIR) $(PNR_DIR)
+
+report: $(PNR_DIR)/reports/place_summary.rpt
+$(PNR_DIR)/reports/place_summary.rpt: $(PNR_DIR)/repair_place.odb flow/report_place.tcl
+	$(PNR_RUN) flow/report_place.tcl > $(PNR_DIR)/report_place.log 2>&1 || (tail -30 $(PNR_DIR)/report_place.log; exit 1)
+	cat $@
+
+# placement picture
+image: runs/placement.png
+runs/placement.png: $(PNR_DIR)/repair_place.odb flow/image.tcl scripts/shrink_png.py
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(abspath $(PNR_DIR)/repair_place.def) IMAGE_FILE=$(abspath $(PNR_DIR)/placement.png) \
+	  openroad -no_splash -exit flow/image.tcl > $(PNR_DIR)/image.log 2>&1 || (tail -20 $(PNR_DIR)/image.log; exit 1)
+	python3 scripts/shrink_png.py $(PNR_DIR)/placement.png $@
+
+# floorplan and scan targets, on the floorplan and on the last placement
+CHECK_DEF ?= $(PNR_DIR)/repair_place.def
+CHECK_STAGE ?= placed
+check: $(PNR_DIR)/floorplan.odb
+	CHECK_STAGE=floorplan CHECK_DEF=$(PNR_DIR)/floorplan.def SETTINGS_DIR=flow/settings \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(PNR_DIR)/check_floorplan.log 2>&1; \
+	  status=$$?; grep -h "^FAIL\|check:" $(PNR_DIR)/check_floorplan.log; exit $$status
+	CHECK_STAGE=$(CHECK_STAGE) CHECK_DEF=$(CHECK_DEF) SETTINGS_DIR=flow/settings \
+	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(PNR_DIR)/check_placed.log 2>&1; \
+	  status=$$?; grep -h "^FAIL\|check:" $(PNR_DIR)/check_placed.log; exit $$status
+
+# the check must fail on a damaged floorplan
+check-test: $(PNR_DIR)/floorplan.odb
+	scripts/test_check_floorplan.sh $(PNR_DIR)/floorplan.def
+
+equivalence: eq-synth eq-flow
+
+# constraints and taps before routing, on the last placement of the CI flow
+EARLY_DEF ?= $(PNR_DIR)/scan_stitch.def
+early: $(PNR_DIR)/scan_stitch.odb
+	signoff run signoff/vfe.toml -j 8 --early $(EARLY_DEF) --out $(BUILD)/signoff/early
+
+# CI: synthesis, the flow through global placement with its clones and chains,
+# the floorplan check and its own test, the early sign-off and equivalence
+ci-flow:
+	$(MAKE) scan_stitch
+	$(MAKE) check CHECK_STAGE=global CHECK_DEF=$(PNR_DIR)/scan_stitch.def
+	$(MAKE) check-test
+	$(MAKE) early
+	$(MAKE) equivalence
+
+# documents parse without warnings
+DOCS := $(wildcard doc/*.rst runs/*.rst tools/README.rst)
+.PHONY: docs ci signoff
+docs:
+	for file in $(DOCS); do python3 -m docutils --halt=warning $$file /dev/null || exit 1; done
+
+# every landing: bench and mutants, the flow through global placement with
+# its checks and proofs, the own checks' negative tests and the documents
+ci:
+	signoff run signoff/vfe.toml -j 8 --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	$(MAKE) ci-flow
+	$(MAKE) check-xstate
+	$(MAKE) test-checks CHECKS_BASE=$(PNR_DIR)/scan_stitch
+	$(MAKE) docs
+
+# the whole block from a clean checkout to GDS, the sign-off run and the own
+# scripts on the final layout
+signoff:
+	$(MAKE) finish views layout-image
+	status=0; \
+	$(MAKE) check CHECK_STAGE=placed CHECK_DEF=$(LATE_DIR)/final.def || status=1; \
+	$(MAKE) checks CHECKS_BASE=$(LATE_DIR)/final || status=1; \
+	signoff run signoff/vfe.toml -j 8 || status=1; \
+	exit $$status

@@ -1,0 +1,77 @@
+set platform $::env(PLATFORM_DIR)
+set pnr_dir $::env(PNR_DIR)
+set lib_dir $platform/lib/NLDM
+set macro_masters {fakeram7_256x34 fakeram7_256x32 fakeram7_64x256 fakeram_256x128}
+file mkdir $pnr_dir
+
+# technology and cells
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L SL R} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master $macro_masters {
+  read_lef $platform/lef/$master.lef
+}
+
+# slow corner
+foreach vt {LVT SLVT RVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+  }
+}
+foreach master $macro_masters {
+  read_liberty $lib_dir/$master.lib
+}
+
+# a constraint that matches nothing stops the flow
+proc read_constraints {} {
+  utl::redirectStringBegin
+  read_sdc $::env(SDC_FILE)
+  set messages [utl::redirectStringEnd]
+  puts -nonewline $messages
+  if {[regexp -line {^.*(not found|does nothing).*$} $messages line]} {
+    error "constraints: $line"
+  }
+}
+
+proc load_stage {name} {
+  read_db $::pnr_dir/$name.odb
+  read_constraints
+  source $::platform/setRC.tcl
+  set_dont_use $::dont_use
+}
+
+# every endpoint timed, every cell on both supplies
+proc check_design {} {
+  utl::redirectStringBegin
+  check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay
+  set messages [utl::redirectStringEnd]
+  if {[string trim $messages] ne ""} {
+    puts $messages
+    error "constraints leave endpoints or ports untimed"
+  }
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        puts "no supply: [$inst getName]/[[$iterm getMTerm] getName]"
+        incr open
+      }
+    }
+  }
+  if {$open} { error "$open supply pins are not connected" }
+}
+
+proc save_stage {name} {
+  write_db $::pnr_dir/$name.odb
+  write_def $::pnr_dir/$name.def
+  write_verilog $::pnr_dir/$name.v
+}
+
+# cells that repair may not choose, as in synthesis; scan flops and clock
+# gates come from the netlist and the scan swap only
+set dont_use {
+  *x1p*_ASAP7* *xp*_ASAP7*
+  SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+  DFFHQN*_ASAP7_75t_SL DFFHQN*_ASAP7_75t_R
+}

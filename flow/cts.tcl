@@ -1,0 +1,277 @@
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/settings/floorplan.tcl
+source [file dirname [info script]]/settings/cts.tcl
+load_stage repair_place
+source [file dirname [info script]]/timing.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc pin_of {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  get_pins [string map {[ \\[ ] \\]} $name]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc is_repeater {inst} { regexp {^(BUF|INV|HB)[0-9x]} [[$inst getMaster] getName] }
+
+# every input port that reaches gates rather than flops gets a buffer of its
+# own at the pin
+set clock_ports {clk lite_clk}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} continue
+  if {[$bterm getName] in $clock_ports} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ![is_repeater [$iterm getInst]] && ![$master isSequential]} { set bare 1 }
+  }
+  if {!$bare} continue
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  insert_buffer -buffer_cell $port_buffer -net [string map {[ \\[ ] \\]} [$net getName]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name ${name}_port -net_name ${name}_port
+  incr port_buffers
+}
+puts "ports: $port_buffers input buffers"
+
+# the tree builder would balance the SRAMs on a macro tree of their own, so
+# their clock pins leave clk now and join the register tree once it stands
+set srams {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  if {$net eq "NULL" || [$net getName] ne "clk"} { error "[$inst getName]: clock pin is not on clk" }
+  $pin disconnect
+  lappend srams $inst
+}
+
+# trees
+set_wire_rc -clock -layer $clock_rc_layer
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $max_skew -apply_ndr none
+
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_figures tree
+
+# SRAM clock pins
+proc fanin_registers {iterm depth} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return {} }
+  set found {}
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} { return {} }
+  set inst [$driver getInst]
+  if {[string match SDFH* [[$inst getMaster] getName]]} { return [list $inst] }
+  if {$depth == 0} { return {} }
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal]} { lappend found {*}[fanin_registers $input [expr {$depth - 1}]] }
+  }
+  lsort -unique $found
+}
+
+# outputs of the ungated tree that carry the rising edge
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return $iterm }
+  }
+  return NULL
+}
+proc tree_taps {net scene} {
+  set taps {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![is_repeater $inst]} continue
+    set output [output_of $inst]
+    if {$output eq "NULL"} continue
+    set times [clock_arrival [pin_of $output] $scene]
+    if {[llength $times]} { dict set taps $output [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}] }
+    set taps [dict merge $taps [tree_taps [$output getNet] $scene]]
+  }
+  return $taps
+}
+set taps [tree_taps [$block findNet clk] $sram_lead_scene]
+puts "sram clock: [dict size $taps] tree taps"
+
+proc center_of {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+# the tap nearest in time to the wanted arrival, near taps first
+proc best_tap {taps wanted location tried} {
+  set best ""
+  set best_cost ""
+  dict for {tap arrival} $taps {
+    if {$tap in $tried} continue
+    lassign [center_of $tap] x y
+    set distance [expr {abs($x - [lindex $location 0]) + abs($y - [lindex $location 1])}]
+    set cost [expr {abs($arrival - $wanted) + 0.1 * $distance}]
+    if {$best_cost eq "" || $cost < $best_cost} {
+      set best $tap
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+proc sram_lead {clock_pin register_arrival} {
+  estimate_parasitics -placement
+  lassign [clock_arrival [pin_of $clock_pin] $::sram_lead_scene] early late
+  expr {$register_arrival - ($early + $late) / 2.0}
+}
+
+set halo [expr {$macro_halo + $sram_buffer_offset}]
+foreach sram $srams {
+  set name [$sram getName]
+  set registers {}
+  foreach iterm [$sram getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk"} {
+      lappend registers {*}[fanin_registers $iterm $fanin_depth]
+    }
+  }
+  set register_pins [lmap inst [lsort -unique $registers] { pin_of [$inst findITerm CLK] }]
+  if {![llength $register_pins]} { error "$name: no register drives its inputs" }
+  set register_arrival [mean_arrival $register_pins $sram_lead_scene]
+
+  # the buffer stands just outside the pin edge of the macro
+  set clock_pin [$sram findITerm clk]
+  lassign [center_of $clock_pin] pin_x pin_y
+  set box [$sram getBBox]
+  if {$pin_x - [$box xMin] / $dbu < [$box xMax] / $dbu - $pin_x} {
+    set location [list [expr {[$box xMin] / $dbu - $halo}] $pin_y]
+  } else {
+    set location [list [expr {[$box xMax] / $dbu + $halo}] $pin_y]
+  }
+
+  set wanted [expr {$register_arrival - $sram_lead}]
+  set tap [best_tap $taps $wanted $location {}]
+  $clock_pin connect [$tap getNet]
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [pin_of $clock_pin] -location $location \
+    -buffer_name ${name}_clock -net_name ${name}_clock
+  set buffer [[driver_of [$clock_pin getNet]] getInst]
+  set buffer_input [$buffer findITerm A]
+
+  # move the buffer's input along the tree until the lead fits, keeping the best
+  set tried [list $tap]
+  set lead [sram_lead $clock_pin $register_arrival]
+  set best [list [expr {abs($lead - $sram_lead)}] $tap]
+  while {abs($lead - $sram_lead) > $sram_lead_tolerance && [llength $tried] < 5} {
+    set wanted [expr {[dict get $taps $tap] + $lead - $sram_lead}]
+    set tap [best_tap $taps $wanted $location $tried]
+    if {$tap eq ""} break
+    lappend tried $tap
+    $buffer_input disconnect
+    $buffer_input connect [$tap getNet]
+    set lead [sram_lead $clock_pin $register_arrival]
+    if {abs($lead - $sram_lead) < [lindex $best 0]} { set best [list [expr {abs($lead - $sram_lead)}] $tap] }
+  }
+  if {$tap ne [lindex $best 1]} {
+    set tap [lindex $best 1]
+    $buffer_input disconnect
+    $buffer_input connect [$tap getNet]
+    set lead [sram_lead $clock_pin $register_arrival]
+  }
+  lassign [clock_arrival [pin_of $clock_pin] ss] early late
+  set slow_lead [expr {[mean_arrival $register_pins ss] - ($early + $late) / 2.0}]
+  puts [format "sram clock: %s on %s, %d registers, lead %.1f ps at %s, %.1f ps at ss" \
+    $name [[$tap getNet] getName] [llength $register_pins] $lead $sram_lead_scene $slow_lead]
+}
+
+# lite_clk root delay, one buffer at a time until the gap is under half a buffer
+set core_pins [register_clock_pins clk]
+set lite_pins [register_clock_pins lite_clk]
+set lite_port [$block findBTerm lite_clk]
+set port_box [$lite_port getBBox]
+set core_box [$block getCoreArea]
+set delay_location [list [expr {double([$port_box xMin]) / $dbu}] [expr {double([$core_box yMax]) / $dbu - 2.0}]]
+proc lite_gap {} {
+  expr {[mean_arrival $::core_pins ss] - [mean_arrival $::lite_pins ss]}
+}
+set gap [lite_gap]
+set step 0.0
+set count 0
+puts [format "lite_clk: %.1f ps ahead of clk" $gap]
+while {$gap > $step / 2 && $count < 12} {
+  insert_buffer -buffer_cell $root_delay_buffer -net lite_clk -location $delay_location \
+    -buffer_name lite_clk_delay -net_name lite_clk_delay
+  estimate_parasitics -placement
+  set next [lite_gap]
+  set step [expr {$gap - $next}]
+  set gap $next
+  incr count
+}
+puts [format "lite_clk: %d delay buffers, %.1f ps left" $count $gap]
+
+# trunk rule on every clock net that reaches no register, gate or macro
+proc clock_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![is_repeater $inst] && ![string match ICG* $master]} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets {*}[clock_nets [$output getNet]] }
+    }
+  }
+  return $nets
+}
+set trunk_range [string map {- :} $trunk_layers]
+create_ndr -name $trunk_rule -width "$trunk_range *$trunk_width_scale" -spacing "$trunk_range *$trunk_spacing_scale"
+set trunks 0
+foreach root {clk lite_clk} {
+  foreach net [clock_nets [$block findNet $root]] {
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![is_repeater [$iterm getInst]]} { set leaf 1 }
+    }
+    if {$leaf} continue
+    assign_ndr -ndr $trunk_rule -net [$net getName]
+    incr trunks
+  }
+}
+puts "clock trunk: $trunks nets under $trunk_rule"
+
+# port budgets against the finished trees
+read_constraints
+estimate_parasitics -placement
+report_clock_figures built
+report_stage_timing built
+
+# repair at both corners
+repair_scan_enable $slew_margin
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+detailed_placement -max_displacement $max_displacement
+check_placement
+
+estimate_parasitics -placement
+report_clock_figures cts
+report_stage_timing cts
+report_clock_skew
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+check_design
+report_design_area
+
+save_stage cts

@@ -1,0 +1,113 @@
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/settings/floorplan.tcl
+source [file dirname [info script]]/settings/cts.tcl
+source [file dirname [info script]]/settings/route.tcl
+source [file dirname [info script]]/settings/eco.tcl
+if {[info exists ::env(ECO_FROM)]} { set eco_source $::env(ECO_FROM) }
+load_stage $eco_source
+source [file dirname [info script]]/timing.tcl
+set ::clock_tree_built 1
+read_constraints
+
+set block [ord::get_db_block]
+set report_dir $pnr_dir/reports
+file mkdir $report_dir
+
+# parasitics of a sign-off run when one is named, else a fresh extraction
+if {[info exists ::env(ECO_SPEF_DIR)]} {
+  foreach scene $scenes {
+    read_spef -corner $scene [file join $::env(ECO_SPEF_DIR) [string toupper $scene].spef]
+  }
+} else {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $pnr_dir/eco_before.spef
+  read_spef $pnr_dir/eco_before.spef
+}
+report_stage_timing before
+
+# places and masters before the edits
+proc placement_of {inst} {
+  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [placement_of $inst]
+}
+set pin_counts [dict create]
+foreach net [$block getNets] {
+  dict set pin_counts [$net getName] [llength [$net getITerms]]
+}
+
+remove_fillers
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+global_route -start_incremental
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  repair_scan_enable $slew_margin
+  repair_timing -setup -setup_margin $eco_setup_margin
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $eco_hold_margin
+  set_dont_use $hold_cells
+}
+detailed_placement -max_displacement $max_displacement
+check_placement
+
+# nets whose pins changed or moved, and those at the router's last markers,
+# are routed again
+set marked_nets {}
+set marker_report $report_dir/$eco_marker_report
+if {[file exists $marker_report]} {
+  set file [open $marker_report]
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $file]] {
+    lappend marked_nets $name
+  }
+  close $file
+  set marked_nets [lsort -unique $marked_nets]
+}
+set touched 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  set changed [expr {![dict exists $pin_counts $name] || [dict get $pin_counts $name] != [llength [$net getITerms]]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set inst_name [$inst getName]
+      if {![dict exists $before $inst_name] || [dict get $before $inst_name] ne [placement_of $inst]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {!$changed && $name ni $marked_nets} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr touched
+}
+puts "eco: $touched nets routed again"
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+filler_placement $fill_cells
+check_placement
+set drc_report $report_dir/eco_drc.rpt
+detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -or_seed $route_seed \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] -top_routing_layer [lindex [split $signal_layers -] 1] \
+  -verbose 1
+global_connect
+set violations 0
+if {[file exists $drc_report]} {
+  set file [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+puts "eco: $violations routing violations"
+set antennas [check_antennas -report_file $report_dir/eco_antenna.rpt]
+puts "eco: $antennas antenna violations"
+
+save_stage eco
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $pnr_dir/eco.spef
+read_spef $pnr_dir/eco.spef
+report_stage_timing eco
+report_clock_figures eco
+if {$violations} { error "eco: $violations routing violations left, see $drc_report" }

@@ -1,0 +1,93 @@
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/settings/finish.tcl
+if {[info exists ::env(FINAL_STAGE)]} { set final_stage $::env(FINAL_STAGE) }
+load_stage $final_stage
+source [file dirname [info script]]/timing.tcl
+set ::clock_tree_built 1
+read_constraints
+
+set view_dir $pnr_dir/views
+file mkdir $view_dir
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# database, DEF and netlist
+save_stage final
+set physical_masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    foreach pattern $physical_cells {
+      if {[string match $pattern [$master getName]]} { lappend physical_masters [$master getName] }
+    }
+  }
+}
+write_verilog -remove_cells $physical_masters $view_dir/vfe_top.v
+file copy -force $pnr_dir/final.def $view_dir/vfe_top.def
+
+# parasitics; the kit has one extraction model, so both corners get the same wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+foreach scene $scenes {
+  write_spef $view_dir/vfe_top_$scene.spef
+}
+read_spef $view_dir/vfe_top_ss.spef
+report_stage_timing final
+report_clock_figures final
+
+# constraints as timed on the built trees
+write_sdc -no_timestamp $view_dir/vfe_top.sdc
+
+write_abstract_lef -bloat_occupied_layers $view_dir/vfe_top.lef
+
+# pin order: north and south from west to east, the crossing edges from south to north
+set die [$block getDieArea]
+set tolerance [expr {round($edge_tolerance * $dbu)}]
+set edges {north {} south {} west {} east {}}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {$y >= [$die yMax] - $tolerance} {
+        set edge north
+        set along $x
+      } elseif {$y <= [$die yMin] + $tolerance} {
+        set edge south
+        set along $x
+      } elseif {$x <= [$die xMin] + $tolerance} {
+        set edge west
+        set along $y
+      } elseif {$x >= [$die xMax] - $tolerance} {
+        set edge east
+        set along $y
+      } else {
+        error "pin [$bterm getName] lies on no edge"
+      }
+      dict lappend edges $edge [list $along [$bterm getName] [[$box getTechLayer] getName]]
+    }
+  }
+}
+set pin_file [open $view_dir/vfe_top.pins w]
+dict for {edge pins} $edges {
+  set order 0
+  foreach pin [lsort -integer -index 0 $pins] {
+    lassign $pin along name layer
+    puts $pin_file [format "%s %d %s %s %.3f" $edge $order $name $layer [expr {double($along) / $dbu}]]
+    incr order
+  }
+}
+close $pin_file
+
+# layout: the routed DEF with the cells' own layouts
+set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
+foreach vt {L SL R} {
+  lappend lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master $macro_masters {
+  lappend lefs $platform/lef/$master.lef
+}
+exec $::env(PYTHON_EXE) [file dirname [info script]]/merge_gds.py --def $pnr_dir/final.def --top vfe_top \
+  --tech $platform/KLayout/asap7.lyt --lef {*}$lefs \
+  --gds {*}[lmap file $cell_layouts { file join $platform gds $file }] \
+  --allow-empty $empty_cells $pnr_dir/final.gds >@ stdout 2>@ stderr
+file copy -force $pnr_dir/final.gds $view_dir/vfe_top.gds

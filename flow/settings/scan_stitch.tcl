@@ -1,0 +1,5 @@
+# chains: clock port, number of chains, first scan port index
+set scan_chains {
+  clk 16 0
+  lite_clk 1 16
+}
