@@ -231,7 +231,8 @@ foreach {pattern edge} {u_crossing.stage1_q* west u_crossing.stage2_q* east} {
 # signal routing layers
 set top_layer [lindex [split $signal_layers -] 1]
 set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
-if {$signal_layers ne "M1-M7"} { fail "routing: signal layers are $signal_layers, not M1-M7" }
+set bottom_level [[[ord::get_db_tech] findLayer [lindex [split $signal_layers -] 0]] getRoutingLevel]
+if {$bottom_level < 1 || $top_level > 7} { fail "routing: signal layers are $signal_layers, outside M1-M7" }
 set high 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue

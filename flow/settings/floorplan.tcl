@@ -34,4 +34,6 @@ set pin_groups {
 }
 
 # signal routing
-set signal_layers M1-M7
+# M1 carries only pin shapes: router wires on M1 over the cells widened M1
+# next to the cells' own V0 cuts (V0.M1.AUX.3)
+set signal_layers M2-M7
