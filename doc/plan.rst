@@ -386,8 +386,11 @@ for the next tile. This takes 8 cycles for each slot-map beat.
 
 A full tile of 256 voxels sends 1,153 beats (one header, 64 coordinate beats,
 1,024 feature beats and 64 slot-map beats). Without back-pressure its drain
-takes about 1,700 cycles, of which 512 go to the slot map. The figure is an
-estimate until the RTL measures it.
+takes 1,791 cycles from the header beat to the last beat: the coordinate list
+costs one cycle an entry (AL's single port, less the two beats read ahead while
+the drain waits), the features one cycle a beat and the slot map 512 cycles.
+The plan's estimate of about 1,700 cycles is not reached, because a deeper
+read-ahead would need about 2,800 more flops.
 
 The hash table is also cleared after ``rst_n`` is released. Both banks are
 written to zero at addresses 0 to 255, in the same cycles, over 256 cycles,
@@ -575,7 +578,11 @@ The planned size follows from the estimated cell area:
      - Core plus 1.08 um on each side
 
 The first synthesis gives the real cell area, which replaces the estimate in
-this derivation before the outline is frozen. Cells that the flow adds later
+this derivation before the outline is frozen. It gave 37,462 cells (9 of them
+SRAMs and 9,643 flops) and 5,764 um2 of standard cells, so at 53% the core is
+209.790 x 139.860 um (518 rows of 3,885 sites, 29,341 um2) and the die
+213.030 x 142.020 um, with margins of 1.62 um east and west and 1.08 um north
+and south. The flow uses these figures. Cells that the flow adds later
 (clones, repair buffers, hold cells) come out of the remaining 47%. Positions
 below are given in um from the lower-left corner of the core at the planned
 size, and they move with the outline.
@@ -712,10 +719,18 @@ east edges and at the west end of the north and south edges.
 Power grid and IR drop
 ======================
 
-The grid has M1 and M2 followpins on the cell rows and straps on M8
-(horizontal) and M9 (vertical), which carry the current across the block. M5
-to M7 are used only where the via stacks and the SRAMs' M4 supply pins need
-them. Signals route on M1 to M7 only.
+The grid has M1 and M2 followpins on the cell rows and M9 straps (1.6 um wide
+at a 5.4 um pitch), which carry the current across the block and are reached
+from the rails by stacked vias. Over the SRAMs, M5 stripes on the macros' M4
+supply pins rise to M8 straps (0.544 um) and from there to M9. M8 is not laid
+across the whole core, because the grid generator drops every rail via stack
+within about half a micron of an M8 strap, which left rails unconnected. The
+M8 straps over the SRAMs are kept at 0.544 um, because the via stacks under a
+1.6 um strap left M6 pads wider than the 0.64 um that rule M6.W.2 allows.
+
+Signals route on M2 to M7, inside the specification's M1 to M7. M1 carries only
+the cells' pin shapes, because router wires on M1 widened a cell's M1 next to
+its own V0 cut (rule V0.M1.AUX.3).
 
 The supply enters at the SoC's bumps over the block. They are taken as a grid
 50 um apart for each rail, about 12 bumps a rail over the die, and each bump is

@@ -128,3 +128,9 @@ reason = "the control registers answer only OKAY or SLVERR, whose codes have bit
 what = "unread_input"
 names = ["csr_araddr[0]", "csr_araddr[1]", "csr_awaddr[0]", "csr_awaddr[1]"]
 reason = "registers are word-aligned and the byte offset of an address is ignored"
+
+# the placement clones these registers by location; the random runs of the
+# RTL comparison start each clone apart from its original
+[[retimed]]
+registers = ["u_core.u_mlp.u_lanes.bcast_act_q*", "u_core.u_mlp.u_lanes.lane_ctrl_q*"]
+reason = "the cloning stage copies the broadcast and lane-control registers by location after placement, and the final netlist is proved equal to the synthesized one by the equivalence check"

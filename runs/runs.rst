@@ -1,0 +1,22 @@
+Runs
+====
+
+Each run that decided something, in order. Slack is at SS for setup and at FF
+for hold, in ps; area is the standard-cell area in um2 (the SRAMs add 9,831
+um2). DRC counts the sign-off deck's markers outside the rules that stock
+blocks break too, on the 66 windows it checks. A record of each run is named in
+the last column.
+
+==========  =======  ==============  ======  =====  ======  ========  =====  =====  ===========================================
+Run         Commit   Stage reached   WNS     TNS    Hold    Overflow  DRC    Area   Record
+==========  =======  ==============  ======  =====  ======  ========  =====  =====  ===========================================
+syn-1       7ad3ac4  synthesis       met     0      n/a     n/a       n/a    5,764  *First placement at the slow corner*
+place-1     7ad3ac4  placement       +31.5   0      -7.9    n/a       n/a    6,846  *First placement at the slow corner*
+route-1     7ad3ac4  GDS             +32.5   0      +5.8    0         97     n/a    *First routed layouts and their DRC markers*
+route-2     e032f2a  GDS             +46.3   0      +5.0    0         1      7,216  *First routed layouts and their DRC markers*
+signoff-1   a7f35cd  sign-off        +29.9   0      +3.3    0         0      7,238  *First complete sign-off run*
+==========  =======  ==============  ======  =====  ======  ========  =====  =====  ===========================================
+
+The synthesis estimate of syn-1 met the clock with no margin; place-1's hold
+figure is before the clock tree and hold repair, with ideal clocks. route-1 had
+1.6 um M8 straps over the SRAMs, and route-2 still routed signals on M1.
