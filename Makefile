@@ -96,10 +96,10 @@ DOCS := $(wildcard doc/*.rst runs/*.rst tools/README.rst)
 docs:
 	for file in $(DOCS); do python3 -m docutils --halt=warning $$file /dev/null || exit 1; done
 
-# every landing: bench and mutants, the flow through global placement with
+# every landing: bench, coverage and mutants, the flow through global placement with
 # its checks and proofs, the own checks' negative tests and the documents
 ci:
-	signoff run signoff/vfe.toml -j 8 --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	signoff run signoff/vfe.toml -j 8 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	$(MAKE) ci-flow
 	$(MAKE) check-xstate
 	$(MAKE) test-checks CHECKS_BASE=$(PNR_DIR)/scan_stitch

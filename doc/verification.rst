@@ -1,0 +1,153 @@
+============================
+Euphrates-VFE verification
+============================
+
+The block is verified by a self-checking testbench of ``vfe_top`` against a
+bit-exact reference model, both written from *Euphrates-VFE specification* and
+*Euphrates-VFE interface*, and by the sign-off command's own checks on the RTL
+and the netlists. The project adds a few short checks of its own for what the
+sign-off command does not measure.
+
+Reference model and testbench
+=============================
+
+The model (``model/vfe_model_pkg.sv``) computes the quantizer, the permuted key
+and its home slot, the eight-probe window with both caps, the active-site list,
+both MLP layers with the requantizer, the max-pool and the whole output stream
+of a tile, and keeps the control registers and counters. The testbench
+(``tb/``) drives the point stream, the AXI4-Lite port, the crossing bus and the
+voxel stream sink, and compares every output beat with the model. It also
+checks the AXI stall rules, that no handshake completes while the port's reset
+is in effect, the slot pattern of ``pt_tready`` within a tile, the latency of
+every written point, the crossing latency in every cycle, and the status bits
+and counters whenever the core is settled.
+
+The point latency is taken from the project's model of the feature macro, which
+logs the time of every write. A point's latency is the number of ``clk``
+periods from the edge of its handshake to the edge of its last feature write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 70 10
+
+   * - Run
+     - Content
+     - Cycles
+   * - ``workload``
+     - 300 points with ``pt_tvalid`` always high in one tile, half of them in one voxel (its count saturates), range drops; prints the figures below and gives the activity for power
+     - 34,600
+   * - ``tiles``
+     - five tiles that share keys, two empty tiles, a max-pool byte that is not a bit superset of the old one, random gaps on ``pt_tvalid``, ``vox_tready`` high 60% of the time
+     - 21,200
+   * - ``caps``
+     - probe cap (12 keys on one home), a window that wraps from slot 510, a key whose digit sum is all ones, the voxel cap (296 voxels offered), requantizer saturation, shifts 0 and 31
+     - 46,500
+   * - ``patches``
+     - 16 x 16 ground, x-z and y-z patches keep all 256 voxels, and the drain length of a full tile
+     - 76,600
+   * - ``core_reset``
+     - ``rst_n`` alone in mid-tile (its first edge on a slot), the rest of the tile discarded, the same keys again, a one-cycle reset in a drain, a reset while idle
+     - 28,500
+   * - ``lite_reset``
+     - ``lite_rst_n`` alone in mid-tile with a stalled read and a half-sent write, an access in the first cycle after release, reset values, a header held until enable is set again
+     - 19,700
+   * - ``window``
+     - byte strobes, address wrap, unmapped and read-only addresses, AW and W in either order, a write and a read in one cycle, SLVERR in a tile, a drain, reset and clearing, ``rst_n`` 1 to 16 cycles into an access, random ready on the responses
+     - 19,900
+   * - ``enable``
+     - enable at 0 holds stray beats and headers, the idle bit, a configuration changed in mid-tile takes effect at the next header, enable cleared in mid-tile
+     - 18,100
+   * - ``random``
+     - 16 random actions drawn from the runs above
+     - 32,200
+
+All nine runs take about 2 s at RTL in the sign-off command's simulator.
+
+Results
+=======
+
+The figures are those of run signoff-1 (commit a7f35cd); see *Runs*.
+
+==========================  ======================================
+Figure                      Result
+==========================  ======================================
+lanes                       32
+cycles per point            80 (sustained, one long tile)
+latency, min and max        106 and 106 cycles
+crossing latency            2 cycles
+drain of 256 voxels         1,792 cycles from the last write
+line coverage               99.8% (849 of 851)
+branch coverage             98.9% (359 of 363)
+mutants caught, all         28 of 30 (3 more proved equivalent)
+mutants caught, control     19 of 20 (2 more proved equivalent)
+netlist simulations         all nine runs on the synthesized and the
+                            final netlist, from three random starts
+                            and from all ones
+==========================  ======================================
+
+Mutants that survive
+--------------------
+
+Three mutants of the sign-off draw survive. Each was read against the RTL, and
+no test was found that can tell it from the design. They are listed here, and
+the design was not changed to remove them.
+
+- ``vfe_lane_array.sv``, ``phase_tail + 1`` changed to ``phase_tail + 0``.
+  The broadcast loads for the tail of the previous point's pass 1 move by one
+  cycle. No traffic that was tried shows a different output, and no cycle was
+  found in the schedule in which the moved load is used, but the mutant was not
+  proved equivalent.
+- ``vfe_drain.sv``, the reset term of a tile-count clock gate held at 0. Every
+  header clears those counts before they are read, so the reset value is never
+  seen at a port. The term is there because every gated register with a reset
+  value must see its reset.
+- ``vfe_drain.sv``, the finish-phase compare of ``drain_done`` held at 1.
+  ``drain_done`` is also qualified by ``tile_sent_q``, the registered
+  handshake of the tile's last beat, and that beat is only sent while the
+  drain is in its finish phase.
+
+Project checks
+==============
+
+==========================  ===========================================  ==================
+Check                       What it holds                                Bad input tried
+==========================  ===========================================  ==================
+floorplan                   utilization, 3:2 outline, macros in the      a pin moved to
+                            core without overlap, halos and keep-outs,   the wrong edge,
+                            pin sides and layers, macro orientation,     signal layers up
+                            17 chains, signal layers within M1 to M7     to M8
+scan shift                  a pattern through every chain of a netlist   a clock gate held
+                            with ``scan_en`` high, both clocks at        shut, a capturing
+                            10 ns, chain lengths and polarity traced     flop, a cut chain
+                            from the netlist
+four-state reset            no control output of ``vfe_top`` is          a reset line
+                            unknown after both resets, over 5,000        removed from the
+                            cycles of traffic, in Poppy                  control registers
+SLVT share                  at most 32% of standard cells                every RVT cell
+                                                                         renamed SLVT
+broadcast loads             no activation-broadcast or lane-control      a clone's loads
+                            register drives more than 16 loads,          moved back to its
+                            counted through buffers and inverters        original
+==========================  ===========================================  ==================
+
+Each check exits non-zero on a miss, a missing input or a crash. The damaged
+inputs are made by ``scripts/damage.py`` and run by ``make test-checks`` in CI.
+
+Weaknesses
+==========
+
+- The testbench holds ``scan_en`` at 0 and never reads ``scan_out``. Scan is
+  covered only by the scan shift check, which has zero delay and no capture
+  test.
+- SRAM ports claimed twice are caught by the RTL's own assertions, not by the
+  testbench. Those assertions are already active before the first reset, and
+  one of them (in ``vfe_maxpool``) fails at time 0 when an RTL simulation
+  starts from all ones. The sign-off runs start from zeros, and its netlist
+  runs have no assertions, so no check sees this.
+- The idle pattern of ``pt_tready`` is checked only as low after an accept and
+  an accept within 32 cycles. The hash clear is checked as 256 to 280 cycles,
+  and the drain length only in the ``patches`` run.
+- The 16-bit tile counts never saturate and the 32-bit counters never wrap in
+  any run. The ``random`` run has no probe or voxel drops.
+- The four-state check covers one seed of the RTL and is not run on a netlist.
+- The SLVT and fanout checks find cells and registers by name patterns.
