@@ -719,14 +719,17 @@ east edges and at the west end of the north and south edges.
 Power grid and IR drop
 ======================
 
-The grid has M1 and M2 followpins on the cell rows and M9 straps (1.6 um wide
-at a 5.4 um pitch), which carry the current across the block and are reached
-from the rails by stacked vias. Over the SRAMs, M5 stripes on the macros' M4
-supply pins rise to M8 straps (0.544 um) and from there to M9. M8 is not laid
-across the whole core, because the grid generator drops every rail via stack
-within about half a micron of an M8 strap, which left rails unconnected. The
-M8 straps over the SRAMs are kept at 0.544 um, because the via stacks under a
-1.6 um strap left M6 pads wider than the 0.64 um that rule M6.W.2 allows.
+The grid has M1 and M2 followpins on the cell rows, M9 straps (1.6 um wide at
+a 5.4 um pitch) reached from the rails by stacked vias, and M8 straps 0.144 um
+wide that run across the whole core, the SRAMs included, and meet every M9
+strap of their net. The M8 straps carry the current sideways to the M9 straps
+under the bumps. They lie in the gaps between rails, in two of every three
+gaps, because the grid generator drops the via stacks of a rail that lies under
+an M8 strap of its own net. A strap in a gap can be at most 0.15 um wide, so
+that the stacks of both nets pass beside it (0.27 um between rails, less a
+0.04 um pad on each rail and 0.04 um of spacing on each side). The third gap is
+left empty so that M6 wires can still cross the SRAMs. Over the SRAMs, M5
+stripes on the macros' M4 supply pins rise to the M8 straps.
 
 Signals route on M2 to M7, inside the specification's M1 to M7. M1 carries only
 the cells' pin shapes, because router wires on M1 widened a cell's M1 next to

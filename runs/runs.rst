@@ -15,8 +15,12 @@ place-1     7ad3ac4  placement       +31.5   0      -7.9    n/a       n/a    6,8
 route-1     7ad3ac4  GDS             +32.5   0      +5.8    0         97     n/a    *First routed layouts and their DRC markers*
 route-2     e032f2a  GDS             +46.3   0      +5.0    0         1      7,216  *First routed layouts and their DRC markers*
 signoff-1   a7f35cd  sign-off        +29.9   0      +3.3    0         0      7,238  *First complete sign-off run*
+grid-1      6f8ff92  GDS             +21.4   0      +1.8    0         n/a    n/a    *Power grid with an M8 layer*
+grid-2      6f8ff92  GDS             +17.2   0      +4.8    0         0      n/a    *Power grid with an M8 layer*
 ==========  =======  ==============  ======  =====  ======  ========  =====  =====  ===========================================
 
 The synthesis estimate of syn-1 met the clock with no margin; place-1's hold
 figure is before the clock tree and hold repair, with ideal clocks. route-1 had
-1.6 um M8 straps over the SRAMs, and route-2 still routed signals on M1.
+1.6 um M8 straps over the SRAMs, and route-2 still routed signals on M1. The
+grid runs give the flow's own slack after routing; their sign-off IR drop is in
+their record (grid-2: 1.57% on VDD, 1.46% on VSS).

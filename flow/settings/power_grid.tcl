@@ -1,16 +1,22 @@
 # rails
 set rail_width 0.018
+set rail_pitch 0.27
 
-# M9 straps across the core, reached from the rails by stacked vias
+# M9 straps, reached from the rails by stacked vias
 set strap_width 1.6
 set strap_pitch 5.4
 set stack_columns 2
 
-# SRAMs: M5 stripes on the M4 supply pins, M8 straps up to M9
+# M8 straps in two of every three gaps between rails, so that M6 wires can
+# still cross the SRAMs through the third
+set m8_width 0.144
+set m8_pitch [expr {3 * $rail_pitch}]
+set m8_spacing [expr {$rail_pitch - $m8_width}]
+set m8_offset [expr {$rail_pitch / 2}]
+
+# SRAMs: M5 stripes on the M4 supply pins
 set macro_stripe_width 0.12
 set macro_stripe_pitch 2.16
-set macro_strap_width 0.544
-set macro_strap_pitch 5.4
 
 # cut pitches that keep V6 and V8 spacing
 set cut_pitch_stack {0.34 0.08}
