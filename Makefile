@@ -106,11 +106,11 @@ ci:
 	$(MAKE) docs
 
 # the whole block from a clean checkout to GDS, the sign-off run and the own
-# scripts on the final layout
+# scripts on the final layout (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 signoff:
 	$(MAKE) finish views layout-image
 	status=0; \
 	$(MAKE) check CHECK_STAGE=placed CHECK_DEF=$(LATE_DIR)/final.def || status=1; \
 	$(MAKE) checks CHECKS_BASE=$(LATE_DIR)/final || status=1; \
-	signoff run signoff/vfe.toml -j 8 || status=1; \
+	signoff run signoff/vfe.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
