@@ -233,21 +233,30 @@ set top_layer [lindex [split $signal_layers -] 1]
 set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
 set bottom_level [[[ord::get_db_tech] findLayer [lindex [split $signal_layers -] 0]] getRoutingLevel]
 if {$bottom_level < 1 || $top_level > 7} { fail "routing: signal layers are $signal_layers, outside M1-M7" }
+
+# signal wires are read from the DEF's NETS section, where each routed
+# segment names its layer
+set above {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} { lappend above [$layer getName] }
+}
 set high 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[$shape isVia]} continue
-      if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
-        if {$high < 5} { puts "above $top_layer: [$net getName]" }
-        incr high
-        break
-      }
-    }
+set def_file [open $::env(CHECK_DEF)]
+set in_nets 0
+set net_name ""
+set net_high 0
+while {[gets $def_file line] >= 0} {
+  if {[regexp {^NETS } $line]} { set in_nets 1; continue }
+  if {!$in_nets} continue
+  if {[regexp {^END NETS} $line]} break
+  if {[regexp {^\s*- (\S+)} $line -> name]} { set net_name $name; set net_high 0 }
+  if {!$net_high && [regexp {(ROUTED|NEW) (\S+)} $line -> kind layer] && $layer in $above} {
+    if {$high < 5} { puts "above $top_layer: $net_name" }
+    incr high
+    set net_high 1
   }
 }
+close $def_file
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   foreach pin [$bterm getBPins] {
