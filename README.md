@@ -1,0 +1,98 @@
+# Euphrates-VFE
+
+Euphrates-VFE is the sparse voxel feature encoder of an automotive lidar SoC.
+It takes lidar points binned by scene tile on a 64-bit AXI4-Stream, assigns
+each point to a voxel through a mod-511 hash table, runs a two-layer INT8 point
+MLP on 32 multiply-accumulate lanes and max-pools the result into the voxel's
+64 features. At the end of each tile it sends the voxel list, the features and
+the slot-to-voxel map to the sparse convolution engine on a 128-bit
+AXI4-Stream. It is one flat ASAP7 block with nine SRAMs, closed at 1.0667 GHz
+(0.9375 ns) at SS (0.63 V, 100 C), and it carries the camera ISP's 288-bit
+stream across the die in two flop stages.
+
+![Routed layout of run signoff-2](runs/layout.png)
+
+**Status: SIGNOFF PASS.** `make signoff` on a clean checkout of commit
+e66f73d (run signoff-2) ended SIGNOFF PASS with 28 checks passed and six not
+applicable (no freeze, no antenna rules in the kit, no rebuilt views, no
+hardened levels, no listed faults, and the record written by that run). The
+project's own checks passed on the same layout, except the floorplan check,
+which stopped with a script error on the routed DEF; it was mended in commit
+808b4c7 and then passed on that layout (see runs/signoff_2.rst). No item is
+open, so there is no `signoff/pending`.
+
+**RTL freeze.** The RTL is frozen at commit 7c5c0ba, unchanged since, with a
+die of 213.03 x 142.02 um (core 209.79 x 139.86 um) at 53.15% starting
+utilization of 37,453 synthesized cells (5,764 um2) and 9,831 um2 of SRAMs.
+
+## Targets and results
+
+Figures from run signoff-2 (commit e66f73d) and the project's own checks on
+its final layout. SRAM paths, power and IR drop rest on typical-only SRAM
+views and the assumed macro powers, so they are estimates.
+
+| Target | Specification | Result |
+|---|---|---|
+| clock at SS, 0.63 V, 100 C | 0.9375 ns, setup slack >= 0 | +28.1 ps (func), +5,586 ps (shift) |
+| hold at SS and FF | slack >= 0, 8 ps uncertainty | +17.4 ps at SS, +2.8 ps at FF |
+| port budgets, 5% OCV, uncertainty | as the limits | sdc and clocks checks passed, port-register skew 22.4 ps |
+| cycles per point at 32 lanes | 80 (13.3 M points/s) | 80 |
+| point latency | at most 110, identical for every point | 106 for every point |
+| crossing-bus latency | exactly 2 cycles | 2 |
+| SLVT share | at most 32% of cells | 6.1% (own check) |
+| broadcast and lane-control loads | at most 16 after routing | 16 at most, 117 drivers (own check) |
+| outline | 3:2, long side east-west, 53% at start | 213.03 x 142.02 um die, 53.15% at floorplan, 58.4% routed |
+| signal routing | M1 to M7, M8 and M9 for power | M2 to M7, nothing above M7 |
+| static IR drop | 2% per rail | 1.57% VDD, 1.46% VSS |
+| size | about 48,000 cells planned | 37,453 synthesized, 46,920 placed with hold and repair cells |
+| DRC, LVS | no marker beyond a stock block's | 0 markers on the deck's 66 windows, LVS passed |
+| coverage | 90% of lines and branches | 99.8% and 98.9% |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 |
+| scan | full scan, 16 chains on clk, one on lite_clk | 17 chains, 9,750 flops, shift simulation clean (own check) |
+| power, TT, sustained workload | none | 66.3 mW, 48.3 mW of it in the SRAMs |
+
+The planned size of 48,000 cells was 22% high: the first synthesis counted
+37,453, and the outline was sized from that count.
+
+## Building and testing
+
+The test command, which CI runs on every landing through `.ci/run`, is
+
+    make ci
+
+It runs the sign-off command's lock, design, bench and mutant checks, then
+synthesis and the flow through global placement with its clones and chains,
+the floorplan check and its negative test, the early sign-off of the placed
+design, the equivalence proofs of the synthesized netlist and of the netlist
+after global placement, the four-state reset check, the negative tests of the
+project's own checks and a parse of the documents. It takes about seven
+minutes on a clean checkout.
+
+    make signoff
+
+rebuilds the block from a clean checkout to GDS, writes the hand-off views
+(GDS, final netlist, DEF, LEF abstract, Liberty for SS and FF, SPEF, SDC and
+the pin order, in `build/late/views/`), runs the project's own checks on the
+final layout and then the whole sign-off run.
+
+The project needs the installed `signoff` command, which is its sign-off
+(only SIGNOFF PASS is signed off), the synthesis, layout, simulation and
+equivalence tools listed with their versions in [tools/README.rst](tools/README.rst),
+OpenROAD, KLayout, Verilator, the ASAP7 kit of `$FLOW_HOME/platforms/asap7`
+and Python with NumPy and docutils. `build/` is scratch; nothing in it is
+committed.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | the SystemVerilog RTL, one module per file |
+| `sim/` | the project's models of the four SRAM types and of the clock gate |
+| `model/`, `tb/` | the reference model and the self-checking testbench |
+| `constraints/` | SDC for the functional and scan-shift modes |
+| `flow/` | the layout stages from floorplan to hand-off, with settings by stage |
+| `tools/` | everything that names the four tools: make includes and the synthesis script |
+| `scripts/`, `tests/` | the project's own checks and their benches |
+| `signoff/` | the sign-off configuration, the locked limits and the open items |
+| `doc/` | specification, interface, point schedule, design review and verification |
+| `runs/` | the table of runs, a record of each run that decided something, pictures |
