@@ -82,10 +82,12 @@ early: $(PNR_DIR)/scan_stitch.odb
 	signoff run signoff/vfe.toml -j 8 --early $(EARLY_DEF) --out $(BUILD)/signoff/early
 
 # CI: synthesis, the flow through global placement with its clones and chains,
-# the floorplan check and its own test, the early sign-off and equivalence
+# the floorplan check and its own test, the early sign-off and equivalence;
+# the check reads the legalized placement, because global placement may leave
+# region members a few microns outside their region
 ci-flow:
-	$(MAKE) scan_stitch
-	$(MAKE) check CHECK_STAGE=global CHECK_DEF=$(PNR_DIR)/scan_stitch.def
+	$(MAKE) repair_place
+	$(MAKE) check CHECK_STAGE=placed CHECK_DEF=$(PNR_DIR)/repair_place.def
 	$(MAKE) check-test
 	$(MAKE) early
 	$(MAKE) equivalence
