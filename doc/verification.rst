@@ -151,3 +151,8 @@ Weaknesses
   any run. The ``random`` run has no probe or voxel drops.
 - The four-state check covers one seed of the RTL and is not run on a netlist.
 - The SLVT and fanout checks find cells and registers by name patterns.
+- The ``patches`` run offers 16 x 16 patches aligned to multiples of 16 only.
+  A patch that is not aligned can lose voxels to the probe cap. A quick script
+  that was not kept found that about 62% of randomly placed unaligned ground
+  patches kept all 256 voxels, the worst one 244, and the worst unaligned x-z
+  wall 220.

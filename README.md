@@ -54,6 +54,25 @@ views and the assumed macro powers, so they are estimates.
 The planned size of 48,000 cells was 22% high: the first synthesis counted
 37,453, and the outline was sized from that count.
 
+## Known limits
+
+- The SRAMs have typical-only timing views and no layout in the kit's GDS, so
+  SRAM path timing, power and IR drop are estimates and the SRAMs are black
+  boxes in DRC and LVS. The sign-off DRC deck checks 66 of the die's 330
+  windows in a run.
+- IR drop leaves 0.43% of margin on VDD at the assumed SRAM powers. The M8
+  straps break M8.S.6 at 4,802 places, a rule that stock blocks break too and
+  that sign-off does not judge.
+- The cloning stage makes 107 copies of the broadcast and lane-control
+  registers, most of them for the accumulator-clear bit, which reaches 1,024
+  gate inputs. Equivalence of the cloned netlist is proved by the sign-off
+  run, not by the project's CI proofs, which stop at global placement.
+- Of the 5,615 hold cells of the signed-off layout, 3,545 drive a scan input
+  directly, because the chains are stitched by location, not by clock leaf.
+- A full drain takes 1,791 cycles, not the 1,700 first planned, and
+  unaligned compact patches can lose voxels to the probe cap. The testbench's
+  other weaknesses are listed in doc/verification.rst.
+
 ## Building and testing
 
 The test command, which CI runs on every landing through `.ci/run`, is
