@@ -18,6 +18,7 @@ signoff-1   a7f35cd  sign-off        +29.9   0      +3.3    0         0      7,2
 grid-1      6f8ff92  GDS             +21.4   0      +1.8    0         n/a    n/a    *Power grid with an M8 layer*
 grid-2      6f8ff92  GDS             +17.2   0      +4.8    0         0      n/a    *Power grid with an M8 layer*
 signoff-2   e66f73d  sign-off        +28.1   0      +2.8    0         0      7,231  *Sign-off run on a clean checkout*
+signoff-3   77aa2ee  sign-off        +28.1   0      +2.8    0         0      7,231  *Sign-off run on a clean checkout*
 ==========  =======  ==============  ======  =====  ======  ========  =====  =====  ===========================================
 
 The synthesis estimate of syn-1 met the clock with no margin; place-1's hold

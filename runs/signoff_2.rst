@@ -52,3 +52,17 @@ database's wire object had no ``getShapes``). It was mended to read the routed
 layers from the DEF (commit 808b4c7), and on the same final DEF it then passed
 every item, including signals on M2 to M7 and 17 chains holding all 9,750 scan
 flops. A copy of that DEF with one segment moved to M8 failed it.
+
+Run signoff-3
+-------------
+
+``make signoff`` was run again on a fresh clone of commit 77aa2ee, which
+changes only the floorplan check and the CI target. The layout came out the
+same, byte for byte in its DEF, and every figure equalled signoff-2's. All the
+project's own checks passed, the floorplan check included, and the sign-off
+run, now able to compare with ``runs/signoff.csv``, ended::
+
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS vfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It took 20.4 minutes at eight cores.

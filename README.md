@@ -10,16 +10,14 @@ AXI4-Stream. It is one flat ASAP7 block with nine SRAMs, closed at 1.0667 GHz
 (0.9375 ns) at SS (0.63 V, 100 C), and it carries the camera ISP's 288-bit
 stream across the die in two flop stages.
 
-![Routed layout of run signoff-2](runs/layout.png)
+![Routed layout of runs signoff-2 and signoff-3](runs/layout.png)
 
 **Status: SIGNOFF PASS.** `make signoff` on a clean checkout of commit
-e66f73d (run signoff-2) ended SIGNOFF PASS with 28 checks passed and six not
+77aa2ee (run signoff-3) ended SIGNOFF PASS with 29 checks passed and five not
 applicable (no freeze, no antenna rules in the kit, no rebuilt views, no
-hardened levels, no listed faults, and the record written by that run). The
-project's own checks passed on the same layout, except the floorplan check,
-which stopped with a script error on the routed DEF; it was mended in commit
-808b4c7 and then passed on that layout (see runs/signoff_2.rst). No item is
-open, so there is no `signoff/pending`.
+hardened levels, no listed faults), and every one of the project's own checks
+passed on the same layout (see runs/signoff_2.rst). No item is open, so there
+is no `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit 7c5c0ba, unchanged since, with a
 die of 213.03 x 142.02 um (core 209.79 x 139.86 um) at 53.15% starting
@@ -27,8 +25,9 @@ utilization of 37,453 synthesized cells (5,764 um2) and 9,831 um2 of SRAMs.
 
 ## Targets and results
 
-Figures from run signoff-2 (commit e66f73d) and the project's own checks on
-its final layout. SRAM paths, power and IR drop rest on typical-only SRAM
+Figures from run signoff-3 (commit 77aa2ee), whose layout and figures equal
+those of signoff-2 (commit e66f73d), and the project's own checks on that
+layout. SRAM paths, power and IR drop rest on typical-only SRAM
 views and the assumed macro powers, so they are estimates.
 
 | Target | Specification | Result |
