@@ -122,7 +122,7 @@ scan shift                  a pattern through every chain of a netlist   a clock
                             from the netlist
 four-state reset            no control output of ``vfe_top`` is          a reset line
                             unknown after both resets, over 5,000        removed from the
-                            cycles of traffic, in Poppy                  control registers
+                            cycles of traffic, in the simulator          control registers
 SLVT share                  at most 32% of standard cells                every RVT cell
                                                                          renamed SLVT
 broadcast loads             no activation-broadcast or lane-control      a clone's loads
