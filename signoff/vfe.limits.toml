@@ -121,3 +121,11 @@ min = 2
 [[goal]]
 figure = "bench_max_crossing_latency"
 max = 2
+
+# outline fixed at RTL freeze: 53% starting utilization of the frozen netlist
+# (5,764 um2 of cells and 9,831 um2 of SRAMs) on a 3:2 core, long side
+# east-west, die 213.03 x 142.02 um
+[[goal]]
+figure = "die_area_um2"
+min = 30250
+max = 30260
