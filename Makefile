@@ -39,7 +39,7 @@ $(eval $(call pnr_stage,power_grid,$(PNR_DIR)/tapcell.odb))
 $(eval $(call pnr_stage,scan_swap,$(PNR_DIR)/power_grid.odb))
 $(eval $(call pnr_stage,global_place,$(PNR_DIR)/scan_swap.odb))
 $(eval $(call pnr_stage,clone,$(PNR_DIR)/global_place.odb))
-$(eval $(call pnr_stage,scan_stitch,$(PNR_DIR)/clone.odb))
+$(eval $(call pnr_stage,scan_stitch,$(PNR_DIR)/clone.odb flow/scan.tcl))
 $(eval $(call pnr_stage,repair_place,$(PNR_DIR)/scan_stitch.odb))
 
 place: repair_place

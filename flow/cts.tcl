@@ -1,6 +1,7 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/settings/floorplan.tcl
 source [file dirname [info script]]/settings/cts.tcl
+source [file dirname [info script]]/settings/scan_stitch.tcl
 load_stage repair_place
 source [file dirname [info script]]/timing.tcl
 
@@ -58,11 +59,46 @@ foreach inst [$block getInsts] {
   lappend srams $inst
 }
 
+# outputs of the ungated tree that carry the rising edge
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return $iterm }
+  }
+  return NULL
+}
+
+# input registers of the data ports are built ahead of the rest: their hold
+# is checked against a reference register's early arrival with no common
+# clock path, which took two to three delay cells a bit at the mean arrival
+proc port_registers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "D"} {
+      lappend found [pin_of [$inst findITerm CLK]]
+    } elseif {[is_repeater $inst]} {
+      lappend found {*}[port_registers [[output_of $inst] getNet]]
+    }
+  }
+  return $found
+}
+set lead_pins {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [regexp $port_lead_skip [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+  lappend lead_pins {*}[port_registers [$bterm getNet]]
+}
+set lead_pins [lsort -unique $lead_pins]
+set_clock_latency -$port_lead $lead_pins
+puts "port registers: [llength $lead_pins] built $port_lead ps ahead"
+
 # trees
 set_wire_rc -clock -layer $clock_rc_layer
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $max_skew -apply_ndr none
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $max_skew -apply_ndr none \
+  -latency_as_skew
+unset_clock_latency $lead_pins
 
 set ::clock_tree_built 1
 read_constraints
@@ -85,13 +121,6 @@ proc fanin_registers {iterm depth} {
   lsort -unique $found
 }
 
-# outputs of the ungated tree that carry the rising edge
-proc output_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return $iterm }
-  }
-  return NULL
-}
 proc tree_taps {net scene} {
   set taps {}
   foreach iterm [$net getITerms] {
@@ -248,6 +277,32 @@ foreach root {clk lite_clk} {
   }
 }
 puts "clock trunk: $trunks nets under $trunk_rule"
+
+# chains again in the order of the clock leaves, so that each shift hop
+# runs from a flop clocked later to one clocked no later; neighbours by
+# location sat on different leaves and took most of the hold cells
+source [file dirname [info script]]/scan.tcl
+estimate_parasitics -placement
+set flops [scan_flops $block]
+set report [open $pnr_dir/scan_chains.rpt w]
+foreach {port count first_port} $scan_chains {
+  set pieces {}
+  foreach inst [dict get $flops $port] {
+    set clock_pin [$inst findITerm CLK]
+    lassign [clock_arrival [pin_of $clock_pin] $scan_order_scene] early late
+    dict lappend pieces [[$clock_pin getNet] getName] [list {*}[location $inst] [expr {($early + $late) / 2.0}] $inst]
+  }
+  set chains [leaf_chains [dict values $pieces] $count]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set members [lindex $chains $chain]
+    set index [expr {$first_port + $chain}]
+    stitch_chain $block $index $members
+    set line "chain $index $port [llength $members] [[lindex $members 0] getName] [[lindex $members end] getName]"
+    puts $report $line
+    puts "scan order: $line"
+  }
+}
+close $report
 
 # port budgets against the finished trees
 read_constraints

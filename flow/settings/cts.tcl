@@ -35,3 +35,12 @@ set max_displacement 30
 # the delay cells are barred from repair elsewhere and are freed for the hold
 # pass alone, where one gives three to four times a small buffer's delay per site
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+# chains are ordered again by clock arrival at the slow corner, where the
+# shift hops' hold misses were largest before the reorder
+set scan_order_scene ss
+
+# lead of the data ports' input registers on the rest of their tree, within
+# the 5% of the period that port registers may stray from the mean arrival
+set port_lead 30
+set port_lead_skip {^(clk|lite_clk|rst_n|lite_rst_n|scan_en|scan_in\[[0-9]+\])$}

@@ -12,10 +12,13 @@ set layer_adjustments {
 # the router's passes run to the end rather than stopping once they gain little
 set congestion_iterations 100
 
-# repair on global routes
+# repair on global routes; a hold margin just under zero repairs real misses
+# only, because any margin of zero or more also pads ends that already meet
+# hold, which took 840 to 1,750 delay cells at this stage; the tree stage keeps
+# its margin for what routing adds
 set slew_margin 10
 set setup_margin 5
-set hold_margin 4
+set hold_margin -0.5
 set max_displacement 30
 
 # detailed routing
