@@ -19,7 +19,7 @@ $(LATE_DIR)/$(1).odb: flow/$(1).tcl $(LATE_COMMON) $(3) $(2)
 	PNR_DIR=$(LATE_DIR) $(PNR_RUN) flow/$(1).tcl > $(LATE_DIR)/$(1).log 2>&1 || (tail -30 $(LATE_DIR)/$(1).log; exit 1)
 	grep -E '^(built|cts|global_route|repaired|route|eco) (ss|ff):|sram clock|lite_clk:|ports:|detailed route|eco:' $(LATE_DIR)/$(1).log || true
 endef
-$(eval $(call late_stage,cts,$(LATE_DIR)/repair_place.odb,flow/settings/cts.tcl))
+$(eval $(call late_stage,cts,$(LATE_DIR)/repair_place.odb,flow/settings/cts.tcl flow/scan.tcl flow/settings/scan_stitch.tcl))
 $(eval $(call late_stage,route,$(LATE_DIR)/cts.odb,flow/settings/cts.tcl flow/settings/route.tcl))
 $(eval $(call late_stage,eco,$(LATE_DIR)/$(ECO_FROM).odb,flow/settings/cts.tcl flow/settings/route.tcl flow/settings/eco.tcl))
 
