@@ -45,3 +45,25 @@ $(LATE_DIR)/layout.png: flow/layout_image.tcl $(LATE_DIR)/final.odb
 # timing and limits of the result, between layouts
 signoff-quick: $(LATE_DIR)/final.odb
 	signoff run signoff/vfe.toml --only slack,electrical --out $(BUILD)/signoff-quick
+
+# clock-tree figures and hold cells of the final layout, one corner a session;
+# CLOCK_POWER is the sign-off power check's per-instance table
+CLOCK_REPORT_DIR ?= $(BUILD)/clock_report
+CLOCK_POWER ?= $(BUILD)/signoff/vfe/power/instances.tsv
+CLOCK_REPORT_RUN = laypnr -threads 4 -no_splash -exit
+.PHONY: clock-report
+clock-report:
+	@test -f $(LATE_DIR)/final.odb || { echo "FAIL clock_report: no layout $(LATE_DIR)/final.odb"; exit 1; }
+	@mkdir -p $(CLOCK_REPORT_DIR)
+	@for corner in ss ff; do \
+	  PNR_DIR=$(CLOCK_REPORT_DIR) CLOCK_CORNER=$$corner CLOCK_LAYOUT=$(LATE_DIR)/final.odb \
+	  CLOCK_SPEF=$(VIEW_DIR)/vfe_top_$$corner.spef CLOCK_POWER=$(CLOCK_POWER) \
+	    $(CLOCK_REPORT_RUN) scripts/clock_report.tcl > $(CLOCK_REPORT_DIR)/$$corner.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] || grep -q '^FAIL' $(CLOCK_REPORT_DIR)/$$corner.log; then \
+	    grep '^FAIL' $(CLOCK_REPORT_DIR)/$$corner.log || tail -20 $(CLOCK_REPORT_DIR)/$$corner.log; \
+	    echo "FAIL clock_report: $$corner session exit $$status, see $(CLOCK_REPORT_DIR)/$$corner.log"; exit 1; \
+	  fi; \
+	done
+	@grep -h -E '^(clock_report|hold_end) ' $(CLOCK_REPORT_DIR)/ss.log $(CLOCK_REPORT_DIR)/ff.log > $(CLOCK_REPORT_DIR)/clock_report.txt
+	@cat $(CLOCK_REPORT_DIR)/clock_report.txt
