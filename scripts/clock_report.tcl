@@ -355,6 +355,12 @@ foreach group $group_names {
   report hold.$group.ends [llength $ends_in($group)]
 }
 
+set macros {}
+foreach key $ends_in(sram) {
+  if {[regexp {\.u_([a-z0-9]+)\.u_macro/} $key -> short]} { dict incr macros $short }
+}
+foreach short [lsort [dict keys $macros]] { report hold.sram.ends.$short [dict get $macros $short] }
+
 # units of the ends left in other
 set units {}
 foreach key $ends_in(other) {
