@@ -751,25 +751,256 @@ of the sustained-load testbench run.
 Clock tree
 ==========
 
-One tree on ``clk`` starts at the north edge, with its trunk on M5 and M6 under
-a double-width, double-spacing rule. The clock gates are nodes of the tree.
-Skew across the lane array is held near 30 ps, and the port registers are kept
-near the tree's mean insertion delay, from which the port budgets are counted.
+One tree on ``clk`` starts at the north edge, with its trunk on M5 and M6
+under a rule of single width and double spacing. The clock gates are nodes of
+the tree, and the tree builder is given a skew target of 30 ps
+(``max_skew`` in ``flow/settings/cts.tcl``). ``scan_en`` is not a clock but
+reaches all clock gates and SRAM wrappers, and it gets a buffer tree of its
+own.
+
+Insertion and skew
+------------------
+
+The port budgets are counted from the mean clock arrival at the registers, so
+the insertion delay is not taken from them and has no bound of its own in the
+block. What matters is the spread about that mean. An input port has a minimum
+input delay of 0 at the mean arrival, and its path to the first register is
+short. A port register whose clock comes later than the mean
+therefore needs hold cells, and one that comes earlier gives up setup.
+
+The lane array runs the accumulate loop, the path that fixes the stage length,
+which has about 0.8 ns for logic and wires (see Timing budget). The broadcast
+and lane-control clones drive lanes across the array, so skew across it is
+taken from that 0.8 ns. It must stay within the tree's 30 ps target, which
+leaves about 0.77 ns.
+
+A scan hop has no logic between the QN of one flop and the SI of the next.
+At FF its hold slack is the clock-to-QN (at least 27 ps) less the SI hold time,
+which is negative in the kit's Liberty, and the 8 ps uncertainty, less the late
+arrival of the capture clock over the early arrival of the launch clock. Two
+flops on the same clock leaf (the net that drives their clock pins) share
+nearly all of their clock path, and the shared part is credited back. Two
+flops on different leaves can differ by up to the whole spread of the tree,
+with the derates on top, and a difference beyond about 20 ps needs a hold cell.
+The chains are stitched by location before the tree is built, so they do not
+follow the leaves.
+
+SRAM clock pins
+---------------
 
 The SRAM inputs need about 63 ps of hold at FF, which is 50 ps of typical-only
 hold plus the 10% derate and the 8 ps uncertainty. A flop's clock-to-QN at FF
-is 27 to 37 ps, so about 1,200 SRAM inputs would each need a hold cell. The SRAM
-clock pins are therefore sinks of the tree placed about 50 ps ahead of the
-registers that drive them, which gives at least 27 + 50 - 63 = 14 ps of hold.
-The SRAM inputs lose those 50 ps of setup and the SRAM outputs gain them. Hold
+is 27 to 37 ps, so about 1,200 SRAM inputs would each need a hold cell if the
+SRAM clock pin were level with the registers. The SRAM clock pins are
+therefore sinks of the tree placed ahead of the registers that drive them.
+With a lead L at FF, the fastest flop gives L + 27 - 63 ps of hold, so L must
+be at least 36 ps. The flow aims at 50 ps at FF and accepts 8 ps either way
+(``sram_lead`` and ``sram_lead_tolerance``), which gives 6 to 22 ps of hold
+with the fastest flop.
+
+The SRAM inputs lose the lead on setup and the SRAM outputs gain it. The lead
+is made of cell and wire delay, so at SS it is 1.5 to 1.8 times its value at
+FF. With 90 ps of lead at SS, a register into an SRAM input keeps about
+0.70 ns for logic and wire instead of the 0.74 ns of the Timing budget. Hold
 cells that remain count in the utilization.
 
-The ``lite_clk`` tree is small and is balanced to the mean arrival of the core
-tree, so that paths between the domains see no more skew than paths within
-the core.
+lite_clk
+--------
 
-``scan_en`` is not a clock but reaches all clock gates and SRAM wrappers, and
-it gets a buffer tree of its own.
+``lite_clk`` is ``clk`` divided by two outside the block and phase-aligned
+with it at the ports. Paths between the domains are timed over one core
+period for setup and at the shared edge for hold, so the gap between the mean
+arrivals of the two trees adds to their skew in full. The ``lite_clk`` tree is
+small, and its root is delayed to the mean arrival of the ``clk`` tree at SS
+by BUFx2 delay buffers, one at a time, until the gap is less than half the
+last buffer's step. In signoff-3 seven buffers took ``lite_clk`` from 131.0 ps
+ahead to 3.9 ps behind, about 19 ps a buffer, so the gap must be within about
+10 ps at SS.
+
+Figures
+-------
+
+The report of ``make clock-report`` gives these figures for the final layout,
+one corner a session. Arrivals are the rising edge at the register clock pins,
+midway between the early and the late arrival, in ps. The SRAM lead is the
+mean arrival at the registers that drive the SRAM's inputs (up to eight gates
+back, repeaters and hold cells not counted) less the arrival at the SRAM clock
+pin. The measured figures are those of run signoff-3 (commit 77aa2ee).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 20 20
+
+   * - Figure
+     - Required
+     - signoff-3, SS
+     - signoff-3, FF
+   * - ``clk`` insertion, min, mean, max
+     - no bound, the mean is the port budgets' reference
+     - 228.9, 245.7, 269.6
+     - 134.4, 150.1, 167.6
+   * - ``clk`` spread (max less min)
+     - 30, the tree's target
+     - 40.7
+     - 33.2
+   * - ``lite_clk`` insertion, min, mean, max
+     - no bound
+     - 256.5, 258.9, 265.2
+     - 143.9, 146.1, 149.6
+   * - ``lite_clk`` mean less ``clk`` mean
+     - within 10 at SS
+     - +13.1
+     - -4.0
+   * - Lane array skew
+     - at most 30
+     - 26.1
+     - 25.8
+   * - Lead of H0
+     - 42 to 58 at FF, at least 36
+     - 88.7
+     - 52.3
+   * - Lead of H1
+     - 42 to 58 at FF, at least 36
+     - 86.6
+     - 53.6
+   * - Lead of AL
+     - 42 to 58 at FF, at least 36
+     - 88.6
+     - 58.2
+   * - Lead of WA
+     - 42 to 58 at FF, at least 36
+     - 89.9
+     - 54.9
+   * - Lead of WB
+     - 42 to 58 at FF, at least 36
+     - 75.8
+     - 41.5
+   * - Lead of F0
+     - 42 to 58 at FF, at least 36
+     - 57.1
+     - 35.5
+   * - Lead of F1
+     - 42 to 58 at FF, at least 36
+     - 57.4
+     - 37.1
+   * - Lead of F2
+     - 42 to 58 at FF, at least 36
+     - 60.1
+     - 34.1
+   * - Lead of F3
+     - 42 to 58 at FF, at least 36
+     - 83.8
+     - 49.0
+
+In signoff-3 the spread of ``clk`` at the registers is wider than the tree's
+30 ps target at both corners, so the target does not bound it. The lane array
+skew holds. ``lite_clk`` ends 13.1 ps late at SS after routing, although the
+delay buffers left it 3.9 ps late. F0, F1 and F2 end below
+the 36 ps that hold needs, and they are the only SRAMs whose inputs carry
+hold cells.
+
+Clock cells and power
+---------------------
+
+The clock network is every buffer, inverter and clock gate reached from the
+``clk`` and ``lite_clk`` ports. Its power is summed from the sign-off power
+check's per-instance table at TT on the sustained workload. It contains the
+switching power of the clock nets, which is charged to the cell that drives
+each net and so includes the flops' clock-pin capacitance. The power that a
+flop spends internally on its clock is part of the flop's own figure and is
+not split out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (signoff-3)
+     - ``clk``
+     - ``lite_clk``
+   * - Tree buffers
+     - 593
+     - 30
+   * - SRAM clock buffers
+     - 9
+     - 0
+   * - Delay buffers at the root
+     - 0
+     - 7
+   * - Clock gates
+     - 104
+     - 14
+   * - Leaves
+     - 451
+     - 18
+
+The network takes 3.493 mW: 3.223 mW in the tree buffers, 0.144 mW in the
+SRAM clock buffers, 0.118 mW in the clock gates and 0.007 mW in the delay
+buffers. That equals the sign-off power check's own clock figure. It is 7.70%
+of the 45.34 mW in the table, which holds the SRAMs at their Liberty power.
+The sign-off total of 66.3 mW adds the 21 mW of assumed SRAM power of the
+memories table, and against it the clock network is 5.3%.
+
+Hold cells
+----------
+
+Every cell that hold repair inserted (the HB delay cells and the buffers named
+``hold``) is followed forward through chains of such cells to the pins it
+drives, and each pin to the end of its worst hold path at FF. A cell is
+counted in the first group, in the order of the table, among the ends it
+serves. Port registers are registers whose worst hold path starts at an input
+port, so the crossing's first stage and the control registers' write data
+fall in that group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 18 30
+
+   * - Group (signoff-3)
+     - Cells
+     - Area (um2)
+     - Ends
+   * - Scan inputs
+     - 3,754
+     - 228.9
+     - 3,545
+   * - SRAM inputs
+     - 178
+     - 10.9
+     - 178 (F0 103, F1 51, F2 24)
+   * - Port registers
+     - 1,014
+     - 76.3
+     - 420
+   * - Lane array
+     - 52
+     - 3.4
+     - 39
+   * - Crossing stages
+     - 0
+     - 0
+     - 0
+   * - Control registers
+     - 0
+     - 0
+     - 0
+   * - Other
+     - 620
+     - 38.1
+     - 1,071 (982 in ``u_requant``, 61 in ``u_input``)
+   * - All
+     - 5,618
+     - 357.6
+     - 5,253
+
+Of the 5,618 cells, 5,594 are delay cells and 24 are buffers. Of the 3,545
+scan ends, 8 are the first flops of chains fed from ``scan_in``, and every one
+of the other 3,537 is launched from a flop on another clock leaf. No scan hop
+within one leaf has a hold cell. Of the 9,733 hops from flop to flop, 6,206
+cross leaves. Without their cells, the worst scan and port ends would miss
+hold at FF by about 37 ps and the worst SRAM, lane and other ends by 1 to
+9 ps. The worst ends in ``u_requant`` are shadow-bank registers loaded from the
+lane accumulators, and most of those in ``u_input`` are the registers that
+copy the pitches and shifts from the control registers.
 
 
 Timing budget
