@@ -23,16 +23,23 @@ $(eval $(call late_stage,cts,$(LATE_DIR)/repair_place.odb,flow/settings/cts.tcl 
 $(eval $(call late_stage,route,$(LATE_DIR)/cts.odb,flow/settings/cts.tcl flow/settings/route.tcl))
 $(eval $(call late_stage,eco,$(LATE_DIR)/$(ECO_FROM).odb,flow/settings/cts.tcl flow/settings/route.tcl flow/settings/eco.tcl))
 
+# laypnr starts each LEF, SDC and Liberty view with a line that names it and
+# its version. The line is dropped, because these views are committed and
+# must equal the built ones.
+drop_stamp = sed -i '1{/generated-by: laypnr /d}' $(1)
+
 # final database, netlist, DEF, SPEF, SDC, LEF abstract, pin order and GDS
 finish: $(LATE_DIR)/final.odb
 $(LATE_DIR)/final.odb: flow/finish.tcl flow/merge_gds.py flow/settings/finish.tcl $(LATE_COMMON) $(LATE_DIR)/$(FINAL_STAGE).odb
 	PNR_DIR=$(LATE_DIR) FINAL_STAGE=$(FINAL_STAGE) $(PNR_RUN) flow/finish.tcl > $(LATE_DIR)/finish.log 2>&1 || (tail -30 $(LATE_DIR)/finish.log; exit 1)
+	$(call drop_stamp,$(VIEW_DIR)/vfe_top.lef $(VIEW_DIR)/vfe_top.sdc)
 	grep -E '^final (ss|ff):' $(LATE_DIR)/finish.log
 
 # Liberty views, one corner a session
 views: $(VIEW_DIR)/vfe_top_ss.lib $(VIEW_DIR)/vfe_top_ff.lib
 $(VIEW_DIR)/vfe_top_%.lib: flow/views.tcl $(LATE_DIR)/final.odb $(SDC_FUNC)
 	PNR_DIR=$(LATE_DIR) VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl > $(LATE_DIR)/views_$*.log 2>&1 || (tail -30 $(LATE_DIR)/views_$*.log; exit 1)
+	$(call drop_stamp,$@)
 
 # picture of the routed block
 layout-image: $(LATE_DIR)/layout.png
