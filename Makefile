@@ -93,7 +93,7 @@ ci-flow:
 	$(MAKE) equivalence
 
 # documents parse without warnings
-DOCS := $(wildcard doc/*.rst runs/*.rst tools/README.rst)
+DOCS := $(wildcard doc/*.rst runs/*.rst tools/README.rst views/README.rst)
 .PHONY: docs ci signoff
 docs:
 	for file in $(DOCS); do python3 -m docutils --halt=warning $$file /dev/null || exit 1; done
@@ -116,3 +116,13 @@ signoff:
 	$(MAKE) checks CHECKS_BASE=$(LATE_DIR)/final || status=1; \
 	signoff run signoff/vfe.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
+
+# copies the small hand-off views that integration reads into views/, where
+# they are committed
+COMMITTED_VIEWS := vfe_top.pins vfe_top.lef vfe_top_ss.lib vfe_top_ff.lib vfe_top.sdc vfe_top_model.sdc
+.PHONY: committed-views
+committed-views:
+	@for file in $(COMMITTED_VIEWS); do \
+	  test -s $(VIEW_DIR)/$$file || { echo "FAIL views: $(VIEW_DIR)/$$file is missing or empty"; exit 1; }; \
+	done
+	cp $(addprefix $(VIEW_DIR)/,$(COMMITTED_VIEWS)) views/

@@ -14,6 +14,23 @@ sdc = ["constraints/vfe_func.sdc"]
 name = "shift"
 sdc = ["constraints/vfe_shift.sdc"]
 
+# views committed for integration by make committed-views
+[[rebuilt]]
+committed = "views/*.pins"
+built = "build/late/views/*.pins"
+
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/late/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/late/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "build/late/views/*.sdc"
+
 # project models of the kit macros: a write replaces the word
 [[macro]]
 name = "fakeram7_256x34"

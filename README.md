@@ -91,7 +91,13 @@ minutes on a clean checkout.
 rebuilds the block from a clean checkout to GDS, writes the hand-off views
 (GDS, final netlist, DEF, LEF abstract, Liberty for SS and FF, SPEF, SDC and
 the pin order, in `build/late/views/`), runs the project's own checks on the
-final layout and then the whole sign-off run.
+final layout and then the whole sign-off run. The pin order, the LEF abstract,
+the Liberty views and the SDC are also committed in `views/`, and the sign-off
+run holds them equal to the built ones. After a layout that changes them,
+
+    make committed-views
+
+copies the built ones there to be committed.
 
 The project needs the installed `signoff` command, which is its sign-off
 (only SIGNOFF PASS is signed off), the synthesis, layout, simulation and
@@ -112,5 +118,6 @@ committed.
 | `tools/` | everything that names the four tools: make includes and the synthesis script |
 | `scripts/`, `tests/` | the project's own checks and their benches |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
+| `views/` | the committed hand-off views: pin order, LEF abstract, Liberty at SS and FF, SDC |
 | `doc/` | specification, interface, point schedule, design review and verification |
 | `runs/` | the table of runs, a record of each run that decided something, pictures |
