@@ -105,6 +105,7 @@ ci:
 	$(MAKE) ci-flow
 	$(MAKE) check-xstate
 	$(MAKE) test-checks CHECKS_BASE=$(PNR_DIR)/scan_stitch
+	$(MAKE) test-bench-figures
 	$(MAKE) docs
 
 # the whole block from a clean checkout to GDS, the sign-off run and the own
@@ -126,3 +127,12 @@ committed-views:
 	  test -s $(VIEW_DIR)/$$file || { echo "FAIL views: $(VIEW_DIR)/$$file is missing or empty"; exit 1; }; \
 	done
 	cp $(addprefix $(VIEW_DIR)/,$(COMMITTED_VIEWS)) views/
+
+# figures of the workload run on the RTL and on both netlists of a sign-off run
+SIGNOFF_RUN ?= $(BUILD)/signoff/vfe
+.PHONY: bench-figures test-bench-figures
+bench-figures:
+	python3 scripts/bench_figures.py $(SIGNOFF_RUN)
+
+test-bench-figures:
+	bash scripts/test_bench_figures.sh $(BUILD)/checks/bench-figures

@@ -85,6 +85,34 @@ netlist simulations         all nine runs on the synthesized and the
                             and from all ones
 ==========================  ======================================
 
+Netlist simulations
+-------------------
+
+The sign-off run's gatesim check runs the nine runs on the synthesized and on
+the final netlist, each from three random starting states and from all ones.
+The netlists are simulated with functional cell models at zero delay, and no
+SDF is annotated, so no cell or wire delay and no setup or hold check of a cell
+is simulated. The SRAMs are the project's models in ``sim/``, which have no
+timing, and the kit's only SRAM timing views are typical. Timing at gate level
+therefore rests on static timing alone.
+
+``make bench-figures`` reads the figures of the ``workload`` run from the logs
+of a sign-off run (``SIGNOFF_RUN``, by default ``build/signoff/vfe``) and
+prints them side by side. It fails if a log, a figure or the run's
+``BENCH PASS`` is missing, if the four starts of a netlist disagree, or if a
+netlist differs from the RTL. ``make test-bench-figures`` feeds it damaged logs
+in CI. On run signoff-3 (commit 77aa2ee) it printed:
+
+==========================  =====  ===========  =======
+Figure                      RTL    Synthesized  Final
+==========================  =====  ===========  =======
+lanes                       32     32           32
+cycles per point            80     80           80
+latency, min                106    106          106
+latency, max                106    106          106
+crossing latency            2      2            2
+==========================  =====  ===========  =======
+
 Mutants that survive
 --------------------
 

@@ -97,7 +97,13 @@ run holds them equal to the built ones. After a layout that changes them,
 
     make committed-views
 
-copies the built ones there to be committed.
+copies the built ones there to be committed. After a whole sign-off run,
+
+    make bench-figures
+
+prints the lanes, cycles per point, point latency and crossing latency that the
+sustained-load run of the testbench gave on the RTL and on the synthesized and
+final netlists.
 
 The project needs the installed `signoff` command, which is its sign-off
 (only SIGNOFF PASS is signed off), the synthesis, layout, simulation and
