@@ -136,3 +136,11 @@ bench-figures:
 
 test-bench-figures:
 	bash scripts/test_bench_figures.sh $(BUILD)/checks/bench-figures
+
+# port timing and clock insertion of the committed Liberty views, with the
+# mean insertion from the flow's final report of the same layout
+.PHONY: view-figures
+view-figures:
+	for corner in ss ff; do \
+	  python3 scripts/view_figures.py views/vfe_top_$$corner.lib --insertion $(LATE_DIR)/finish.log || exit 1; \
+	done
