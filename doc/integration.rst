@@ -1,0 +1,677 @@
+=========================
+Euphrates-VFE integration
+=========================
+
+Euphrates-VFE is delivered as one flat ASAP7 hard block of 213.03 x 142.02 um.
+Its signal pins lie on all four die edges, on M5 at the north and south edges
+and on M4 at the west and east edges. Signals are routed on M2 to M7, and the
+supply straps use M8 and M9. The LEF abstract blocks M1 to M9 over the whole
+outline, so no SoC wire can cross the block on those layers.
+
+The protocols behind the ports are specified in *Euphrates-VFE interface* and
+the function in *Euphrates-VFE specification*. Every figure below comes from
+the signed-off layout, run signoff-3 (commit 77aa2ee), unless its table names
+another source.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 30 30
+
+   * - Clock
+     - Period
+     - Domain
+     - Pin
+   * - ``clk``
+     - 0.9375 ns (1.0667 GHz)
+     - Core and crossing
+     - North edge, x = 110.652 um
+   * - ``lite_clk``
+     - 1.875 ns (533.3 MHz)
+     - Control registers
+     - North edge, x = 110.700 um
+
+``lite_clk`` is ``clk`` divided by two outside the block. Its rising edges must
+coincide at the block's pins with every other rising edge of ``clk``, because
+the paths between the two domains are timed as synchronous with one core
+period and have no synchronizer. Both clocks must therefore come from one
+source with matched delays to the two pins. In scan shift both run at 10 ns
+with their rising edges aligned.
+
+Insertion delay
+---------------
+
+Each clock has its own tree inside the block, and the root of the
+``lite_clk`` tree is delayed so that its mean insertion matches that of
+``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 34 40
+
+   * - Corner
+     - Clock
+     - Mean insertion at the registers (ps)
+     - Clock tree path of the Liberty view, min to max (ps)
+   * - SS
+     - ``clk``
+     - 245.7
+     - 141.9 to 260.3
+   * - SS
+     - ``lite_clk``
+     - 258.9
+     - 249.9 to 273.0
+   * - FF
+     - ``clk``
+     - 150.1
+     - 89.8 to 166.4
+   * - FF
+     - ``lite_clk``
+     - 146.1
+     - 142.6 to 154.7
+
+The mean insertion is that of the flow's final report on the signoff-3 layout.
+The clock tree paths are the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of the committed Liberty views at a transition of
+20 ps on the clock pin, and they span every clock pin of the tree. ``make
+view-figures`` prints both from the committed views and the flow log.
+
+The port budgets count from the mean insertion. The SoC must balance its tree
+so that its flops at each interface are clocked at the same time as the
+block's registers. The edge at the block's clock pins must therefore lead the
+edge at those SoC flops by the mean insertion of the corner. Any skew between
+the SoC's flops and the block's mean arrival comes out of the SoC's share of
+each port path. The SoC drives both clock pins with aligned edges and balances
+them to the same arrival, because the block already aligns ``lite_clk`` with
+``clk`` inside.
+
+
+Resets
+======
+
+Both resets are synchronous and active low, and each is sampled at the rising
+edges of its own clock. Each domain can be reset alone, and the two resets may
+be asserted and released in any order. A reset input has half its clock period
+outside the block. The ready and valid flops of a domain's ports take the
+reset pin itself and close at the first edge that samples it low. The rest of
+the domain resets from a registered copy one cycle later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 10 28 40
+
+   * - Reset
+     - Clock
+     - Budget (ns)
+     - Outputs held low while in reset
+     - Effect
+   * - ``rst_n``
+     - ``clk``
+     - 0.4388
+     - ``pt_tready``, ``vox_tvalid``
+     - Clears the core, the counters and the status. An open tile and any
+       drain in progress are lost, and the SRAMs keep their contents. After
+       the release the hash table is cleared, and ``pt_tready`` can first be
+       high 256 to 260 cycles later. The control registers keep their values.
+   * - ``lite_rst_n``
+     - ``lite_clk``
+     - 0.9075
+     - ``csr_awready``, ``csr_wready``, ``csr_bvalid``, ``csr_arready``,
+       ``csr_rvalid``
+     - Returns the control registers to their reset values, which clears
+       ``enable``. Outstanding AXI4-Lite transactions get no response, so the
+       master must be reset together with ``lite_rst_n``. An open tile
+       finishes and drains.
+
+The exact cycles, from the first edge that samples a reset low to the first
+edge that samples it high, are given in *Euphrates-VFE interface*, section
+Resets. The crossing bus has no reset and passes data through both.
+
+
+Ports
+=====
+
+Every input goes straight into a flop and every output comes straight from a
+flop, except ``vox_tready``, ``csr_bready`` and ``csr_rready``. These three
+drive the load enable of their output register slice in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 35 10 10 15 15
+
+   * - Interface
+     - Ports
+     - Edge
+     - Clock
+     - Outside (ns)
+     - Budget (ns)
+   * - Point stream
+     - ``pt_tdata[63:0]``, ``pt_tuser``, ``pt_tlast``, ``pt_tvalid`` in,
+       ``pt_tready`` out
+     - North
+     - ``clk``
+     - 0.420
+     - 0.4875
+   * - Voxel stream
+     - ``vox_tdata[127:0]``, ``vox_tuser[1:0]``, ``vox_tlast``,
+       ``vox_tvalid`` out, ``vox_tready`` in
+     - South
+     - ``clk``
+     - 0.470
+     - 0.4375
+   * - Control registers
+     - ``csr_*``, AXI4-Lite with 12-bit addresses and 32-bit data
+     - North
+     - ``lite_clk``
+     - 0.750
+     - 1.095
+   * - Crossing
+     - ``isp_in[287:0]`` in, ``isp_out[287:0]`` out
+     - West, east
+     - ``clk``
+     - 0.515
+     - 0.3925
+   * - Resets
+     - ``rst_n``, ``lite_rst_n``
+     - North
+     - Own
+     - Half a period
+     - 0.4388, 0.9075
+   * - Scan
+     - ``scan_en``, ``scan_in[16:0]`` in, ``scan_out[16:0]`` out
+     - North
+     - Both
+     - 4.0 in shift
+     - 5.970 in shift
+
+The budget is the time that a port path has inside the block. The time outside
+belongs to the neighbour, counted from the balanced edge at its flops. For an
+input it covers the neighbour's clock-to-output, logic and wire up to the pin,
+and for an output the wire and logic from the pin to the neighbour's flop with
+its setup. The budget already allows for the 30 ps setup uncertainty. The
+minimum external delay is 0 on every port. Inputs are timed as driven by
+``BUFx4_ASAP7_75t_L`` and outputs as loaded with 10 fF, so a weaker driver or
+a heavier load comes out of the neighbour's share.
+
+What each neighbour must meet
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Neighbour
+     - Requirement
+   * - Point sorter
+     - Drives ``pt_*`` to the pins within 420 ps of its clock edge, and
+       takes ``pt_tready`` into a flop within 420 ps of the pin. Within a tile
+       the block takes one beat every 80 cycles, so the sorter should hold
+       ``pt_tvalid`` high while it has points.
+   * - Convolution engine
+     - Takes ``vox_*`` into flops within 470 ps of the pins, and drives
+       ``vox_tready`` to the pin within 470 ps of its clock edge, because the
+       block loads its output slice with it in the same cycle. It starts a
+       new tile at every header beat, since a core reset can cut a drain
+       short without ``vox_tlast``.
+   * - AXI4-Lite master
+     - Meets 750 ps on ``lite_clk`` in both directions. It is reset together
+       with ``lite_rst_n``.
+   * - ISP and NPU
+     - The crossing takes exactly two cycles. ``isp_out`` in cycle t + 2
+       equals ``isp_in`` in cycle t for all 288 bits, with no valid, no reset
+       and no other logic. The first stage lies within 10 um of the west edge
+       and the second within 10 um of the east edge. The ISP drives
+       ``isp_in`` and the NPU takes ``isp_out`` within 515 ps each. While
+       the chains shift, ``isp_out`` carries scan data.
+
+Hold at the ports
+-----------------
+
+The table gives the hold side of each interface at FF from the committed
+Liberty view of run signoff-3, at transitions of 20 ps and a load of 10 fF.
+For an input it is the largest hold requirement after the edge at the block's
+clock pin, and for an output the earliest change after that edge. The margin
+assumes that the SoC's flop is clocked at the block's mean insertion at FF
+(see Insertion delay). For an input it is the mean insertion less the
+requirement, which is how much skew the SoC's flop may have when it launches
+with no delay. For an output it is the earliest change less the mean
+insertion, which must cover the hold time of the SoC's flop and its skew.
+``make view-figures`` prints these figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 14 30 24
+
+   * - Ports
+     - Direction
+     - Clock
+     - Hold requirement or earliest change (ps)
+     - Margin at FF (ps)
+   * - ``pt_*``
+     - in
+     - ``clk``
+     - 113.9
+     - 36.2
+   * - ``pt_tready``
+     - out
+     - ``clk``
+     - 259.0
+     - 108.9
+   * - ``vox_tready``
+     - in
+     - ``clk``
+     - 87.4
+     - 62.7
+   * - ``vox_*``
+     - out
+     - ``clk``
+     - 184.1
+     - 34.0
+   * - ``csr_*``
+     - in
+     - ``lite_clk``
+     - 119.6
+     - 26.5
+   * - ``csr_*``
+     - out
+     - ``lite_clk``
+     - 201.4
+     - 55.3
+   * - ``isp_in``
+     - in
+     - ``clk``
+     - 111.8
+     - 38.3
+   * - ``isp_out``
+     - out
+     - ``clk``
+     - 186.6
+     - 36.5
+   * - ``rst_n``
+     - in
+     - ``clk``
+     - 90.4
+     - 59.7
+   * - ``lite_rst_n``
+     - in
+     - ``lite_clk``
+     - 106.8
+     - 39.3
+   * - ``scan_in[15:0]``
+     - in
+     - ``clk``
+     - 126.8
+     - 23.3
+   * - ``scan_in[16]``
+     - in
+     - ``lite_clk``
+     - 110.4
+     - 35.7
+   * - ``scan_out[15:0]``
+     - out
+     - ``clk``
+     - 184.1
+     - 34.0
+   * - ``scan_out[16]``
+     - out
+     - ``lite_clk``
+     - 197.8
+     - 51.7
+
+The setup side of every port is held to its budget by the sign-off run at SS.
+
+
+Pin order
+=========
+
+The flow places each group of pins within a stretch of its edge, set in
+``flow/settings/floorplan.tcl``, and writes the position of every pin into the
+pin-order view. Its committed copy is ``views/vfe_top.pins``, with one line a
+pin giving the edge, the pin's index on the edge, the port, the layer and the
+pin's centre in um. The centre is measured from the die's west end on the
+north and south edges and from its south end on the west and east edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 48 8 8 26
+
+   * - Edge
+     - Ports, in order
+     - Pins
+     - Layer
+     - Span (um)
+   * - North
+     - ``pt_tdata[0]`` to ``pt_tdata[63]``, ``pt_tuser``, ``pt_tlast``,
+       ``pt_tvalid``, ``pt_tready``
+     - 68
+     - M5
+     - 60.684 to 63.900
+   * - North
+     - ``rst_n``, ``clk``, ``lite_clk``, ``lite_rst_n``
+     - 4
+     - M5
+     - 110.604 to 110.748
+   * - North
+     - ``scan_en``, ``scan_in[0]`` to ``scan_in[16]``, ``scan_out[0]`` to
+       ``scan_out[16]``
+     - 35
+     - M5
+     - 129.180 to 130.812
+   * - North
+     - ``csr_*`` by channel: AW, W, B, AR, R, each with its payload first,
+       then valid, then ready
+     - 106
+     - M5
+     - 140.604 to 145.644
+   * - South
+     - ``vox_tdata[0]`` to ``vox_tdata[127]``, ``vox_tuser[0]``,
+       ``vox_tuser[1]``, ``vox_tlast``, ``vox_tvalid``, ``vox_tready``
+     - 133
+     - M5
+     - 141.084 to 147.420
+   * - West
+     - ``isp_in[0]`` to ``isp_in[287]``
+     - 288
+     - M4
+     - 3.132 to 16.908
+   * - East
+     - ``isp_out[0]`` to ``isp_out[287]``
+     - 288
+     - M4
+     - 3.132 to 16.908
+
+Within a group the pins stand on adjacent tracks 0.048 um apart. Each pin is
+0.024 um wide and reaches 0.084 um into the die from its edge. Buses run in
+ascending bit order from the west end of the north and south edges and from
+the south end of the west and east edges. Each ``isp_out`` bit is level with
+its ``isp_in`` bit, and both lie within the 22 um crossing band along the south
+edge.
+
+
+Power
+=====
+
+The block's supply pins are its M9 straps, and the SoC's grid must land on
+them from above. M8 straps under them run across the whole core, over the
+SRAMs too, and carry current sideways between the M9 straps. Positions are
+strap centres in die coordinates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 13 10 14 33 10 12
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of a net (um)
+     - First strap
+     - Straps a net
+     - Extent
+   * - M9
+     - North-south
+     - 1.6
+     - 5.4
+     - VSS at x = 2.97 um, VDD at x = 5.67 um
+     - 39
+     - Core height
+   * - M8
+     - East-west
+     - 0.144
+     - 0.81
+     - VSS at y = 1.215 um, VDD at y = 1.485 um
+     - 173
+     - Core width
+
+The M9 straps of the two nets alternate 2.7 um apart. The M8 straps lie in the
+gaps between the 0.27 um cell rows, in two of every three gaps, and the third
+gap is left free for M6 wires over the SRAMs.
+
+Run signoff-3 computed the static IR drop at TT (0.7 V) with the power of the
+sustained-load workload and an ideal supply at the bump points of ``[power]``
+in ``signoff/vfe.toml``. That model takes the SoC's bumps as a grid of about
+50 um for each rail, 12 bumps a rail in three rows at y = 21, 71 and 121 um.
+The VDD bumps stand over x = 16.47, 70.47, 119.07 and 167.67 um and the VSS
+bumps over x = 46.17, 94.77, 143.37 and 191.97 um. Each bump is modelled as
+the points of the three M9 straps of its net under a 16 um pad.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 22 42
+
+   * - Rail
+     - Limit
+     - Drop in the block
+     - Left for the SoC grid above the block
+   * - VDD
+     - 2% (14 mV)
+     - 1.57% (11.0 mV)
+     - 0.43% (3.0 mV)
+   * - VSS
+     - 2% (14 mV)
+     - 1.46% (10.2 mV)
+     - 0.54% (3.8 mV)
+
+The drop of any SoC grid between the bumps and the block's M9 straps adds to
+the block's own drop, so that grid may take only what the table leaves at these
+currents. Bumps placed otherwise than in the model change the block's drop, and
+it must then be computed again with the SoC's bump map. The block's drop rests
+on the assumed SRAM powers.
+
+
+Scan
+====
+
+The block has full scan with 17 chains. Every flop is an ``SDFH`` scan flop,
+whose only output QN drives the next scan input, so a chain with an odd number
+of flops inverts. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The
+chains are stitched by location after placement, so their order and lengths
+follow the layout. The table gives them for the final netlist of run
+signoff-3, as traced by the project's scan shift check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 20 16 34
+
+   * - Chains
+     - Clock
+     - Flops in each
+     - Polarity
+     - Ports
+   * - 0 to 8
+     - ``clk``
+     - 599
+     - Inverting
+     - ``scan_in[8:0]``, ``scan_out[8:0]``
+   * - 9 to 15
+     - ``clk``
+     - 598
+     - Non-inverting
+     - ``scan_in[15:9]``, ``scan_out[15:9]``
+   * - 16
+     - ``lite_clk``
+     - 173
+     - Inverting
+     - ``scan_in[16]``, ``scan_out[16]``
+
+The chains hold all 9,750 flops, the crossing stages included. They exist only
+in the netlist. In the RTL ``scan_in`` is unread and ``scan_out`` is 0.
+
+The chains shift with ``scan_en`` high and both clocks at 10 ns, rising edges
+aligned. ``scan_en`` opens every clock gate and holds every SRAM disabled, so
+shifting writes no SRAM. Each scan port has 4 ns of the 10 ns period outside
+the block.
+
+The constraints have two modes. Mode ``func`` (``constraints/vfe_func.sdc``)
+holds ``scan_en`` at 0 by case analysis and mode ``shift``
+(``constraints/vfe_shift.sdc``) holds it at 1. Capture with ``scan_en`` low is
+therefore timed as functional operation. Because ``scan_en`` is a constant in
+both modes, its own changes are not timed. It reaches every clock gate and
+SRAM wrapper through a buffer tree of its own, and the tester must let it
+settle before the next clock edge. ``scan_en`` must be 0 in functional
+operation.
+
+
+Sustained rate per tile
+=======================
+
+Within a tile the block takes one point every 80 cycles, 13.3 M points/s at
+1.0667 GHz. Each tile adds a fixed overhead: the two cycles from the header to
+the first slot, the 26 cycles by which the last point's latency of 106 cycles
+exceeds its slot, and the drain. A full tile of 256 voxels drains in 1,792
+cycles from the last point's last feature write (*Euphrates-VFE
+verification*, section Results), and the next header can be taken one cycle
+after the drain ends at the latest. A tile of N points therefore takes at most
+
+::
+
+    T(N) = 2 + 80 (N - 1) + 106 + 1,792 + 1 = 80 N + 1,821 cycles
+
+The three lidars deliver 7.5 M points/s, which the block keeps up with when
+
+::
+
+    N / (T(N) x 0.9375 ns)     >= 7.5 M points/s
+    1,066.7 N                  >= 7.5 (80 N + 1,821)      in M/s
+    466.7 N                    >= 13,658
+    N                          >= 29.3
+
+The tiles must therefore hold at least 30 points on average. Because T(N) is
+linear in N, the bound holds for the mean tile size of any mix of tiles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Points a tile
+     - Cycles a tile
+     - Time (us)
+     - Rate (M points/s)
+     - Overhead share
+   * - 29
+     - 4,141
+     - 3.88
+     - 7.47
+     - 44%
+   * - 30
+     - 4,221
+     - 3.96
+     - 7.58
+     - 43%
+   * - 64
+     - 6,941
+     - 6.51
+     - 9.84
+     - 26%
+   * - 256
+     - 22,301
+     - 20.91
+     - 12.24
+     - 8.2%
+   * - 1,024
+     - 83,741
+     - 78.51
+     - 13.04
+     - 2.2%
+
+The bound takes the drain of a full tile of 256 voxels. A tile with fewer
+voxels sends fewer coordinate and feature beats and drains sooner, but the 64
+slot-map beats take 512 cycles in every tile. Back-pressure on ``vox_tready``
+lengthens the drain and lowers the rate.
+
+
+Views
+=====
+
+``make signoff`` builds every view from a clean checkout into
+``build/late/views/``. The small ones are also committed in ``views/`` by
+``make committed-views``, and the sign-off run holds each committed view equal
+to the one just built. The committed views come from the signoff-3 layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 24 26
+
+   * - View
+     - File
+     - Made by
+     - Committed
+   * - GDS
+     - ``vfe_top.gds``
+     - ``make finish``
+     - No
+   * - Final netlist
+     - ``vfe_top.v``
+     - ``make finish``
+     - No
+   * - DEF
+     - ``vfe_top.def``
+     - ``make finish``
+     - No
+   * - SPEF, SS and FF
+     - ``vfe_top_ss.spef``, ``vfe_top_ff.spef``
+     - ``make finish``
+     - No
+   * - LEF abstract
+     - ``vfe_top.lef``
+     - ``make finish``
+     - ``views/vfe_top.lef``
+   * - Pin order
+     - ``vfe_top.pins``
+     - ``make finish``
+     - ``views/vfe_top.pins``
+   * - SDC
+     - ``vfe_top.sdc``
+     - ``make finish``
+     - ``views/vfe_top.sdc``
+   * - Liberty, SS and FF
+     - ``vfe_top_ss.lib``, ``vfe_top_ff.lib``
+     - ``make views``
+     - ``views/vfe_top_ss.lib``, ``views/vfe_top_ff.lib``
+   * - Model SDC
+     - ``vfe_top_model.sdc``
+     - ``make views``
+     - ``views/vfe_top_model.sdc``
+
+The netlist leaves out the tap, filler and decap cells. The GDS holds the
+cells' layouts, but its SRAMs are empty cells, because the kit ships no SRAM
+layout. The two SPEF files hold the same wires, because the kit has one
+extraction model for both corners. The SDC gives the functional constraints as
+timed on the built trees, with the budgets counted against a reference register
+of each clock. Each Liberty view was written in a session of its own corner,
+from the model SDC, which is ``constraints/vfe_func.sdc`` without its
+``set_driving_cell`` lines, so that the port driver is not counted into the
+arcs.
+
+The kit's SRAM timing views are typical only (0.7 V, 25 C) and are used at
+every corner with a 10% derate. The timing of the paths into and out of the
+SRAMs, the power and the IR drop rest on them and on the assumed SRAM powers,
+and are estimates. The port arcs of the Liberty views pass no SRAM. The
+gate-level simulations use the project's SRAM models at zero delay, as
+described in *Euphrates-VFE verification*, section Netlist simulations.
+
+
+Known limits
+============
+
+- The SRAMs have typical-only timing views and no layout in the kit's GDS.
+  SRAM path timing, power and IR drop are estimates, and the SRAMs are black
+  boxes in DRC and LVS. The sign-off DRC deck checks 66 of the die's 330
+  windows in a run.
+- IR drop leaves 0.43% of margin on VDD at the assumed SRAM powers, and that
+  margin is all that an SoC grid above the block may take. The M8 straps break
+  rule M8.S.6 at 4,802 places, a rule that stock blocks break too and that
+  sign-off does not judge.
+- The cloning stage makes 107 copies of the broadcast and lane-control
+  registers. Equivalence of the cloned netlist is proved by the sign-off run,
+  not by the project's CI proofs, which stop at global placement.
+- Of the 5,615 hold cells of the signed-off layout, 3,545 drive a scan input
+  directly, because the chains are stitched by location, not by clock leaf.
+- A full drain takes 1,791 cycles from its header beat, not the 1,700 first
+  planned. Unaligned compact patches can lose voxels to the probe cap.
+- The model SDC sources ``/opt/signoff/sdc.tcl`` for the mean clock arrival,
+  so it can be read only where the sign-off command is installed.
+- ``scan_en`` is untimed in both modes, and no capture test or timed
+  gate-level simulation was run.

@@ -125,5 +125,5 @@ committed.
 | `scripts/`, `tests/` | the project's own checks and their benches |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `views/` | the committed hand-off views: pin order, LEF abstract, Liberty at SS and FF, SDC |
-| `doc/` | specification, interface, point schedule, design review and verification |
+| `doc/` | specification, interface, point schedule, design review, verification and integration notes |
 | `runs/` | the table of runs, a record of each run that decided something, pictures |
