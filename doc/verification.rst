@@ -63,6 +63,56 @@ periods from the edge of its handshake to the edge of its last feature write.
 
 All nine runs take about 2 s at RTL in the sign-off command's simulator.
 
+Assertions
+==========
+
+The RTL carries concurrent assertions on the SRAM port claims
+(``vfe_maxpool``, ``vfe_weight_port``), the requesters of the hash banks and
+the site list (``vfe_hash``, ``vfe_sites``), the grid of tile starts
+(``vfe_mlp``), the landing order of the drain (``vfe_drain``) and the order of
+the control-register responses (``vfe_csr``). Each is disabled while the
+synchronized reset of its clock domain is low, and also until that reset has
+been seen low at one clock edge. A flag in each module is set at that edge. The
+flags and the assertions stand between ``ifndef SYNTHESIS`` and ``endif``, so
+synthesis reads neither.
+
+Without the flag, a simulation that starts with every register at 1 checks the
+assertions at the first edge, before any reset has acted. The testbench was
+built and run in Verilator from all ones as follows, once for each of the nine
+runs::
+
+    verilator --binary --timing -j 4 --top-module vfe_tb -Wno-fatal \
+      --x-initial unique --x-assign unique -Mdir obj sim/sram_log_pkg.sv \
+      sim/sram_model.sv sim/fakeram*.sv sim/ICGx1_ASAP7_75t_L.sv RTL \
+      model/vfe_model_pkg.sv tb/vfe_bench_pkg.sv tb/vfe_tb.sv
+    obj/Vvfe_tb +verilator+rand+reset+1 +test=workload +seed=1 +period_ns=0.9375
+
+Here ``RTL`` stands for the files of ``design.json`` in their order. Zeros
+and random starts take ``+verilator+rand+reset+0`` and ``+2``.
+
+=====================================  ==========================================
+Start                                  Result
+=====================================  ==========================================
+all ones, before the flags             all nine runs stop at 469 ps, at the first
+                                       edge, on ``segments_idle_at_load`` of
+                                       ``vfe_maxpool``
+all ones, with the flags               all nine runs end BENCH PASS
+zeros and random, with the flags       all nine runs end BENCH PASS
+=====================================  ==========================================
+
+In the project's simulator, all nine runs from all ones passed both before and
+after the change. That simulator takes the reset of ``disable iff`` as the
+first edge has left it, which already disables the checks, while Verilator
+takes the value from before the edge. With ``segments_idle_at_load`` inverted
+in a copy of the RTL, the run ``workload`` from all ones fails at 8.92 us in
+both simulators, at the first load after the reset, so the flags hold the
+assertions off only until the reset.
+
+The synthesized netlist of the changed RTL is byte-identical to the one of the
+signed-off layout (``make synth``), and the equivalence checker proved the
+changed RTL equal to that netlist (``make eq-synth``). The sign-off command's
+design and bench groups passed on the change.
+
 Results
 =======
 
@@ -168,10 +218,8 @@ Weaknesses
   covered only by the scan shift check, which has zero delay and no capture
   test.
 - SRAM ports claimed twice are caught by the RTL's own assertions, not by the
-  testbench. Those assertions are already active before the first reset, and
-  one of them (in ``vfe_maxpool``) fails at time 0 when an RTL simulation
-  starts from all ones. The sign-off runs start from zeros, and its netlist
-  runs have no assertions, so no check sees this.
+  testbench. The sign-off command's netlist runs have no assertions, so there
+  such a claim shows only if it changes an output.
 - The idle pattern of ``pt_tready`` is checked only as low after an accept and
   an accept within 32 cycles. The hash clear is checked as 256 to 280 cycles,
   and the drain length only in the ``patches`` run.

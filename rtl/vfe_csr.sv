@@ -389,7 +389,18 @@ module vfe_csr (
 
   assign csr_rresp = {rresp_error_q, 1'b0};
 
+`ifndef SYNTHESIS
+  // the checks wait for the first reset, because a simulation may start in any state
+  bit reset_seen = 1'b0;
+
+  always @(posedge lite_clk) begin
+    if (lite_rst_q === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a response is never produced while the previous one waits
-  response_order : assert property (@(posedge lite_clk) disable iff (!lite_rst_q)
+  response_order : assert property (@(posedge lite_clk) disable iff (!lite_rst_q || !reset_seen)
     !(write_done && csr_bvalid) && !(read_done && csr_rvalid));
+`endif
 endmodule

@@ -485,7 +485,18 @@ module vfe_drain (
     end
   end
 
+`ifndef SYNTHESIS
+  // the checks wait for the first reset, because a simulation may start in any state
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_q === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // lanes of one entry are never written from two sources at once
-  landing_order : assert property (@(posedge clk) disable iff (!rst_q)
+  landing_order : assert property (@(posedge clk) disable iff (!rst_q || !reset_seen)
     $onehot0({header_write, f_valid_q, slow_valid_q[3]}));
+`endif
 endmodule

@@ -416,7 +416,18 @@ module vfe_hash (
     h1_rdata <= h1_rd_out;
   end
 
+`ifndef SYNTHESIS
+  // the checks wait for the first reset, because a simulation may start in any state
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_q === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // one requester a cycle on the hash banks
-  request_owner : assert property (@(posedge clk) disable iff (!rst_q)
+  request_owner : assert property (@(posedge clk) disable iff (!rst_q || !reset_seen)
     $onehot0({probe_issue, insert_issue, drain_h_ce, clearing_q}));
+`endif
 endmodule

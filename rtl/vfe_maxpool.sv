@@ -211,16 +211,27 @@ module vfe_maxpool (
 
   assign drain_f_rdata = f_rdata;
 
+`ifndef SYNTHESIS
+  // the checks wait for the first reset, because a simulation may start in any state
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // the drain reads only after the tile's last write
   for (genvar m = 0; m < 4; m++) begin : g_claim
     property feature_single_claim;
-      @(posedge clk) disable iff (!rst_n) !(pool_access && drain_f_ce[m]);
+      @(posedge clk) disable iff (!rst_n || !reset_seen) !(pool_access && drain_f_ce[m]);
     endproperty
     assert property (feature_single_claim);
   end
 
   property segments_idle_at_load;
-    @(posedge clk) disable iff (!rst_n) load_q |-> rotate_q == 3'd0;
+    @(posedge clk) disable iff (!rst_n || !reset_seen) load_q |-> rotate_q == 3'd0;
   endproperty
   assert property (segments_idle_at_load);
+`endif
 endmodule

@@ -93,12 +93,23 @@ module vfe_mlp (
     end
   end
 
+`ifndef SYNTHESIS
+  // the checks wait for the first reset, because a simulation may start in any state
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a new tile may start off the 80-cycle grid only once the pipeline is empty
   property start_on_grid;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
       pt_start && slot_q != 7'd1 |-> !head_live_q && (!tail_live_q || slot_q > 7'd26);
   endproperty
   assert property (start_on_grid);
+`endif
 
   vfe_weight_port u_weights (
     .clk(clk),

@@ -103,7 +103,18 @@ module vfe_sites (
     al_rdata <= al_rd_out;
   end
 
+`ifndef SYNTHESIS
+  // the checks wait for the first reset, because a simulation may start in any state
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_q === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // one requester a cycle on the active-site list
-  request_owner : assert property (@(posedge clk) disable iff (!rst_q)
+  request_owner : assert property (@(posedge clk) disable iff (!rst_q || !reset_seen)
     $onehot0({site_append, site_update, update_q[3], drain_al_ce}));
+`endif
 endmodule

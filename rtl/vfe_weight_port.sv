@@ -324,35 +324,46 @@ module vfe_weight_port (
   assign param_row[1] = next_unit1_q;
   assign param_row[2] = next_unit2_q;
 
+`ifndef SYNTHESIS
+  // the checks wait for the first reset, because a simulation may start in any state
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // port claims
   property wa_single_claim;
-    @(posedge clk) disable iff (!rst_n) !(wa_read_q && win_wa_ce);
+    @(posedge clk) disable iff (!rst_n || !reset_seen) !(wa_read_q && win_wa_ce);
   endproperty
   assert property (wa_single_claim);
 
   property wb_single_claim;
-    @(posedge clk) disable iff (!rst_n) !(wb_read_q.target != TO_NONE && win_wb_ce);
+    @(posedge clk) disable iff (!rst_n || !reset_seen) !(wb_read_q.target != TO_NONE && win_wb_ce);
   endproperty
   assert property (wb_single_claim);
 
   property wb_timetable_disjoint;
-    @(posedge clk) disable iff (!rst_n) !(head_read.target != TO_NONE && tail_read.target != TO_NONE);
+    @(posedge clk) disable iff (!rst_n || !reset_seen) !(head_read.target != TO_NONE && tail_read.target != TO_NONE);
   endproperty
   assert property (wb_timetable_disjoint);
 
   property wa_timetable_disjoint;
-    @(posedge clk) disable iff (!rst_n) !(wa_head && wa_tail);
+    @(posedge clk) disable iff (!rst_n || !reset_seen) !(wa_head && wa_tail);
   endproperty
   assert property (wa_timetable_disjoint);
 
   property next_unit1_single_source;
-    @(posedge clk) disable iff (!rst_n) !(spare_move_q && wb_target_d_q == TO_UNIT1);
+    @(posedge clk) disable iff (!rst_n || !reset_seen) !(spare_move_q && wb_target_d_q == TO_UNIT1);
   endproperty
   assert property (next_unit1_single_source);
 
   property window_only_when_empty;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !reset_seen)
       win_state_q == WIN_READ |-> phase_head == 7'd0 && phase_tail == 7'd0;
   endproperty
   assert property (window_only_when_empty);
+`endif
 endmodule
