@@ -11,9 +11,12 @@ SCAN_NETLIST ?= $(CHECKS_BASE).v
 VT_LAYOUT ?= $(CHECKS_BASE).def
 FANOUT_LAYOUT ?= $(CHECKS_BASE).def
 XSTATE_RTL ?= $(RTL_FILES)
+XSTATE_NETLIST ?= $(CHECKS_BASE).v
+XSTATE_SYNTH_NETLIST ?= $(BUILD)/syn/vfe_top.v
 
 SCAN_WORK ?= $(CHECKS_DIR)/scan
 XSTATE_WORK ?= $(CHECKS_DIR)/xstate
+XSTATE_NETLIST_WORK ?= $(CHECKS_DIR)/xstate-netlist
 FANOUT_WORK ?= $(CHECKS_DIR)/fanout
 
 SRAM_MODELS := sim/sram_log_pkg.sv sim/sram_model.sv sim/fakeram7_256x32.sv sim/fakeram7_256x34.sv sim/fakeram7_64x256.sv sim/fakeram_256x128.sv
@@ -24,8 +27,8 @@ CHECK_TIMEOUT := timeout 900
 CHECK_SIM_RUN = $(CHECK_TIMEOUT) poppy sim --threads 4 --build-threads 4 --timescale 1ns/1ps
 CHECK_LAYOUT_RUN = $(CHECK_TIMEOUT) laypnr -threads 4 -no_splash -exit
 
-.PHONY: checks check-scan check-xstate check-vt check-fanout test-checks
-checks: check-scan check-xstate check-vt check-fanout
+.PHONY: checks check-scan check-xstate check-xstate-netlist check-xstate-synth check-vt check-fanout test-checks
+checks: check-scan check-xstate check-xstate-netlist check-xstate-synth check-vt check-fanout
 
 # kit cell models without specify blocks, zero delay, all flops from X
 check-scan:
@@ -52,6 +55,29 @@ check-xstate:
 	  echo "FAIL xstate: exit $$status, see $(XSTATE_WORK)/sim.log"; exit 1; \
 	fi
 
+# the reset check on gates: the kit's cell models as for the scan check, every
+# flop from x, scan_en held low by the bench; the kit's model of the clock gate
+# stands in for the one in sim/, which has the same name
+define xstate_netlist
+	@test -f $(1) || { echo "FAIL xstate: no netlist $(1)"; exit 1; }
+	@mkdir -p $(2)
+	@echo "four-state reset of $(1)"
+	python3 scripts/cell_models.py $(CELL_MODEL_DIR) $(2)/cells.v
+	@$(CHECK_SIM_RUN) -nospecify --seed 1 --top xstate_tb $(SRAM_MODELS) $(2)/cells.v $(1) \
+	  tests/xstate/xstate_tb.sv > $(2)/sim.log 2>&1; \
+	status=$$?; \
+	grep -E '^xstate' $(2)/sim.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^xstate_unknown_samples 0$$' $(2)/sim.log; then \
+	  echo "FAIL xstate: $(1), exit $$status, see $(2)/sim.log"; exit 1; \
+	fi
+endef
+
+check-xstate-netlist:
+	$(call xstate_netlist,$(XSTATE_NETLIST),$(XSTATE_NETLIST_WORK))
+
+check-xstate-synth:
+	$(call xstate_netlist,$(XSTATE_SYNTH_NETLIST),$(CHECKS_DIR)/xstate-synth)
+
 check-vt:
 	python3 scripts/vt_share.py $(VT_LAYOUT)
 
@@ -68,6 +94,6 @@ check-fanout:
 
 # each check fed a damaged copy of its input must fail and name the fault
 test-checks:
-	MAKE="$(MAKE)" CHECKS_MK=$(CHECKS_MK) CHECKS_DIR=$(CHECKS_DIR) SCAN_NETLIST=$(SCAN_NETLIST) \
+	MAKE="$(MAKE)" CHECKS_MK=$(CHECKS_MK) CHECKS_DIR=$(CHECKS_DIR) SCAN_NETLIST=$(SCAN_NETLIST) XSTATE_NETLIST=$(XSTATE_NETLIST) \
 	VT_LAYOUT=$(VT_LAYOUT) FANOUT_LAYOUT=$(FANOUT_LAYOUT) RTL_FILES="$(RTL_FILES)" \
 	  bash scripts/test_checks.sh
