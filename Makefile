@@ -99,11 +99,13 @@ docs:
 	for file in $(DOCS); do python3 -m docutils --halt=warning $$file /dev/null || exit 1; done
 
 # every landing: bench, coverage and mutants, the flow through global placement with
-# its checks and proofs, the own checks' negative tests and the documents
+# its checks and proofs, the reset checks on RTL and gates, the own checks'
+# negative tests and the documents
 ci:
 	signoff run signoff/vfe.toml -j 8 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
 	$(MAKE) ci-flow
 	$(MAKE) check-xstate
+	$(MAKE) check-xstate-netlist check-xstate-synth CHECKS_BASE=$(PNR_DIR)/scan_stitch
 	$(MAKE) test-checks CHECKS_BASE=$(PNR_DIR)/scan_stitch
 	$(MAKE) test-bench-figures
 	$(MAKE) docs

@@ -111,7 +111,9 @@ assertions off only until the reset.
 The synthesized netlist of the changed RTL is byte-identical to the one of the
 signed-off layout (``make synth``), and the equivalence checker proved the
 changed RTL equal to that netlist (``make eq-synth``). The sign-off command's
-design and bench groups passed on the change.
+design, bench, coverage and mutant groups passed on the change. Coverage now
+counts the flags too, 877 of 879 lines and 373 of 377 branches, and the
+mutants caught stay at 28 of 30 and 19 of 20 in control.
 
 Results
 =======
@@ -200,7 +202,11 @@ scan shift                  a pattern through every chain of a netlist   a clock
                             from the netlist
 four-state reset            no control output of ``vfe_top`` is          a reset line
                             unknown after both resets, over 5,000        removed from the
-                            cycles of traffic, in the simulator          control registers
+                            cycles of traffic, in the simulator, on      control registers
+                            the RTL, the final netlist and the           of the RTL, the
+                            synthesized netlist                          reset cut out of
+                                                                         a held-address
+                                                                         flag in a netlist
 SLVT share                  at most 32% of standard cells                every RVT cell
                                                                          renamed SLVT
 broadcast loads             no activation-broadcast or lane-control      a clone's loads
@@ -210,6 +216,34 @@ broadcast loads             no activation-broadcast or lane-control      a clone
 
 Each check exits non-zero on a miss, a missing input or a crash. The damaged
 inputs are made by ``scripts/damage.py`` and run by ``make test-checks`` in CI.
+
+The four-state reset check runs the bench ``tests/xstate/xstate_tb.sv`` with
+one seed. ``make check-xstate`` runs it on the RTL, ``make check-xstate-netlist``
+on the netlist of ``CHECKS_BASE`` (the final netlist in ``make signoff``, the
+stitched placement in CI) and ``make check-xstate-synth`` on the synthesized
+netlist. On gates the bench takes the kit's cell models and the project's SRAM
+models, with zero delay and ``scan_en`` held at 0. Every flop starts unknown,
+so a flop without a reset stays unknown until logic defines it. The control
+outputs are ``pt_tready``, the ready or valid bit that the block drives on each
+of the five control-register channels, ``vox_tvalid``, ``vox_tlast``,
+``vox_tuser``, and the response codes while their valid is high.
+
+===============================  ===========  =================================
+Netlist                          Run time     Result
+===============================  ===========  =================================
+final (signoff-3)                1.7 s        5,038 cycles, 346 output beats,
+                                              0 unknown samples
+synthesized (signoff-3)          1.5 s        the same
+stitched placement (signoff-3)   1.3 s        the same
+===============================  ===========  =================================
+
+The negative case cuts ``lite_rst_n`` out of the data path of
+``u_csr.aw_held_q`` in a copy of the netlist, by tying the reset pins of the
+gate in front of its D input to the inactive level. On each of the three
+netlists the check then failed with ``csr_awready`` unknown from cycle 23 on,
+and ``csr_wready``, ``csr_bvalid`` and ``csr_rvalid`` unknown after it, in
+about 5 s because the bench stalls until its watchdog. CI runs this case on the
+stitched placement of its own flow.
 
 Weaknesses
 ==========
@@ -225,7 +259,9 @@ Weaknesses
   and the drain length only in the ``patches`` run.
 - The 16-bit tile counts never saturate and the 32-bit counters never wrap in
   any run. The ``random`` run has no probe or voxel drops.
-- The four-state check covers one seed of the RTL and is not run on a netlist.
+- The four-state check covers one seed and one order of traffic. On gates it
+  has zero delay, so it cannot see an unknown that only a race or a glitch
+  would make.
 - The SLVT and fanout checks find cells and registers by name patterns.
 - The ``patches`` run offers 16 x 16 patches aligned to multiples of 16 only.
   A patch that is not aligned can lose voxels to the probe cap. A quick script

@@ -4,6 +4,8 @@ import pathlib
 import re
 import sys
 
+from netlist import Netlist
+
 STATEMENT = re.compile(r"^ (\S+) (\\\S+|\S+)\s+\((.*?)\);", re.M | re.S)
 
 
@@ -99,9 +101,86 @@ def drop_line(text, line):
     return "".join(lines), line
 
 
+# the reset term cut out of the data path of one control register, which then
+# keeps its start value: the reset pins of the gates nearest to its D input,
+# seen through buffers and inverters, are tied to the reset's inactive level
+CUT_REGISTER = r"\\u_csr\.aw_held_q\$"
+CUT_RESET = "lite_rst_n"
+OUTPUT_PINS = {"Y", "QN", "Q", "SN", "CON", "GCLK", "H", "L"}
+REPEATER = re.compile(r"^(BUF|HB\d|INV|CKINV)")
+INVERTER = re.compile(r"^(INV|CKINV)")
+FLOP = re.compile(r"^(DFF|SDF|ICG|fakeram)")
+
+
+def cut_reset(text, netlist):
+    drivers = {}
+    for name, (master, pins) in netlist.instances.items():
+        for pin, nets in pins.items():
+            if pin in OUTPUT_PINS:
+                for net in nets:
+                    drivers[netlist.resolve(net)] = name
+    registers = [name for name in netlist.instances if re.match(CUT_REGISTER, name)]
+    if len(registers) != 1:
+        raise ValueError(f"{len(registers)} registers match {CUT_REGISTER}")
+    register = registers[0]
+
+    # level of the reset net behind a pin, 1 or 0 for the port through an even
+    # or odd number of inverters, None for any other net
+    def reset_parity(net):
+        inversions = 0
+        for _ in range(64):
+            if net == CUT_RESET or CUT_RESET in netlist.ports_on.get(net, []):
+                return inversions % 2
+            driver = drivers.get(net)
+            if driver is None or not REPEATER.match(netlist.instances[driver][0]):
+                return None
+            if INVERTER.match(netlist.instances[driver][0]):
+                inversions += 1
+            net = netlist.net(driver, "A")
+        return None
+
+    # the gates nearest to D that read the reset, at most four levels back
+    ties = []
+    level = [netlist.net(register, "D")]
+    seen = set()
+    for _ in range(4):
+        following = []
+        for net in level:
+            gate = drivers.get(net)
+            if gate is None or gate in seen or FLOP.match(netlist.instances[gate][0]):
+                continue
+            seen.add(gate)
+            for pin, nets in netlist.instances[gate][1].items():
+                if pin in OUTPUT_PINS or len(nets) != 1:
+                    continue
+                source = netlist.resolve(nets[0])
+                parity = reset_parity(source)
+                if parity is None:
+                    following.append(source)
+                else:
+                    ties.append((gate, pin, "1'b0" if parity else "1'b1"))
+        if ties:
+            break
+        level = following
+    if not ties:
+        raise ValueError(f"no {CUT_RESET} in the data path of {register}")
+
+    for gate, pin, value in ties:
+        statement = re.compile(rf"^\s*\S+\s+{re.escape(gate)}\s*\(.*?\);", re.M | re.S)
+        match = statement.search(text)
+        if not match:
+            raise ValueError(f"no statement of {gate}")
+        changed, count = re.subn(rf"\.{pin}\([^()]*\)", f".{pin}({value})", match.group(0))
+        if count != 1:
+            raise ValueError(f"{gate} has no single pin {pin}")
+        text = text[:match.start()] + changed + text[match.end():]
+    cut = ", ".join(f"{gate} {pin}" for gate, pin, _ in ties)
+    return text, f"{CUT_RESET} cut at {cut} before {register}"
+
+
 def main():
     parser = argparse.ArgumentParser(description="write a damaged copy of a netlist, DEF or RTL file")
-    parser.add_argument("kind", choices=["scan-gate", "scan-flop", "scan-cut", "slvt", "merge-clone", "drop-line"])
+    parser.add_argument("kind", choices=["scan-gate", "scan-flop", "scan-cut", "slvt", "merge-clone", "drop-line", "cut-reset"])
     parser.add_argument("source")
     parser.add_argument("output")
     parser.add_argument("--line", help="for drop-line: the exact line to remove")
@@ -113,6 +192,8 @@ def main():
             if not args.line:
                 raise ValueError("drop-line needs --line")
             damaged, what = drop_line(text, args.line)
+        elif args.kind == "cut-reset":
+            damaged, what = cut_reset(text, Netlist(args.source))
         else:
             damage = {"scan-gate": scan_gate, "scan-flop": scan_flop, "scan-cut": scan_cut,
                       "slvt": slvt, "merge-clone": merge_clone}[args.kind]

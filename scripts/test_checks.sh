@@ -50,6 +50,11 @@ rtl_copy=$(for file in $RTL_FILES; do printf '%s ' "$work/rtl/$(basename "$file"
 damage drop-line rtl/vfe_csr.sv "$work/rtl/vfe_csr.sv" --line "aw_held_q <= 1'b0;" &&
   expect_failure xstate-reset '^xstate_unknown_samples [1-9]' check-xstate XSTATE_RTL="$rtl_copy" XSTATE_WORK="$work/xstate-reset"
 
+# four-state on gates: the reset cut out of the data path of a held-address flag
+damage cut-reset "$XSTATE_NETLIST" "$work/cut-reset.v" &&
+  expect_failure xstate-netlist '^xstate: csr_awready unknown in cycle [0-9]+' \
+    check-xstate-netlist XSTATE_NETLIST="$work/cut-reset.v" XSTATE_NETLIST_WORK="$work/xstate-netlist"
+
 # vt: every RVT cell made SLVT
 damage slvt "$VT_LAYOUT" "$work/slvt.def" &&
   expect_failure slvt '^FAIL SLVT share' check-vt VT_LAYOUT="$work/slvt.def"

@@ -82,9 +82,10 @@ It runs the sign-off command's lock, design, bench and mutant checks, then
 synthesis and the flow through global placement with its clones and chains,
 the floorplan check and its negative test, the early sign-off of the placed
 design, the equivalence proofs of the synthesized netlist and of the netlist
-after global placement, the four-state reset check, the negative tests of the
-project's own checks and a parse of the documents. It takes about seven
-minutes on a clean checkout.
+after global placement, the four-state reset checks of the RTL, the stitched
+netlist and the synthesized netlist, the negative tests of the project's own
+checks and a parse of the documents. It takes about seven minutes on a clean
+checkout.
 
     make signoff
 
