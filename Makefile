@@ -111,13 +111,17 @@ ci:
 	$(MAKE) docs
 
 # the whole block from a clean checkout to GDS, the sign-off run and the own
-# scripts on the final layout (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+# scripts on the final layout (SIGNOFF_FLAGS=--record renews runs/signoff.csv);
+# the clock report and the bench figures read the sign-off run's power table
+# and netlist simulations, so they come last
 signoff:
 	$(MAKE) finish views layout-image
 	status=0; \
 	$(MAKE) check CHECK_STAGE=placed CHECK_DEF=$(LATE_DIR)/final.def || status=1; \
 	$(MAKE) checks CHECKS_BASE=$(LATE_DIR)/final || status=1; \
 	signoff run signoff/vfe.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) clock-report || status=1; \
+	$(MAKE) bench-figures || status=1; \
 	exit $$status
 
 # copies the small hand-off views that integration reads into views/, where

@@ -535,8 +535,10 @@ so that it resets. The crossing flops are neither gated nor reset.
 The block has full scan. All flops become scan flops (SDFH, QN output) in
 the flow, which stitches 16 chains on ``clk``, balanced so that their lengths
 differ by at most one flop, and one chain on ``lite_clk``. The chains are
-stitched by location after the placement stage that clones the broadcast and
-lane control registers, so the clones are on the chains. In shift both clocks
+first stitched by location after the placement stage that clones the broadcast
+and lane control registers, so the clones are on the chains. Once the clock
+tree is built they are stitched again in the order of its leaves, as described
+under the clock tree below. In shift both clocks
 run at 10 ns with ``scan_en`` high, which opens all clock gates and keeps the
 SRAMs disabled. In the RTL, ``scan_en`` reaches only the clock gates and the
 SRAM wrappers. The chain length follows from the flop count of the first
@@ -782,8 +784,20 @@ flops on the same clock leaf (the net that drives their clock pins) share
 nearly all of their clock path, and the shared part is credited back. Two
 flops on different leaves can differ by up to the whole spread of the tree,
 with the derates on top, and a difference beyond about 20 ps needs a hold cell.
-The chains are stitched by location before the tree is built, so they do not
-follow the leaves.
+The chains are therefore stitched again once the tree is built, before hold
+repair. The leaves are cut into chains by location (four rows of four chains on
+``clk``, balanced to one flop), and within a chain the leaves follow each
+other from the latest mean arrival to the earliest, as do the flops of a leaf.
+Every hop then runs from a launch clock that is no earlier than its capture
+clock, except across the few leaves that a chain boundary splits.
+
+The input registers of the data ports (``pt_*``, ``csr_*`` inputs,
+``isp_in``, ``vox_tready``) are built 30 ps ahead of the rest of their tree at
+SS. Their hold is checked against the early arrival of a reference register
+with no common clock path, so the 5% derates act on the whole insertion. In
+run hold-1, without the lead, an ``isp_in`` bit needed about 43 ps of hold at
+FF, which took three delay cells. The lead stays within the 5% of the period (46.9 ps) by
+which port registers may stray from the mean arrival.
 
 SRAM clock pins
 ---------------

@@ -52,7 +52,7 @@ model = ["sim/sram_log_pkg.sv", "sim/sram_model.sv", "sim/fakeram_256x128.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by location after the cloning stage of placement"
+reason = "scan chains are stitched by location after the cloning stage of placement, and again in the order of the clock leaves once the tree is built"
 
 # SoC bumps 50 um apart for each rail, each taken as the points of the three
 # M9 straps of its rail under a 16 um pad
