@@ -2,10 +2,12 @@
 set rail_width 0.018
 set rail_pitch 0.27
 
-# M9 straps, reached from the rails by stacked vias
+# M9 straps, and M7 straps under them that take the rail stacks; 0.416 um is
+# on the M7 width table and holds the two cut columns with their enclosure
 set strap_width 1.6
 set strap_pitch 5.4
 set stack_columns 2
+set m7_width 0.416
 
 # M8 straps in two of every three gaps between rails, so that M6 wires can
 # still cross the SRAMs through the third
