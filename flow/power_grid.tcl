@@ -20,14 +20,14 @@ add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -spacing $
 add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $strap_pitch -offset [expr {$strap_pitch / 4}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M7} -max_columns $stack_columns -cut_pitch $cut_pitch_stack
-add_pdn_connect -grid core -layers {M7 M8} -max_rows 1 -max_columns $stack_columns -cut_pitch $cut_pitch_stack
+add_pdn_connect -grid core -layers {M7 M8} -max_rows $m8_cut_rows -max_columns $stack_columns -cut_pitch $cut_pitch_stack
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # SRAMs: M5 stripes stacked up to the core's M8 straps
 define_pdn_grid -name sram -macro -default -voltage_domains CORE -halo 0
 add_pdn_stripe -grid sram -layer M5 -width $macro_stripe_width -pitch $macro_stripe_pitch -offset [expr {$macro_stripe_pitch / 4}]
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $cut_pitch_stack
+add_pdn_connect -grid sram -layers {M5 M8} -max_rows $m8_cut_rows -cut_pitch $cut_pitch_stack
 
 pdngen
 check_power_grid -net VDD

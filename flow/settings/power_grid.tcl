@@ -9,12 +9,14 @@ set strap_pitch 5.4
 set stack_columns 2
 set m7_width 0.416
 
-# M8 straps in two of every three gaps between rails, so that M6 wires can
-# still cross the SRAMs through the third
-set m8_width 0.144
-set m8_pitch [expr {3 * $rail_pitch}]
-set m8_spacing [expr {$rail_pitch - $m8_width}]
-set m8_offset [expr {$rail_pitch / 2}]
+# M8 straps 1 um wide and 1 um apart, the spacing that M8.S.8 asks next to an
+# edge of 1 um or more; at most three cut rows under a strap, so that the M6
+# pads of the SRAM stacks stay short
+set m8_width 1.0
+set m8_spacing 1.0
+set m8_pitch [expr {2 * ($m8_width + $m8_spacing)}]
+set m8_offset 1.0
+set m8_cut_rows 3
 
 # SRAMs: M5 stripes on the M4 supply pins
 set macro_stripe_width 0.12
