@@ -721,17 +721,60 @@ east edges and at the west end of the north and south edges.
 Power grid and IR drop
 ======================
 
-The grid has M1 and M2 followpins on the cell rows, M9 straps (1.6 um wide at
-a 5.4 um pitch) reached from the rails by stacked vias, and M8 straps 0.144 um
-wide that run across the whole core, the SRAMs included, and meet every M9
-strap of their net. The M8 straps carry the current sideways to the M9 straps
-under the bumps. They lie in the gaps between rails, in two of every three
-gaps, because the grid generator drops the via stacks of a rail that lies under
-an M8 strap of its own net. A strap in a gap can be at most 0.15 um wide, so
-that the stacks of both nets pass beside it (0.27 um between rails, less a
-0.04 um pad on each rail and 0.04 um of spacing on each side). The third gap is
-left empty so that M6 wires can still cross the SRAMs. Over the SRAMs, M5
-stripes on the macros' M4 supply pins rise to the M8 straps.
+The grid has the layers of the table below. On each layer the two nets
+alternate, so the pitch given is that of one net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Width
+     - Pitch of a net
+     - Connection upward
+   * - M1, M2
+     - followpins on the cell rows
+     - 0.018 um
+     - 0.54 um
+     - stacks of two cut columns to the M7 straps
+   * - M5
+     - stripes on the SRAMs' M4 supply pins
+     - 0.12 um
+     - 2.16 um
+     - stacks of at most three cut rows to the M8 straps
+   * - M7
+     - straps under the middle of each M9 strap, none over the SRAMs
+     - 0.416 um
+     - 5.4 um
+     - two columns of at most three V7 cuts at each M8 strap
+   * - M8
+     - straps across the whole core, the SRAMs included
+     - 1.0 um
+     - 4.0 um
+     - V8 arrays at each M9 strap of its net
+   * - M9
+     - straps across the whole core, the SRAMs included
+     - 1.6 um
+     - 5.4 um
+     - the SoC's bumps
+
+The M8 straps carry the current sideways to the M9 straps under the bumps, and
+give each net 0.25 um of M8 for every micron of height. Two spacing rules of
+the ASAP7 deck set their shape. An M8 edge 0.12 to 0.5 um long needs 0.12 um
+of spacing (M8.S.6), and an edge of 1 um or more needs 1 um (M8.S.8). A via
+stack that passes through M8 leaves a pad 0.394 um long on its rail, and with
+rails 0.27 um apart no strap can keep 0.12 um from the pads on both of its
+sides. The rail stacks therefore end on the M7 straps, and M8 holds only its
+straps, in which the V7 cuts of the M7 straps and of the SRAM stacks land. The
+straps are 1 um wide and 1 um apart, which is also the spacing that the
+technology LEF asks between straps of that width.
+
+The M7 straps take the tracks that the stacks' own M7 pads would block, and
+0.416 um is a width of the M7 width table that holds the two cut columns at
+0.34 um with their enclosure. Under an M8 strap the cuts are limited to three
+rows, so the M6 pads of the SRAM stacks are 0.214 um tall and M6 wires can
+cross the SRAMs between them. Over F0, 71 of the 84 um of height are free of
+grid shapes on M6 (grid of run grid-3).
 
 Signals route on M2 to M7, inside the specification's M1 to M7. M1 carries only
 the cells' pin shapes, because router wires on M1 widened a cell's M1 next to

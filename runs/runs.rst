@@ -19,10 +19,12 @@ grid-1      6f8ff92  GDS             +21.4   0      +1.8    0         n/a    n/a
 grid-2      6f8ff92  GDS             +17.2   0      +4.8    0         0      n/a    *Power grid with an M8 layer*
 signoff-2   e66f73d  sign-off        +28.1   0      +2.8    0         0      7,231  *Sign-off run on a clean checkout*
 signoff-3   77aa2ee  sign-off        +28.1   0      +2.8    0         0      7,231  *Sign-off run on a clean checkout*
+grid-3      16f195a  GDS             +22.0   0      +3.8    0         0      n/a    *M8 spacing of the power grid*
 ==========  =======  ==============  ======  =====  ======  ========  =====  =====  ===========================================
 
 The synthesis estimate of syn-1 met the clock with no margin; place-1's hold
 figure is before the clock tree and hold repair, with ideal clocks. route-1 had
 1.6 um M8 straps over the SRAMs, and route-2 still routed signals on M1. The
 grid runs give the flow's own slack after routing; their sign-off IR drop is in
-their record (grid-2: 1.57% on VDD, 1.46% on VSS).
+their record (1.57% on VDD and 1.46% on VSS for grid-2, 1.35% and 1.22% for
+grid-3).

@@ -59,9 +59,11 @@ The planned size of 48,000 cells was 22% high: the first synthesis counted
   SRAM path timing, power and IR drop are estimates and the SRAMs are black
   boxes in DRC and LVS. The sign-off DRC deck checks 66 of the die's 330
   windows in a run.
-- IR drop leaves 0.43% of margin on VDD at the assumed SRAM powers. The M8
-  straps break M8.S.6 at 4,802 places, a rule that stock blocks break too and
-  that sign-off does not judge.
+- IR drop leaves 0.43% of margin on VDD at the assumed SRAM powers in run
+  signoff-3, and 0.65% in run grid-3, whose grid has 1 um M8 straps and adds no
+  M8 marker. The grid's via arrays under wide straps break the AUX.2 rules of
+  V2 to V7 at most of their cuts, rules that stock blocks break too and that
+  sign-off does not judge (see runs/m8_spacing.rst).
 - The cloning stage makes 107 copies of the broadcast and lane-control
   registers, most of them for the accumulator-clear bit, which reaches 1,024
   gate inputs. Equivalence of the cloned netlist is proved by the sign-off
