@@ -22,31 +22,6 @@ proc driver_of {net} {
 
 proc is_repeater {inst} { regexp {^(BUF|INV|HB)[0-9x]} [[$inst getMaster] getName] }
 
-# every input port that reaches gates rather than flops gets a buffer of its
-# own at the pin
-set clock_ports {clk lite_clk}
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} continue
-  if {[$bterm getName] in $clock_ports} continue
-  set bare 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && ![is_repeater [$iterm getInst]] && ![$master isSequential]} { set bare 1 }
-  }
-  if {!$bare} continue
-  set box [$bterm getBBox]
-  set core [$block getCoreArea]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
-  set name [string map {[ _ ] {}} [$bterm getName]]
-  insert_buffer -buffer_cell $port_buffer -net [string map {[ \\[ ] \\]} [$net getName]] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name ${name}_port -net_name ${name}_port
-  incr port_buffers
-}
-puts "ports: $port_buffers input buffers"
-
 # the tree builder would balance the SRAMs on a macro tree of their own, so
 # their clock pins leave clk now and join the register tree once it stands
 set srams {}
@@ -303,6 +278,57 @@ foreach {port count first_port} $scan_chains {
   }
 }
 close $report
+
+# every input port that reaches more than repeaters gets a buffer of its own
+# at the pin; this comes after the chains are stitched again, so that the
+# scan inputs keep theirs
+set clock_ports {clk lite_clk}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} continue
+  if {[$bterm getName] in $clock_ports} continue
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![is_repeater [$iterm getInst]]} { set bare 1 }
+  }
+  if {!$bare} continue
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  insert_buffer -buffer_cell $port_buffer -net [string map {[ \\[ ] \\]} [$net getName]] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name ${name}_port -net_name ${name}_port
+  incr port_buffers
+}
+puts "ports: $port_buffers input buffers"
+
+# a scan output that shares its flop's output with logic gets a buffer that
+# drives the port alone
+set output_buffers 0
+set buffer_master [[ord::get_db] findMaster $port_buffer]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {![llength $loads]} continue
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_port]
+  set port_net [odb::dbNet_create $block ${name}_port]
+  [$buffer findITerm A] connect $net
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm Y] connect $port_net
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  $buffer setLocation [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}] \
+    [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  $buffer setPlacementStatus PLACED
+  incr output_buffers
+}
+global_connect
+puts "ports: $output_buffers output buffers"
 
 # port budgets against the finished trees
 read_constraints

@@ -38,17 +38,64 @@ foreach net [$block getNets] {
   dict set pin_counts [$net getName] [llength [$net getITerms]]
 }
 
+# ends of one check type at one corner with less slack than a limit
+proc ends_below {delay scene limit} {
+  with_output_to_variable text {
+    report_checks -path_delay $delay -scenes $scene -slack_max $limit -group_path_count 100000 -endpoint_path_count 1 -format end
+  }
+  set ends {}
+  foreach {line pin slack} [regexp -all -inline -line {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+) \((?:MET|VIOLATED)\)$} $text] {
+    dict set ends $pin $slack
+  }
+  return $ends
+}
+
+proc pin_named {name} { get_pins [string map {[ \\[ ] \\]} $name] }
+
+proc setup_slack {pin} {
+  with_output_to_variable text { report_checks -path_delay max -scenes ss -to [pin_named $pin] -format end }
+  if {[regexp -line {\s(-?[0-9.]+) \((?:MET|VIOLATED)\)$} $text -> slack]} { return $slack }
+  return ""
+}
+
 remove_fillers
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 global_route -start_incremental
-for {set round 1} {$round <= $eco_rounds} {incr round} {
-  repair_scan_enable $slew_margin
-  repair_timing -setup -setup_margin $eco_setup_margin
-  unset_dont_use $hold_cells
-  repair_timing -hold -hold_margin $eco_hold_margin
-  set_dont_use $hold_cells
+repair_scan_enable $slew_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+
+# delay cells in front of each end that meets hold narrowly at either corner,
+# where setup leaves room; a margin on hold repair would also pad hundreds of
+# ends that the sign-off timing does not need padded
+set narrow {}
+foreach scene $scenes {
+  dict for {pin slack} [ends_below min $scene $eco_hold_target] {
+    if {![dict exists $narrow $pin] || $slack < [dict get $narrow $pin]} { dict set narrow $pin $slack }
+  }
 }
+puts "eco: [dict size $narrow] ends under $eco_hold_target ps of hold"
+set dbu [$block getDbUnitsPerMicron]
+set added 0
+unset_dont_use $hold_cells
+dict for {pin slack} $narrow {
+  set setup [setup_slack $pin]
+  if {$setup eq "" || $setup < $eco_setup_reserve} {
+    puts "eco: $pin left at $slack ps of hold, setup slack $setup ps"
+    continue
+  }
+  set load [pin_named $pin]
+  set box [[$block findInst [get_full_name [$load instance]]] getBBox]
+  set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+  set cells [expr {1 + int(($eco_hold_target - $slack) / $eco_hold_step)}]
+  for {set cell 0} {$cell < $cells} {incr cell} {
+    incr added
+    insert_buffer -buffer_cell $eco_hold_cell -load_pins $load -location $location \
+      -buffer_name eco_hold_$added -net_name eco_hold_$added
+  }
+}
+set_dont_use $hold_cells
 detailed_placement -max_displacement $max_displacement
+puts "eco: $added delay cells"
 check_placement
 
 # nets whose pins changed or moved, and those at the router's last markers,
