@@ -1,7 +1,7 @@
 # clock tree, routing and hand-off views, in a folder of their own beside
 # the placement stages
 LATE_DIR ?= $(BUILD)/late
-FINAL_STAGE ?= route
+FINAL_STAGE ?= eco
 ECO_FROM ?= route
 VIEW_DIR := $(LATE_DIR)/views
 LATE_COMMON := flow/common.tcl flow/timing.tcl flow/settings/floorplan.tcl
