@@ -315,7 +315,10 @@ foreach bterm [$block getBTerms] {
   if {![llength $loads]} continue
   set name [string map {[ _ ] {}} [$bterm getName]]
   set buffer [odb::dbInst_create $block $buffer_master ${name}_port]
-  set port_net [odb::dbNet_create $block ${name}_port]
+
+  # the port keeps a net of its own name, as parasitics are looked up by it
+  if {[$net getName] eq [$bterm getName]} { $net rename ${name}_core }
+  set port_net [odb::dbNet_create $block [$bterm getName]]
   [$buffer findITerm A] connect $net
   $bterm disconnect
   $bterm connect $port_net
