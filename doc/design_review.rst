@@ -175,3 +175,66 @@ specification now settles.
      - ``enable`` resets to 0 and holds headers off, and the idle status bit
        tells software when weights and configuration can change.
      - ``enable`` and ``lite_reset``
+
+A hand-off review of the first signed-off layout (run signoff-3), its run
+records and the verification document found five more cases. They were closed
+at the frozen outline and RTL, and the block was signed off again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 28 21
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - 5,615 of the 46,920 placed cells were hold cells, 3,545 of them in
+       front of scan inputs. The chains were stitched by location before the
+       tree, so neighbours on a chain sat on different leaves. The data
+       ports' input registers took two to three delay cells a bit, and the
+       hold repair on global routes padded ends that already met hold.
+     - Serious
+     - Chains stitched again in the order of the clock leaves once the tree
+       is built. Input registers of the data ports built 30 ps ahead of
+       their tree. Hold repair on global routes without padding, and a
+       scripted ECO that puts delay cells only in front of the ends that
+       still meet hold by less than 6 ps.
+     - Runs hold-1 to hold-6 and signoff-4, the scan shift simulation through
+       all 17 chains and the clock report's hold-cell breakdown
+   * - C2
+     - The block's own M8 straps, 0.144 um wide and 0.126 um apart, and the
+       M8 pads of the rail stacks drew 4,802 M8.S.6 markers, besides M8.W.2,
+       M8.S.8 and V7.M8.AUX.2. The SoC's grid lands on M8 and M9 over the
+       block.
+     - Serious
+     - Rail stacks end on M7 straps under the M9 straps, and the M8 straps
+       are 1 um wide and 1 um apart.
+     - Runs grid-3 and signoff-4 (DRC markers by rule, static IR drop)
+   * - C3
+     - The four-state reset check ran on the RTL only, and an RTL assertion
+       failed at time 0 when a simulation started from all ones.
+     - Minor
+     - The same check on the synthesized and final netlists with the kit's
+       cell models, seen to fail with a control register's reset cut. The
+       RTL's assertions wait for the reset of their domain, which leaves the
+       synthesized netlist byte for byte the same.
+     - ``make checks`` in signoff-4, the negative case in ``make
+       test-checks``, and the all-ones bench run in the verification document
+   * - C4
+     - Three mutants survived the bench (``phase_tail + 1``, the tile-count
+       clock gate's reset term, the ``drain_done`` finish compare).
+     - Minor
+     - A test for each mutant that an input can tell from the design, and a
+       sequential proof from reset for each that no input can
+     - The mutants check of signoff-4 and the proofs in the verification
+       document
+   * - C5
+     - The README and runs gave no clock-tree figures, so the SRAM lead, the
+       ``lite_clk`` balance and the lane array's skew could not be checked
+       against the plan.
+     - Minor
+     - A clock report on the final layout, run by ``make signoff``, with the
+       required figures derived in the plan beside the measured ones
+     - ``make clock-report`` in signoff-4

@@ -882,79 +882,115 @@ one corner a session. Arrivals are the rising edge at the register clock pins,
 midway between the early and the late arrival, in ps. The SRAM lead is the
 mean arrival at the registers that drive the SRAM's inputs (up to eight gates
 back, repeaters and hold cells not counted) less the arrival at the SRAM clock
-pin. The measured figures are those of run signoff-3 (commit 77aa2ee).
+pin. The measured figures are those of run signoff-3 (commit 77aa2ee), the
+first signed-off layout, and of run signoff-5, the layout of release 1.0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 26 20 20
+   :widths: 26 22 13 13 13 13
 
    * - Figure
      - Required
      - signoff-3, SS
      - signoff-3, FF
+     - signoff-5, SS
+     - signoff-5, FF
    * - ``clk`` insertion, min, mean, max
      - no bound, the mean is the port budgets' reference
      - 228.9, 245.7, 269.6
      - 134.4, 150.1, 167.6
+     - 213.5, 246.3, 265.3
+     - 126.6, 149.0, 162.8
    * - ``clk`` spread (max less min)
      - 30, the tree's target
      - 40.7
      - 33.2
+     - 51.8
+     - 36.2
    * - ``lite_clk`` insertion, min, mean, max
      - no bound
      - 256.5, 258.9, 265.2
      - 143.9, 146.1, 149.6
+     - 233.6, 254.3, 266.3
+     - 131.4, 143.8, 151.0
    * - ``lite_clk`` mean less ``clk`` mean
      - within 10 at SS
      - +13.1
      - -4.0
+     - +8.0
+     - -5.2
    * - Lane array skew
      - at most 30
      - 26.1
      - 25.8
+     - 25.1
+     - 15.8
    * - Lead of H0
      - 42 to 58 at FF, at least 36
      - 88.7
      - 52.3
+     - 61.7
+     - 42.0
    * - Lead of H1
      - 42 to 58 at FF, at least 36
      - 86.6
      - 53.6
+     - 77.7
+     - 51.4
    * - Lead of AL
      - 42 to 58 at FF, at least 36
      - 88.6
      - 58.2
+     - 80.2
+     - 50.9
    * - Lead of WA
      - 42 to 58 at FF, at least 36
      - 89.9
      - 54.9
+     - 94.0
+     - 57.8
    * - Lead of WB
      - 42 to 58 at FF, at least 36
      - 75.8
      - 41.5
+     - 90.8
+     - 54.6
    * - Lead of F0
      - 42 to 58 at FF, at least 36
      - 57.1
      - 35.5
+     - 60.9
+     - 41.7
    * - Lead of F1
      - 42 to 58 at FF, at least 36
      - 57.4
      - 37.1
+     - 56.4
+     - 38.9
    * - Lead of F2
      - 42 to 58 at FF, at least 36
      - 60.1
      - 34.1
+     - 64.0
+     - 43.6
    * - Lead of F3
      - 42 to 58 at FF, at least 36
      - 83.8
      - 49.0
+     - 60.8
+     - 40.2
 
 In signoff-3 the spread of ``clk`` at the registers is wider than the tree's
 30 ps target at both corners, so the target does not bound it. The lane array
 skew holds. ``lite_clk`` ends 13.1 ps late at SS after routing, although the
-delay buffers left it 3.9 ps late. F0, F1 and F2 end below
-the 36 ps that hold needs, and they are the only SRAMs whose inputs carry
-hold cells.
+delay buffers left it 3.9 ps late. F0, F1 and F2 end below the 36 ps that hold
+needs, and they are the only SRAMs whose inputs carry hold cells.
+
+In signoff-5 the spread of ``clk`` takes in the 30 ps at SS by which the
+input registers of the data ports are built ahead of the rest (see Scan and
+hold above), so the earliest registers are those. Every SRAM lead is at least
+38.9 ps at FF, no SRAM input carries a hold cell, and ``lite_clk`` ends
+8.0 ps late at SS, within the 10 ps.
 
 Clock cells and power
 ---------------------
@@ -969,26 +1005,38 @@ not split out.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 28 18 18 18 18
 
-   * - Figure (signoff-3)
-     - ``clk``
-     - ``lite_clk``
+   * - Figure
+     - ``clk``, signoff-3
+     - ``lite_clk``, signoff-3
+     - ``clk``, signoff-5
+     - ``lite_clk``, signoff-5
    * - Tree buffers
      - 593
      - 30
+     - 531
+     - 37
    * - SRAM clock buffers
+     - 9
+     - 0
      - 9
      - 0
    * - Delay buffers at the root
      - 0
      - 7
+     - 0
+     - 5
    * - Clock gates
+     - 104
+     - 14
      - 104
      - 14
    * - Leaves
      - 451
      - 18
+     - 431
+     - 26
 
 The network takes 3.493 mW: 3.223 mW in the tree buffers, 0.144 mW in the
 SRAM clock buffers, 0.118 mW in the clock gates and 0.007 mW in the delay
@@ -996,6 +1044,10 @@ buffers. That equals the sign-off power check's own clock figure. It is 7.70%
 of the 45.34 mW in the table, which holds the SRAMs at their Liberty power.
 The sign-off total of 66.3 mW adds the 21 mW of assumed SRAM power of the
 memories table, and against it the clock network is 5.3%.
+
+In signoff-5 the network takes 3.523 mW, 7.77% of the 45.36 mW in
+the table, and the sign-off power check gives 3.523 mW of clock power out of
+66.4 mW.
 
 Hold cells
 ----------
@@ -1010,44 +1062,71 @@ fall in that group.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 18 18 30
+   :widths: 22 12 12 22 10 10 12
 
-   * - Group (signoff-3)
-     - Cells
+   * - Group
+     - Cells, signoff-3
+     - Area (um2)
+     - Ends
+     - Cells, signoff-5
      - Area (um2)
      - Ends
    * - Scan inputs
      - 3,754
      - 228.9
      - 3,545
+     - 105
+     - 6.39
+     - 103
    * - SRAM inputs
      - 178
      - 10.9
      - 178 (F0 103, F1 51, F2 24)
+     - 0
+     - 0.00
+     - 0
    * - Port registers
      - 1,014
      - 76.3
      - 420
+     - 404
+     - 32.21
+     - 356
    * - Lane array
      - 52
      - 3.4
      - 39
+     - 119
+     - 6.97
+     - 119
    * - Crossing stages
      - 0
      - 0
+     - 0
+     - 0
+     - 0.00
      - 0
    * - Control registers
      - 0
      - 0
      - 0
+     - 0
+     - 0.00
+     - 0
    * - Other
      - 620
      - 38.1
      - 1,071 (982 in ``u_requant``, 61 in ``u_input``)
+     - 171
+     - 10.24
+     - 178
    * - All
      - 5,618
      - 357.6
      - 5,253
+     - 799
+     - 55.80
+     - 756
 
 Of the 5,618 cells, 5,594 are delay cells and 24 are buffers. Of the 3,545
 scan ends, 8 are the first flops of chains fed from ``scan_in``, and every one
@@ -1058,6 +1137,14 @@ hold at FF by about 37 ps and the worst SRAM, lane and other ends by 1 to
 9 ps. The worst ends in ``u_requant`` are shadow-bank registers loaded from the
 lane accumulators, and most of those in ``u_input`` are the registers that
 copy the pitches and shifts from the control registers.
+
+In signoff-5, 799 cells remain, 751 delay cells and 48 buffers. The chains
+are stitched in the order of the clock leaves, so 455 of the 9,733 scan hops
+cross leaves, and every scan end with a cell is a chain's first flop behind
+``scan_in`` or follows a hop between leaves. The port group is mostly the
+crossing's first stage, one cell a bit, which the 30 ps lead did not fully
+cover, and the ``u_input`` ends of the other group are the registers that
+copy the header from ``data_q``, which the lead moved earlier.
 
 
 Timing budget
