@@ -5,13 +5,13 @@ Euphrates-VFE integration
 Euphrates-VFE is delivered as one flat ASAP7 hard block of 213.03 x 142.02 um.
 Its signal pins lie on all four die edges, on M5 at the north and south edges
 and on M4 at the west and east edges. Signals are routed on M2 to M7, and the
-supply straps use M8 and M9. The LEF abstract blocks M1 to M9 over the whole
-outline, so no SoC wire can cross the block on those layers.
+supply grid has straps on M7, M8 and M9. The LEF abstract blocks M1 to M9 over
+the whole outline, so no SoC wire can cross the block on those layers.
 
 The protocols behind the ports are specified in *Euphrates-VFE interface* and
 the function in *Euphrates-VFE specification*. Every figure below comes from
-the signed-off layout, run signoff-3 (commit 77aa2ee), unless its table names
-another source.
+the layout of release 1.0, run signoff-5, unless its table names another
+source.
 
 
 Clocks
@@ -54,30 +54,33 @@ Each clock has its own tree inside the block, and the root of the
 
    * - Corner
      - Clock
-     - Mean insertion at the registers (ps)
+     - Arrival at the registers, min, mean, max (ps)
      - Clock tree path of the Liberty view, min to max (ps)
    * - SS
      - ``clk``
-     - 245.7
-     - 141.9 to 260.3
+     - 213.5, 246.3, 265.3
+     - 129.1 to 256.5
    * - SS
      - ``lite_clk``
-     - 258.9
-     - 249.9 to 273.0
+     - 233.6, 254.3, 266.3
+     - 228.3 to 275.4
    * - FF
      - ``clk``
-     - 150.1
-     - 89.8 to 166.4
+     - 126.6, 149.0, 162.8
+     - 81.7 to 162.1
    * - FF
      - ``lite_clk``
-     - 146.1
-     - 142.6 to 154.7
+     - 131.4, 143.8, 151.0
+     - 130.3 to 156.7
 
-The mean insertion is that of the flow's final report on the signoff-3 layout.
-The clock tree paths are the ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs of the committed Liberty views at a transition of
-20 ps on the clock pin, and they span every clock pin of the tree. ``make
-view-figures`` prints both from the committed views and the flow log.
+The arrivals at the registers are those of the clock report (``make
+clock-report``) on the signoff-5 layout, each taken midway between the early
+and the late arrival at a register's clock pin. Their means equal the mean
+insertion of the flow's final report. The clock tree paths are the
+``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the committed
+Liberty views at a transition of 20 ps on the clock pin, and they span every
+clock pin of the tree. ``make view-figures`` prints the paths and the mean
+insertion from the committed views and the flow log.
 
 The port budgets count from the mean insertion. The SoC must balance its tree
 so that its flops at each interface are clocked at the same time as the
@@ -87,6 +90,15 @@ the SoC's flops and the block's mean arrival comes out of the SoC's share of
 each port path. The SoC drives both clock pins with aligned edges and balances
 them to the same arrival, because the block already aligns ``lite_clk`` with
 ``clk`` inside.
+
+The input registers of the data ports (``pt_*``, the ``csr_*`` inputs,
+``isp_in`` and ``vox_tready``) are clocked 30 ps ahead of the rest of their
+tree at SS. The lead saves delay cells on their hold, which is checked
+against a reference register with no common clock path (*Euphrates-VFE
+specification*, section Insertion and skew). These registers are the earliest
+of the ``clk`` tree at SS. The SoC must still balance to the mean insertion
+and not to the earliest arrival, because the sign-off run meets the port
+budgets with the lead in place and the hold figures below include it.
 
 
 Resets
@@ -137,6 +149,13 @@ Ports
 Every input goes straight into a flop and every output comes straight from a
 flop, except ``vox_tready``, ``csr_bready`` and ``csr_rready``. These three
 drive the load enable of their output register slice in the same cycle.
+
+In the layout each input that the block reads drives one cell only, the
+buffer that the flow inserts at its pin or a hold cell in front of that
+buffer. Each output is driven by a cell that drives nothing else. Where the
+flop behind an output also feeds logic in the block, as for the AXI4-Lite
+ready and valid outputs, ``csr_bresp[1]`` and ``scan_out``, that cell is a
+buffer of its own.
 
 .. list-table::
    :header-rows: 1
@@ -230,96 +249,126 @@ What each neighbour must meet
 Hold at the ports
 -----------------
 
-The table gives the hold side of each interface at FF from the committed
-Liberty view of run signoff-3, at transitions of 20 ps and a load of 10 fF.
-For an input it is the largest hold requirement after the edge at the block's
-clock pin, and for an output the earliest change after that edge. The margin
-assumes that the SoC's flop is clocked at the block's mean insertion at FF
-(see Insertion delay). For an input it is the mean insertion less the
-requirement, which is how much skew the SoC's flop may have when it launches
-with no delay. For an output it is the earliest change less the mean
-insertion, which must cover the hold time of the SoC's flop and its skew.
-``make view-figures`` prints these figures.
+The table gives the hold side of each interface at FF and SS from the
+committed Liberty views of run signoff-5, at transitions of 20 ps and a load
+of 10 fF. For an input it is the largest hold requirement after the edge at
+the block's clock pin, and for an output the earliest change after that edge.
+The margin assumes that the SoC's flop is clocked at the block's mean
+insertion of the same corner (see Insertion delay). For an input it is the
+mean insertion less the requirement, which is how much skew the SoC's flop may
+have when it launches with no delay. For an output it is the earliest change
+less the mean insertion, which must cover the hold time of the SoC's flop and
+its skew. ``make view-figures`` prints these figures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 12 14 30 24
+   :widths: 18 10 12 15 15 15 15
 
    * - Ports
      - Direction
      - Clock
-     - Hold requirement or earliest change (ps)
+     - Requirement or earliest change at FF (ps)
      - Margin at FF (ps)
+     - Requirement or earliest change at SS (ps)
+     - Margin at SS (ps)
    * - ``pt_*``
      - in
      - ``clk``
-     - 113.9
-     - 36.2
+     - 111.9
+     - 37.1
+     - 177.1
+     - 69.2
    * - ``pt_tready``
      - out
      - ``clk``
-     - 259.0
-     - 108.9
+     - 259.2
+     - 110.2
+     - 456.7
+     - 210.4
    * - ``vox_tready``
      - in
      - ``clk``
-     - 87.4
-     - 62.7
+     - 115.9
+     - 33.1
+     - 176.4
+     - 69.9
    * - ``vox_*``
      - out
      - ``clk``
-     - 184.1
-     - 34.0
+     - 188.0
+     - 39.0
+     - 319.5
+     - 73.2
    * - ``csr_*``
      - in
      - ``lite_clk``
-     - 119.6
-     - 26.5
+     - 119.5
+     - 24.3
+     - 203.7
+     - 50.6
    * - ``csr_*``
      - out
      - ``lite_clk``
-     - 201.4
-     - 55.3
+     - 211.5
+     - 67.7
+     - 381.1
+     - 126.8
    * - ``isp_in``
      - in
      - ``clk``
-     - 111.8
-     - 38.3
+     - 114.5
+     - 34.5
+     - 167.2
+     - 79.1
    * - ``isp_out``
      - out
      - ``clk``
-     - 186.6
-     - 36.5
+     - 196.2
+     - 47.2
+     - 330.2
+     - 83.9
    * - ``rst_n``
      - in
      - ``clk``
-     - 90.4
-     - 59.7
+     - 104.6
+     - 44.4
+     - 144.3
+     - 102.0
    * - ``lite_rst_n``
      - in
      - ``lite_clk``
-     - 106.8
-     - 39.3
+     - 114.0
+     - 29.8
+     - 188.8
+     - 65.5
    * - ``scan_in[15:0]``
      - in
      - ``clk``
-     - 126.8
-     - 23.3
+     - 119.8
+     - 29.2
+     - 184.7
+     - 61.6
    * - ``scan_in[16]``
      - in
      - ``lite_clk``
-     - 110.4
-     - 35.7
+     - 110.2
+     - 33.6
+     - 176.7
+     - 77.6
    * - ``scan_out[15:0]``
      - out
      - ``clk``
-     - 184.1
-     - 34.0
+     - 195.5
+     - 46.5
+     - 340.1
+     - 93.8
    * - ``scan_out[16]``
      - out
      - ``lite_clk``
-     - 197.8
-     - 51.7
+     - 187.2
+     - 43.4
+     - 335.9
+     - 81.6
 
 The setup side of every port is held to its budget by the sign-off run at SS.
 
@@ -395,8 +444,8 @@ Power
 =====
 
 The block's supply pins are its M9 straps, and the SoC's grid must land on
-them from above. M8 straps under them run across the whole core, over the
-SRAMs too, and carry current sideways between the M9 straps. Positions are
+them from above. M8 straps under them run across the core, over the SRAMs
+too, and carry current sideways between the M9 straps. Positions are
 strap centres in die coordinates.
 
 .. list-table::
@@ -419,17 +468,27 @@ strap centres in die coordinates.
      - Core height
    * - M8
      - East-west
-     - 0.144
-     - 0.81
-     - VSS at y = 1.215 um, VDD at y = 1.485 um
-     - 173
+     - 1.0
+     - 4.0
+     - VSS at y = 2.08 um, VDD at y = 4.08 um
+     - 35
      - Core width
+   * - M7
+     - North-south
+     - 0.416
+     - 5.4
+     - VSS at x = 2.97 um, VDD at x = 5.67 um
+     - 39
+     - Core height, broken over the SRAMs
 
-The M9 straps of the two nets alternate 2.7 um apart. The M8 straps lie in the
-gaps between the 0.27 um cell rows, in two of every three gaps, and the third
-gap is left free for M6 wires over the SRAMs.
+The M9 straps of the two nets alternate 2.7 um apart. The M8 straps of the
+two nets alternate 2 um apart with 1 um between them. An M7 strap of the
+same net lies under the middle of every M9 strap. The via stacks from the
+cell rails end on these M7 straps, so M8 holds nothing but its straps. The M7
+straps are left out over the SRAMs, whose supply pins reach the M8 straps
+through M5 stripes and via stacks of their own.
 
-Run signoff-3 computed the static IR drop at TT (0.7 V) with the power of the
+Run signoff-5 computed the static IR drop at TT (0.7 V) with the power of the
 sustained-load workload and an ideal supply at the bump points of ``[power]``
 in ``signoff/vfe.toml``. That model takes the SoC's bumps as a grid of about
 50 um for each rail, 12 bumps a rail in three rows at y = 21, 71 and 121 um.
@@ -447,18 +506,19 @@ the points of the three M9 straps of its net under a 16 um pad.
      - Left for the SoC grid above the block
    * - VDD
      - 2% (14 mV)
-     - 1.57% (11.0 mV)
-     - 0.43% (3.0 mV)
+     - 1.24% (8.71 mV)
+     - 0.76% (5.29 mV)
    * - VSS
      - 2% (14 mV)
-     - 1.46% (10.2 mV)
-     - 0.54% (3.8 mV)
+     - 1.20% (8.38 mV)
+     - 0.80% (5.62 mV)
 
-The drop of any SoC grid between the bumps and the block's M9 straps adds to
-the block's own drop, so that grid may take only what the table leaves at these
-currents. Bumps placed otherwise than in the model change the block's drop, and
-it must then be computed again with the SoC's bump map. The block's drop rests
-on the assumed SRAM powers.
+The worst point on VDD lies near the east edge at y = 21.3 um, and that on VSS
+near the south-west corner. The drop of any SoC grid between the bumps and the
+block's M9 straps adds to the block's own drop, so that grid may take only
+what the table leaves at these currents. Bumps placed otherwise than in the
+model change the block's drop, and it must then be computed again with the
+SoC's bump map. The block's drop rests on the assumed SRAM powers.
 
 
 Scan
@@ -467,9 +527,14 @@ Scan
 The block has full scan with 17 chains. Every flop is an ``SDFH`` scan flop,
 whose only output QN drives the next scan input, so a chain with an odd number
 of flops inverts. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``. The
-chains are stitched by location after placement, so their order and lengths
-follow the layout. The table gives them for the final netlist of run
-signoff-3, as traced by the project's scan shift check.
+chains are stitched by location after placement and stitched again once the
+clock tree is built. The second stitch cuts the clock leaves into chains by
+location and runs each chain from its latest leaf to its earliest. Nearly
+every shift hop then runs from a launch clock no earlier than its capture
+clock and needs no hold cell (*Euphrates-VFE specification*, section
+Insertion and skew). The order of the flops on a chain therefore follows the
+layout and its clock tree. The table gives the chains of the final netlist of
+run signoff-5, as traced by the project's scan shift check.
 
 .. list-table::
    :header-rows: 1
@@ -586,9 +651,10 @@ Views
 =====
 
 ``make signoff`` builds every view from a clean checkout into
-``build/late/views/``. The small ones are also committed in ``views/`` by
-``make committed-views``, and the sign-off run holds each committed view equal
-to the one just built. The committed views come from the signoff-3 layout.
+``build/late/views/``. ``make committed-views`` copies the small ones into
+``views/``, where they are committed, and the sign-off run holds each
+committed view equal to the one just built. The committed views are those of
+the layout of run signoff-5.
 
 .. list-table::
    :header-rows: 1
@@ -660,15 +726,19 @@ Known limits
   SRAM path timing, power and IR drop are estimates, and the SRAMs are black
   boxes in DRC and LVS. The sign-off DRC deck checks 66 of the die's 330
   windows in a run.
-- IR drop leaves 0.43% of margin on VDD at the assumed SRAM powers, and that
-  margin is all that an SoC grid above the block may take. The M8 straps break
-  rule M8.S.6 at 4,802 places, a rule that stock blocks break too and that
-  sign-off does not judge.
+- The IR drop margins given under Power are all that an SoC grid above the
+  block may take, and they rest on the assumed SRAM powers. No DRC marker of
+  the grid lies on M8. The via arrays under the wide M7 and M8 straps carry
+  markers of rules V6.M7.AUX.2 and V7.M8.AUX.2, which stock blocks break too
+  and sign-off does not judge (*M8 spacing of the power grid*, section Run
+  grid-3).
 - The cloning stage makes 107 copies of the broadcast and lane-control
   registers. Equivalence of the cloned netlist is proved by the sign-off run,
   not by the project's CI proofs, which stop at global placement.
-- Of the 5,615 hold cells of the signed-off layout, 3,545 drive a scan input
-  directly, because the chains are stitched by location, not by clock leaf.
+- The layout has 799 hold cells. 105 of them serve scan inputs, at the first
+  flop of a chain or behind one of the 455 of 9,733 shift hops that cross
+  clock leaves. Another 404 serve port registers, mostly one a bit in the
+  crossing's first stage.
 - A full drain takes 1,791 cycles from its header beat, not the 1,700 first
   planned. Unaligned compact patches can lose voxels to the probe cap.
 - The model SDC sources ``/opt/signoff/sdc.tcl`` for the mean clock arrival,
