@@ -20,6 +20,13 @@ grid-2      6f8ff92  GDS             +17.2   0      +4.8    0         0      n/a
 signoff-2   e66f73d  sign-off        +28.1   0      +2.8    0         0      7,231  *Sign-off run on a clean checkout*
 signoff-3   77aa2ee  sign-off        +28.1   0      +2.8    0         0      7,231  *Sign-off run on a clean checkout*
 grid-3      16f195a  GDS             +22.0   0      +3.8    0         0      n/a    *M8 spacing of the power grid*
+hold-1      trial    GDS             +25.1   0      +10.2   0         n/a    n/a    *Hold cells after the first sign-off*
+hold-2      trial    GDS             +37.3   0      +4.6    0         n/a    n/a    *Hold cells after the first sign-off*
+hold-3      f11e8b2  sign-off slack  +43.0   0      +6.2    0         n/a    n/a    *Hold cells after the first sign-off*
+hold-4      8d7ef8d  sign-off slack  +32.1   0      -3.6    0         n/a    n/a    *Hold cells after the first sign-off*
+hold-5      trial    sign-off slack  +33.9   0      +4.2    0         n/a    n/a    *Hold cells after the first sign-off*
+hold-6      3000864  sign-off slack  +32.6   0      +5.0    0         n/a    n/a    *Hold cells after the first sign-off*
+signoff-4   9ba7638  sign-off        +32.6   0      +5.0    0         0      6,944  *Hold cells after the first sign-off*
 ==========  =======  ==============  ======  =====  ======  ========  =====  =====  ===========================================
 
 The synthesis estimate of syn-1 met the clock with no margin; place-1's hold
@@ -28,3 +35,9 @@ figure is before the clock tree and hold repair, with ideal clocks. route-1 had
 grid runs give the flow's own slack after routing; their sign-off IR drop is in
 their record (1.57% on VDD and 1.46% on VSS for grid-2, 1.35% and 1.22% for
 grid-3).
+
+The trial rows were made in a working tree and not committed, hold-1 and
+hold-2 on commit afdc89f and hold-5 on commit 8d7ef8d. hold-1 and hold-2 give
+the flow's own slack after routing, the later hold runs the sign-off slack
+check. signoff-4 failed
+the parasitics check and could not read its final netlist, see its record.
