@@ -5,18 +5,18 @@ vfe,bench_drain_cycles,1792
 vfe,bench_lanes,32
 vfe,bench_latency_max,106
 vfe,bench_latency_min,106
-vfe,cell_area_um2,7231.13
+vfe,cell_area_um2,6943.61
 vfe,core_area_um2,29341.2
 vfe,die_area_um2,30254.5
 vfe,excepted_endpoints,0
 vfe,exceptions,2
-vfe,hold_slack_ns,0.002767
+vfe,hold_slack_ns,0.005007
 vfe,latency_over_rate,26
 vfe,latency_spread,0
 vfe,period_ns,0.9375
 vfe,point_rate,2560
-vfe,power_mw,66.3385
-vfe,setup_slack_ns,0.028063
+vfe,power_mw,66.3614
+vfe,setup_slack_ns,0.032633
 vfe,synth_cells,37453
 vfe,timed_endpoints,42473
-vfe,wire_length_um,430636
+vfe,wire_length_um,450493
