@@ -118,7 +118,8 @@ mutants caught stay at 28 of 30 and 19 of 20 in control.
 Results
 =======
 
-The figures are those of run signoff-1 (commit a7f35cd); see *Runs*.
+The figures are those of run signoff-5 (commit eb47815), the run of release
+1.0; see *Runs*.
 
 ==========================  ======================================
 Figure                      Result
@@ -128,8 +129,8 @@ cycles per point            80 (sustained, one long tile)
 latency, min and max        106 and 106 cycles
 crossing latency            2 cycles
 drain of 256 voxels         1,792 cycles from the last write
-line coverage               99.8% (849 of 851)
-branch coverage             98.9% (359 of 363)
+line coverage               99.8% (877 of 879)
+branch coverage             98.9% (373 of 377)
 mutants caught, all         28 of 30 (3 more proved equivalent)
 mutants caught, control     19 of 20 (2 more proved equivalent)
 netlist simulations         all nine runs on the synthesized and the
@@ -153,7 +154,7 @@ of a sign-off run (``SIGNOFF_RUN``, by default ``build/signoff/vfe``) and
 prints them side by side. It fails if a log, a figure or the run's
 ``BENCH PASS`` is missing, if the four starts of a netlist disagree, or if a
 netlist differs from the RTL. ``make test-bench-figures`` feeds it damaged logs
-in CI. On run signoff-3 (commit 77aa2ee) it printed:
+in CI. On run signoff-5 (commit eb47815) it printed:
 
 ==========================  =====  ===========  =======
 Figure                      RTL    Synthesized  Final

@@ -27,6 +27,8 @@ hold-4      8d7ef8d  sign-off slack  +32.1   0      -3.6    0         n/a    n/a
 hold-5      trial    sign-off slack  +33.9   0      +4.2    0         n/a    n/a    *Hold cells after the first sign-off*
 hold-6      3000864  sign-off slack  +32.6   0      +5.0    0         n/a    n/a    *Hold cells after the first sign-off*
 signoff-4   9ba7638  sign-off        +32.6   0      +5.0    0         0      6,944  *Hold cells after the first sign-off*
+signoff-5   eb47815  sign-off        +32.6   0      +5.0    0         0      6,944  *Release 1.0*
+release-1   38e538e  sign-off        +32.6   0      +5.0    0         0      6,944  *Release 1.0*
 ==========  =======  ==============  ======  =====  ======  ========  =====  =====  ===========================================
 
 The synthesis estimate of syn-1 met the clock with no margin; place-1's hold

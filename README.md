@@ -10,66 +10,87 @@ AXI4-Stream. It is one flat ASAP7 block with nine SRAMs, closed at 1.0667 GHz
 (0.9375 ns) at SS (0.63 V, 100 C), and it carries the camera ISP's 288-bit
 stream across the die in two flop stages.
 
-![Routed layout of runs signoff-2 and signoff-3](runs/layout.png)
+![Routed layout of release 1.0, run signoff-5](runs/layout.png)
 
-**Status: SIGNOFF PASS.** `make signoff` on a clean checkout of commit
-77aa2ee (run signoff-3) ended SIGNOFF PASS with 29 checks passed and five not
-applicable (no freeze, no antenna rules in the kit, no rebuilt views, no
-hardened levels, no listed faults), and every one of the project's own checks
-passed on the same layout (see runs/signoff_2.rst). No item is open, so there
-is no `signoff/pending`.
+**Release 1.0: commit 38e538e, SIGNOFF PASS.** `make signoff` on a clean
+checkout of commit eb47815 (run signoff-5) ended SIGNOFF PASS with 29
+checks passed and five not applicable, and every one of the project's own
+checks passed on the same layout. The sign-off command's release run
+(`signoff run signoff/vfe.toml --release`, run release-1) then passed all 30
+checks that apply, on the same checkout at commit 38e538e, which adds only the
+recorded figures of signoff-5. Nothing is open, so there is no `signoff/pending`. The runs are
+recorded in [runs/release_1_0.rst](runs/release_1_0.rst).
 
-**RTL freeze.** The RTL is frozen at commit 7c5c0ba, unchanged since, with a
-die of 213.03 x 142.02 um (core 209.79 x 139.86 um) at 53.15% starting
-utilization of 37,453 synthesized cells (5,764 um2) and 9,831 um2 of SRAMs.
+**RTL freeze.** The RTL is frozen at commit 7c5c0ba. Since then only its
+assertions changed (commit 956b7cf), to wait for the reset of their domain,
+and the synthesized netlist is the same byte for byte. The die is 213.03 x
+142.02 um (core 209.79 x 139.86 um), 53.15% starting utilization of 37,453
+synthesized cells (5,764 um2) and 9,831 um2 of SRAMs, and the locked limits
+hold it fixed.
+
+The block is handed to chip integration with the views of `make signoff` and
+the notes in [doc/integration.rst](doc/integration.rst). The tools that the
+flow needs, with their versions and the step each runs, are in
+[tools/README.rst](tools/README.rst).
 
 ## Targets and results
 
-Figures from run signoff-3 (commit 77aa2ee), whose layout and figures equal
-those of signoff-2 (commit e66f73d), and the project's own checks on that
-layout. SRAM paths, power and IR drop rest on typical-only SRAM
-views and the assumed macro powers, so they are estimates.
+Figures from run signoff-5 (a clean checkout of commit eb47815), the
+release run release-1 on the same layout, and the project's own checks on that
+layout. SRAM paths, power and IR drop rest on typical-only SRAM views and the
+assumed macro powers, so they are estimates.
 
 | Target | Specification | Result |
 |---|---|---|
-| clock at SS, 0.63 V, 100 C | 0.9375 ns, setup slack >= 0 | +28.1 ps (func), +5,586 ps (shift) |
-| hold at SS and FF | slack >= 0, 8 ps uncertainty | +17.4 ps at SS, +2.8 ps at FF |
-| port budgets, 5% OCV, uncertainty | as the limits | sdc and clocks checks passed, port-register skew 22.4 ps |
-| cycles per point at 32 lanes | 80 (13.3 M points/s) | 80 |
-| point latency | at most 110, identical for every point | 106 for every point |
-| crossing-bus latency | exactly 2 cycles | 2 |
-| SLVT share | at most 32% of cells | 6.1% (own check) |
+| clock at SS, 0.63 V, 100 C | 0.9375 ns, setup slack >= 0 | +32.6 ps (func), +5,574 ps (shift) |
+| hold at SS and FF | slack >= 0, 8 ps uncertainty | +18.7 ps at SS, +5.0 ps at FF |
+| port budgets, 5% OCV, uncertainty | as the limits | sdc and clocks checks passed, port-register skew 32.4 ps of 46.9 |
+| cycles per point at 32 lanes | 80 (13.3 M points/s) | 80 on the RTL, the synthesized and the routed netlist |
+| point latency | at most 110, identical for every point | 106 for every point, on all three |
+| crossing-bus latency | exactly 2 cycles | 2, on all three |
+| SLVT share | at most 32% of cells | 4.5% (own check) |
 | broadcast and lane-control loads | at most 16 after routing | 16 at most, 117 drivers (own check) |
-| outline | 3:2, long side east-west, 53% at start | 213.03 x 142.02 um die, 53.15% at floorplan, 58.4% routed |
+| outline | 3:2, long side east-west, 53% at start, fixed at RTL freeze | 213.03 x 142.02 um die (30,254.5 um2), 53.15% at floorplan, 57.4% routed |
 | signal routing | M1 to M7, M8 and M9 for power | M2 to M7, nothing above M7 |
-| static IR drop | 2% per rail | 1.57% VDD, 1.46% VSS |
-| size | about 48,000 cells planned | 37,453 synthesized, 46,920 placed with hold and repair cells |
-| DRC, LVS | no marker beyond a stock block's | 0 markers on the deck's 66 windows, LVS passed |
+| static IR drop | 2% per rail | 1.24% VDD, 1.20% VSS |
+| size | about 48,000 cells planned | 37,453 synthesized, 42,223 placed, 799 of them hold cells |
+| DRC, LVS | no marker beyond a stock block's | 0 markers on the deck's 66 windows, none on M8, LVS passed |
 | coverage | 90% of lines and branches | 99.8% and 98.9% |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 |
 | scan | full scan, 16 chains on clk, one on lite_clk | 17 chains, 9,750 flops, shift simulation clean (own check) |
-| power, TT, sustained workload | none | 66.3 mW, 48.3 mW of it in the SRAMs |
+| reset | no control output unknown after reset | none on the RTL, the synthesized and the final netlist (own check) |
+| power, TT, sustained workload | none | 66.4 mW, 48.3 mW of it in the SRAMs |
 
 The planned size of 48,000 cells was 22% high: the first synthesis counted
-37,453, and the outline was sized from that count.
+37,453, and the outline was sized from that count. The first signed-off layout
+(run signoff-3) had 5,618 hold cells, 3,754 of them on scan inputs; the chains
+are now stitched in the order of the clock leaves, and the causes of the rest
+are in [runs/closure.rst](runs/closure.rst).
 
-## Known limits
+## What is closed and what is open
+
+Every check of the sign-off command passed in signoff-5 and release-1, and
+every own check passed on the same layout: the floorplan and chain check, the
+scan shift simulation through all 17 chains, the four-state reset simulation
+on the RTL and on both netlists, the SLVT share and the broadcast loads.
+Nothing is open. The following limits stand, and are listed with their cause
+in [doc/verification.rst](doc/verification.rst) and in the run records:
 
 - The SRAMs have typical-only timing views and no layout in the kit's GDS, so
   SRAM path timing, power and IR drop are estimates and the SRAMs are black
   boxes in DRC and LVS. The sign-off DRC deck checks 66 of the die's 330
   windows in a run.
-- IR drop leaves 0.43% of margin on VDD at the assumed SRAM powers in run
-  signoff-3, and 0.65% in run grid-3, whose grid has 1 um M8 straps and adds no
-  M8 marker. The grid's via arrays under wide straps break the AUX.2 rules of
-  V2 to V7 at most of their cuts, rules that stock blocks break too and that
-  sign-off does not judge (see runs/m8_spacing.rst).
+- The grid's via arrays break the AUX.2 rules of V2 to V7 at most of their
+  cuts (V6.M7.AUX.2 and V7.M8.AUX.2 among them), rules that stock blocks break
+  too and that sign-off does not judge. The block's own grid draws no M8
+  marker (runs/m8_spacing.rst).
 - The cloning stage makes 107 copies of the broadcast and lane-control
-  registers, most of them for the accumulator-clear bit, which reaches 1,024
-  gate inputs. Equivalence of the cloned netlist is proved by the sign-off
-  run, not by the project's CI proofs, which stop at global placement.
-- Of the 5,615 hold cells of the signed-off layout, 3,545 drive a scan input
-  directly, because the chains are stitched by location, not by clock leaf.
+  registers. Equivalence of the cloned netlist is proved by the sign-off run,
+  not by the project's CI proofs, which stop at global placement. The sign-off
+  comparison of the final netlist with the RTL rests on random cycles for 721
+  of its 30,931 compare points, which it could not prove.
+- 799 hold cells remain, about half of them at the input registers of the
+  data ports, one a bit at the crossing's first stage.
 - A full drain takes 1,791 cycles, not the 1,700 first planned, and
   unaligned compact patches can lose voxels to the probe cap. The testbench's
   other weaknesses are listed in doc/verification.rst.
@@ -86,21 +107,23 @@ the floorplan check and its negative test, the early sign-off of the placed
 design, the equivalence proofs of the synthesized netlist and of the netlist
 after global placement, the four-state reset checks of the RTL, the stitched
 netlist and the synthesized netlist, the negative tests of the project's own
-checks and a parse of the documents. It takes about seven minutes on a clean
-checkout.
+checks and a parse of the documents. It took 8.2 minutes on a clean checkout
+of commit 7a4650d.
 
     make signoff
 
 rebuilds the block from a clean checkout to GDS, writes the hand-off views
 (GDS, final netlist, DEF, LEF abstract, Liberty for SS and FF, SPEF, SDC and
 the pin order, in `build/late/views/`), runs the project's own checks on the
-final layout and then the whole sign-off run. The pin order, the LEF abstract,
-the Liberty views and the SDC are also committed in `views/`, and the sign-off
-run holds them equal to the built ones. After a layout that changes them,
+final layout, the whole sign-off run, and then the clock report (clock-tree
+figures and hold cells by group, `make clock-report`) and the bench figures
+below, which read the sign-off run's power table and netlist simulations. The
+pin order, the LEF abstract, the Liberty views and the SDC are also committed
+in `views/`, and the sign-off run holds them equal to the built ones. After a layout that changes them,
 
     make committed-views
 
-copies the built ones there to be committed. After a whole sign-off run,
+copies the built ones there to be committed.
 
     make bench-figures
 
