@@ -201,7 +201,7 @@ at the frozen outline and RTL, and the block was signed off again.
        their tree. Hold repair on global routes without padding, and a
        scripted ECO that puts delay cells only in front of the ends that
        still meet hold by less than 6 ps.
-     - Runs hold-1 to hold-6 and signoff-4, the scan shift simulation through
+     - Runs hold-1 to hold-6 and signoff-5, the scan shift simulation through
        all 17 chains and the clock report's hold-cell breakdown
    * - C2
      - The block's own M8 straps, 0.144 um wide and 0.126 um apart, and the
@@ -211,7 +211,7 @@ at the frozen outline and RTL, and the block was signed off again.
      - Serious
      - Rail stacks end on M7 straps under the M9 straps, and the M8 straps
        are 1 um wide and 1 um apart.
-     - Runs grid-3 and signoff-4 (DRC markers by rule, static IR drop)
+     - Runs grid-3 and signoff-5 (DRC markers by rule, static IR drop)
    * - C3
      - The four-state reset check ran on the RTL only, and an RTL assertion
        failed at time 0 when a simulation started from all ones.
@@ -220,7 +220,7 @@ at the frozen outline and RTL, and the block was signed off again.
        cell models, seen to fail with a control register's reset cut. The
        RTL's assertions wait for the reset of their domain, which leaves the
        synthesized netlist byte for byte the same.
-     - ``make checks`` in signoff-4, the negative case in ``make
+     - ``make checks`` in signoff-5, the negative case in ``make
        test-checks``, and the all-ones bench run in the verification document
    * - C4
      - Three mutants survived the bench (``phase_tail + 1``, the tile-count
@@ -228,7 +228,7 @@ at the frozen outline and RTL, and the block was signed off again.
      - Minor
      - A test for each mutant that an input can tell from the design, and a
        sequential proof from reset for each that no input can
-     - The mutants check of signoff-4 and the proofs in the verification
+     - The mutants check of signoff-5 and the proofs in the verification
        document
    * - C5
      - The README and runs gave no clock-tree figures, so the SRAM lead, the
@@ -237,4 +237,4 @@ at the frozen outline and RTL, and the block was signed off again.
      - Minor
      - A clock report on the final layout, run by ``make signoff``, with the
        required figures derived in the plan beside the measured ones
-     - ``make clock-report`` in signoff-4
+     - ``make clock-report`` in signoff-5

@@ -10,8 +10,8 @@ the whole outline, so no SoC wire can cross the block on those layers.
 
 The protocols behind the ports are specified in *Euphrates-VFE interface* and
 the function in *Euphrates-VFE specification*. Every figure below comes from
-the layout of release 1.0, run signoff-5, unless its table names another
-source.
+the layout of release 1.0, run signoff-5 (commit eb47815), unless its table
+names another source.
 
 
 Clocks

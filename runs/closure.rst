@@ -121,7 +121,7 @@ hold slack, FF (ps)               +2.8 both       +5.0 both
 
 Hold in the shift mode is the same as in the functional mode in both runs,
 because the worst hold end of each is a path that both modes time. The
-remaining cells are set out by group in *Euphrates-VFE plan*, section Hold
+remaining cells are set out by group in *Euphrates-VFE specification*, section Hold
 cells: about half serve port registers, mostly one cell a bit at the
 crossing's first stage, which the 30 ps lead did not fully cover. A larger
 lead would leave the 46.9 ps of the clocks check with little room on the

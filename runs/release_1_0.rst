@@ -105,7 +105,7 @@ other rules     10,662     10,608
 all             48,306     38,607
 ==============  =========  =========
 
-The clock report of the same layout is in *Euphrates-VFE plan*, section
+The clock report of the same layout is in *Euphrates-VFE specification*, section
 Figures, and its hold cells by group in section Hold cells.
 
 Not run or not judged
