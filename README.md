@@ -61,6 +61,14 @@ assumed macro powers, so they are estimates.
 | reset | no control output unknown after reset | none on the RTL, the synthesized and the final netlist (own check) |
 | power, TT, sustained workload | none | 66.4 mW, 48.3 mW of it in the SRAMs |
 
+The clock report of the same layout (`make clock-report`) gives a mean
+insertion of 246.3 ps for `clk` and 254.3 ps for `lite_clk` at SS (149.0 and
+143.8 ps at FF), 25.1 ps of skew across the lane array at SS, SRAM clock pins
+38.9 to 57.8 ps ahead of the registers that drive them at FF, where hold needs
+36 ps, and 3.5 mW of clock network power. The required figures are derived
+beside the measured ones in the specification's clock tree section
+([doc/plan.rst](doc/plan.rst)).
+
 The planned size of 48,000 cells was 22% high: the first synthesis counted
 37,453, and the outline was sized from that count. The first signed-off layout
 (run signoff-3) had 5,618 hold cells, 3,754 of them on scan inputs; the chains
