@@ -226,10 +226,11 @@ at the frozen outline and RTL, and the block was signed off again.
      - Three mutants survived the bench (``phase_tail + 1``, the tile-count
        clock gate's reset term, the ``drain_done`` finish compare).
      - Minor
-     - A test for each mutant that an input can tell from the design, and a
-       sequential proof from reset for each that no input can
-     - The mutants check of signoff-5 and the proofs in the verification
-       document
+     - Open. A test for each mutant that an input can tell from the design,
+       and a sequential proof from reset for each that no input can, are not
+       yet in the project, so the three still survive.
+     - Not yet covered. The mutants check of signoff-5 still lists the three
+       survivors, which the verification document discusses.
    * - C5
      - The README and runs gave no clock-tree figures, so the SRAM lead, the
        ``lite_clk`` balance and the lane array's skew could not be checked

@@ -121,5 +121,6 @@ Not run or not judged
   721 of its 30,931 compare points, the lane product registers among them,
   and compared those over 20,000 random cycles.
 - No timed gate-level simulation was run.
-- The mutants check leaves three survivors, which are discussed with their
-  tests or proofs in *Euphrates-VFE verification*, section Mutants that survive.
+- The mutants check leaves three survivors, which are discussed in
+  *Euphrates-VFE verification*, section Mutants that survive. None of them
+  has a test or a proof of equivalence yet.

@@ -99,6 +99,10 @@ in [doc/verification.rst](doc/verification.rst) and in the run records:
   of its 30,931 compare points, which it could not prove.
 - 799 hold cells remain, about half of them at the input registers of the
   data ports, one a bit at the crossing's first stage.
+- Three mutants survive the bench (28 of 30 and 19 of 20 are caught, above
+  the limits). None of them has yet a test that tells it from the design or a
+  sequential proof that no input can (doc/verification.rst, case C4 of
+  doc/design_review.rst).
 - A full drain takes 1,791 cycles, not the 1,700 first planned, and
   unaligned compact patches can lose voxels to the probe cap. The testbench's
   other weaknesses are listed in doc/verification.rst.
