@@ -81,8 +81,9 @@ Every check of the sign-off command passed in signoff-5 and release-1, and
 every own check passed on the same layout: the floorplan and chain check, the
 scan shift simulation through all 17 chains, the four-state reset simulation
 on the RTL and on both netlists, the SLVT share and the broadcast loads.
-Nothing is open. The following limits stand, and are listed with their cause
-in [doc/verification.rst](doc/verification.rst) and in the run records:
+Nothing is open in the sign-off. The following limits stand, and are listed
+with their cause in [doc/verification.rst](doc/verification.rst) and in the
+run records, and the last of them is an open case of the design review:
 
 - The SRAMs have typical-only timing views and no layout in the kit's GDS, so
   SRAM path timing, power and IR drop are estimates and the SRAMs are black
