@@ -37,7 +37,7 @@ Fix
 The rail stacks now end on M7 straps 0.416 um wide under the middle of each M9
 strap, at the M9 straps' pitch and offset. Each M7 strap meets every M8 strap of
 its net through two columns of V7 cuts, and M8 holds only the straps (commit
-ffb2988). The M7 straps take the tracks that the stacks' M7 pads
+64f2e70). The M7 straps take the tracks that the stacks' M7 pads
 blocked before, and 0.416 um is a width of the M7 width table that holds the
 two cut columns with their enclosure. The M7 straps are not laid over the
 SRAMs, so the 163 rail ends beside F0's halo that had one-column stacks now
@@ -45,7 +45,7 @@ reach the grid through the next M7 strap of their net to the west.
 
 With the pads gone, the M8 straps were widened to 1 um at 1 um spacing, a pair
 every 4 um, which meets M8.S.8 and the technology LEF's spacing for straps of
-that width (commit 16f195a). Each net now has 0.25 um of M8 for every micron of
+that width (commit d589d72). Each net now has 0.25 um of M8 for every micron of
 height, against 0.18 um before. The cuts under an M8 strap are limited to three
 rows, so the M6 pads of the SRAM stacks are 0.214 um tall. Over F0, 71.0 of the
 84 um of height are free of grid shapes on M6, against 36.2 um before.
@@ -59,8 +59,11 @@ with the M7 strap edges, left one V6 cut in each stack and was not kept.
 Run grid-3
 ----------
 
-Run grid-3 is commit 16f195a, built with ``make finish`` from the power grid
-stage on, on the synthesis, floorplan and tap cells of signoff-3, and checked with ``signoff run signoff/vfe.toml --only
+Run grid-3 is the grid change alone, the two commits above applied to commit
+afdc89f on a branch of their own, before the hold-cell changes; on the main
+line the same change is commits 64f2e70 and d589d72. It was built with ``make
+finish`` from the power grid stage on, on the synthesis, floorplan and tap
+cells of signoff-3, and checked with ``signoff run signoff/vfe.toml --only
 ir,drc,routing,grid``. All four checks passed::
 
     PASS  grid         7 of 7 items passed, 66 s

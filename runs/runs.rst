@@ -19,7 +19,7 @@ grid-1      6f8ff92  GDS             +21.4   0      +1.8    0         n/a    n/a
 grid-2      6f8ff92  GDS             +17.2   0      +4.8    0         0      n/a    *Power grid with an M8 layer*
 signoff-2   e66f73d  sign-off        +28.1   0      +2.8    0         0      7,231  *Sign-off run on a clean checkout*
 signoff-3   77aa2ee  sign-off        +28.1   0      +2.8    0         0      7,231  *Sign-off run on a clean checkout*
-grid-3      16f195a  GDS             +22.0   0      +3.8    0         0      n/a    *M8 spacing of the power grid*
+grid-3      d589d72  GDS             +22.0   0      +3.8    0         0      n/a    *M8 spacing of the power grid*
 hold-1      trial    GDS             +25.1   0      +10.2   0         n/a    n/a    *Hold cells after the first sign-off*
 hold-2      trial    GDS             +37.3   0      +4.6    0         n/a    n/a    *Hold cells after the first sign-off*
 hold-3      f11e8b2  sign-off slack  +43.0   0      +6.2    0         n/a    n/a    *Hold cells after the first sign-off*
@@ -38,7 +38,9 @@ grid runs give the flow's own slack after routing; their sign-off IR drop is in
 their record (1.57% on VDD and 1.46% on VSS for grid-2, 1.35% and 1.22% for
 grid-3).
 
-The trial rows were made in a working tree and not committed, hold-1 and
+grid-3 ran the grid change of d589d72 on commit afdc89f, before the hold-cell
+changes (see its record). The trial rows were made in a working tree and not
+committed, hold-1 and
 hold-2 on commit afdc89f and hold-5 on commit 8d7ef8d. hold-1 and hold-2 give
 the flow's own slack after routing, the later hold runs the sign-off slack
 check. signoff-4 failed
