@@ -150,3 +150,55 @@ view-figures:
 	for corner in ss ff; do \
 	  python3 scripts/view_figures.py views/vfe_top_$$corner.lib --insertion $(LATE_DIR)/finish.log || exit 1; \
 	done
+
+# mutants that no test can tell from the design, proved equivalent from reset
+# with Yosys and ABC; each mutant is made from the committed RTL in build/
+MUTANT_DIR := $(BUILD)/mutants
+PROOF_MODELS := sim/fakeram7_256x32.sv sim/fakeram7_256x34.sv sim/fakeram7_64x256.sv sim/fakeram_256x128.sv sim/ICGx1_ASAP7_75t_L.sv
+PROOF_SCRIPTS := tests/mutants/prepare.py tests/mutants/formal_top.sv
+PROOF_TIMEOUT ?= 600
+.PHONY: prove-mutants prove-mutant-1 test-prove-mutants
+
+$(MUTANT_DIR)/m%/rtl/vfe_top.sv: $(RTL_FILES) tests/mutants/mutate.py tests/mutants/mutants.tsv
+	python3 tests/mutants/mutate.py $* $(MUTANT_DIR)/m$*/rtl
+
+$(MUTANT_DIR)/design.il: $(RTL_FILES) $(PROOF_SCRIPTS)
+	mkdir -p $(MUTANT_DIR)
+	PROOF_SOURCES="$(RTL_FILES) tests/mutants/formal_top.sv" PROOF_MODELS="$(PROOF_MODELS)" PROOF_TOP=vfe_formal \
+	  PROOF_NAME=design PROOF_OUT=$@ yosys -q -l $(MUTANT_DIR)/design.log -y tests/mutants/prepare.py
+
+$(MUTANT_DIR)/m%/mutant.il: $(MUTANT_DIR)/m%/rtl/vfe_top.sv $(PROOF_SCRIPTS)
+	PROOF_SOURCES="$(patsubst rtl/%,$(MUTANT_DIR)/m$*/rtl/%,$(RTL_FILES)) tests/mutants/formal_top.sv" PROOF_MODELS="$(PROOF_MODELS)" \
+	  PROOF_TOP=vfe_formal PROOF_NAME=mutant PROOF_OUT=$@ yosys -q -l $(MUTANT_DIR)/m$*/mutant.log -y tests/mutants/prepare.py
+
+# mutant number, invariants, name of the run; ABC's result is left in NAME.abc
+define prove_mutant
+	PROOF_DESIGN=$(MUTANT_DIR)/design.il PROOF_MUTANT=$(MUTANT_DIR)/m$(1)/mutant.il PROOF_SPEC=$(2) \
+	  PROOF_OUT=$(MUTANT_DIR)/m$(1)/$(3).aig yosys -q -l $(MUTANT_DIR)/m$(1)/$(3).log -y tests/mutants/product.py
+	cd $(MUTANT_DIR)/m$(1) && timeout 1800 yosys-abc \
+	  -c "read_aiger $(3).aig; orpos; strash; &get; &fraig -x; &put; print_stats; pdr -T $(PROOF_TIMEOUT)" > $(3).abc 2>&1; \
+	  echo "mutant $(1), $(notdir $(2)): $$(tail -1 $(3).abc)"
+endef
+
+prove-mutants: $(MUTANT_DIR)/design.il $(MUTANT_DIR)/m21/mutant.il $(MUTANT_DIR)/m102/mutant.il
+	$(call prove_mutant,21,tests/mutants/m21.py,proof)
+	$(call prove_mutant,102,tests/mutants/m102.py,proof)
+	grep -q '^Property proved' $(MUTANT_DIR)/m21/proof.abc
+	grep -q '^Property proved' $(MUTANT_DIR)/m102/proof.abc
+
+# mutant 1: the invariants are not yet inductive, and ABC ends undecided
+prove-mutant-1: $(MUTANT_DIR)/design.il $(MUTANT_DIR)/m1/mutant.il
+	$(call prove_mutant,1,tests/mutants/m1.py,proof)
+	grep -q '^Property proved' $(MUTANT_DIR)/m1/proof.abc
+
+# each must end in a counterexample: a mutant that the bench catches, under
+# both sets of invariants, a reset removed, and mutant 21 with no register apart
+test-prove-mutants: $(MUTANT_DIR)/design.il $(MUTANT_DIR)/m24/mutant.il $(MUTANT_DIR)/mnoreset/mutant.il $(MUTANT_DIR)/m21/mutant.il
+	$(call prove_mutant,24,tests/mutants/m21.py,bad)
+	$(call prove_mutant,24,tests/mutants/m102.py,late)
+	$(call prove_mutant,noreset,tests/mutants/m21.py,bad)
+	$(call prove_mutant,21,tests/mutants/none.py,bad)
+	grep -q 'was asserted in frame' $(MUTANT_DIR)/m24/bad.abc
+	grep -q 'was asserted in frame' $(MUTANT_DIR)/m24/late.abc
+	grep -q 'was asserted in frame' $(MUTANT_DIR)/mnoreset/bad.abc
+	grep -q 'was asserted in frame' $(MUTANT_DIR)/m21/bad.abc

@@ -1,0 +1,1 @@
+# no register may differ
