@@ -62,3 +62,52 @@ eq-synth: $(BUILD)/eq/ref.v $(SYN_DIR)/vfe_top.v
 eq-flow: $(BUILD)/eq/ref.v $(PNR_DIR)/global_place.odb
 	$(call eq_netlist,$(PNR_DIR)/global_place.v,$(BUILD)/eq/flow.v)
 	$(call eq_job,flow)
+
+# mutants against the design from reset, both read from RTL and dumped as
+# generic gates before optimisation, since eqcheck takes word-level cells in
+# the golden alone; the mutated RTL in build/mutants comes from the Makefile
+EQ_MUTANTS := 1 21 102
+EQ_MUTANT_DIR = $(EQ_ROOT)/eqm
+EQ_MUTANT_BUDGET ?= 900
+EQ_BLAST = gatesyn --top vfe_top --threads 4 $(addprefix --lib ,$(EQ_LIBS)) --stop-after blast
+
+define eq_mutant_job
+	printf '%s\n' \
+	  'input_paths:' \
+	  "  - ['eqm/design.v']" \
+	  "  - ['eqm/m$(1).v']" \
+	  'verilog_design1_top: vfe_top' \
+	  'verilog_design2_top: vfe_top' \
+	  "liberty_files: [$(subst $(eval) ,$(comma) ,$(EQ_LIBS))]" \
+	  'mode: reset' \
+	  'golden_x: dont_care' \
+	  'fine_cells: both' \
+	  'clock: [clk, lite_clk]' \
+	  'control_rule: off' \
+	  'constants: {scan_en: 0}' \
+	  'reset: {rst_n: 0, lite_rst_n: 0}' \
+	  'reset_cycles: 4' \
+	  'budget_wall_s: $(EQ_MUTANT_BUDGET)' \
+	  'threads: 4' \
+	  'report_json: eqm/m$(1).json' \
+	  'log_file: eqm/m$(1).log' > $(EQ_MUTANT_DIR)/m$(1).yaml
+endef
+
+$(EQ_MUTANT_DIR)/design.v: $(RTL_FILES) tools/tools.mk
+	mkdir -p $(EQ_MUTANT_DIR)
+	$(EQ_BLAST) --dump blast=$(EQ_MUTANT_DIR)/design.gates.v $(RTL_FILES) > $(EQ_MUTANT_DIR)/design.blast.log 2>&1
+	$(call eq_netlist,$(EQ_MUTANT_DIR)/design.gates.v,$@)
+
+$(EQ_MUTANT_DIR)/m%.v: $(BUILD)/mutants/m%/rtl/vfe_top.sv tools/tools.mk
+	mkdir -p $(EQ_MUTANT_DIR)
+	$(EQ_BLAST) --dump blast=$(EQ_MUTANT_DIR)/m$*.gates.v $(patsubst rtl/%,$(BUILD)/mutants/m$*/rtl/%,$(RTL_FILES)) \
+	  > $(EQ_MUTANT_DIR)/m$*.blast.log 2>&1
+	$(call eq_netlist,$(EQ_MUTANT_DIR)/m$*.gates.v,$@)
+	$(call eq_mutant_job,$*)
+
+.PHONY: eq-mutants
+eq-mutants: $(EQ_MUTANT_DIR)/design.v $(foreach n,$(EQ_MUTANTS),$(EQ_MUTANT_DIR)/m$(n).v)
+	status=0; for n in $(EQ_MUTANTS); do \
+	  start=$$(date +%s); (cd $(EQ_ROOT) && eqcheck --config eqm/m$$n.yaml > eqm/m$$n.out 2>&1) || status=1; \
+	  echo "mutant $$n, $$(( $$(date +%s) - start )) s: $$(grep -h 'Verdict' $(EQ_MUTANT_DIR)/m$$n.out)"; \
+	done; exit $$status
