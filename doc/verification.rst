@@ -131,8 +131,12 @@ crossing latency            2 cycles
 drain of 256 voxels         1,792 cycles from the last write
 line coverage               99.8% (877 of 879)
 branch coverage             98.9% (373 of 377)
-mutants caught, all         28 of 30 (3 more proved equivalent)
-mutants caught, control     19 of 20 (2 more proved equivalent)
+mutants caught, all         28 of 30 (3 more proved equivalent by
+                            the sign-off command, mutant 21 by
+                            the project)
+mutants caught, control     19 of 20 (2 more proved equivalent by
+                            the sign-off command, mutant 102 by
+                            the project)
 netlist simulations         all nine runs on the synthesized and the
                             final netlist, from three random starts
                             and from all ones
@@ -169,23 +173,101 @@ crossing latency            2      2            2
 Mutants that survive
 --------------------
 
-Three mutants of the sign-off draw survive. Each was read against the RTL, and
-no test was found that can tell it from the design. They are listed here, and
-the design was not changed to remove them.
+The mutants group of the sign-off command, run alone on commit f5c38b7
+(``signoff run signoff/vfe.toml --only mutants -j 4``, 4 minutes), caught 28 of
+30 mutants and 19 of 20 in control, and left the same three survivors as
+signoff-1. Each was read against the RTL and *Point schedule*, and no
+input sequence was found that tells it from the design, so no test was added
+for any of them. Two are proved equivalent to the design from reset, and the
+third is not proved. The design was not changed to remove any of them.
 
-- ``vfe_lane_array.sv``, ``phase_tail + 1`` changed to ``phase_tail + 0``.
-  The broadcast loads for the tail of the previous point's pass 1 move by one
-  cycle. No traffic that was tried shows a different output, and no cycle was
-  found in the schedule in which the moved load is used, but the mutant was not
-  proved equivalent.
-- ``vfe_drain.sv``, the reset term of a tile-count clock gate held at 0. Every
-  header clears those counts before they are read, so the reset value is never
-  seen at a port. The term is there because every gated register with a reset
-  value must see its reset.
-- ``vfe_drain.sv``, the finish-phase compare of ``drain_done`` held at 1.
-  ``drain_done`` is also qualified by ``tile_sent_q``, the registered
-  handshake of the tile's last beat, and that beat is only sent while the
-  drain is in its finish phase.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 50 14
+
+   * - Mutant
+     - Change
+     - Why no output shows it
+     - Proof
+   * - 1, all
+     - ``vfe_lane_array.sv:52``, ``phase_tail + 7'd1`` changed to ``phase_tail + 7'd0``
+     - The broadcast register loads once more, in the cycle after tail phase
+       83, so the accumulators take one product more at the end of phase 87.
+       Bank B has loaded them at phase 87 already, the next head's first
+       product overwrites them at its phase 8, and the copies that word 31 of
+       bank B shifts in during phases 88 to 98 stop at word 21, one above the
+       last word that unit 2 reads.
+     - not proved
+   * - 21, all
+     - ``vfe_drain.sv:131``, the reset term of the clock gate of the voxel-drop
+       tally held at 0
+     - The tally keeps its value through a core reset. A header is written
+       only after a tile has ended, and a tile opens at its header, which
+       clears all four tallies first.
+     - proved
+   * - 102, control
+     - ``vfe_drain.sv:282``, the finish-phase compare of ``drain_done`` held
+       at 1
+     - ``tile_sent_q`` is set only by the handshake of the beat with
+       ``vox_tlast``, and that beat is filled, loaded and sent while the drain
+       is in its finish phase, which it leaves only on ``tile_sent_q``.
+     - proved
+
+Proofs of equivalence
+---------------------
+
+A proof compares the design with one mutant, both read from the committed RTL.
+The mutated RTL is made in ``build/mutants/`` from ``tests/mutants/mutants.tsv``
+by ``tests/mutants/mutate.py``, which fails unless the listed line holds the
+listed text exactly once.
+
+The equivalence checker was tried first, in its mode that compares both
+designs after both resets, with the scan enable held at 0 (``make eq-mutants``,
+see ``tools/README.rst``). It ended without an answer for all three mutants, so
+Yosys and ABC stand in for it (``make prove-mutants``, ``tests/mutants/``):
+
+- Yosys elaborates each design inside ``formal_top.sv``. Every register behind
+  the kit's clock gates takes ``clk`` and the product of the gates' enables,
+  and the macros' pins become ports. ``lite_clk`` ticks on the ``clk`` edges
+  that a free input selects, which includes the division by two of
+  *Euphrates-VFE interface*, section Clocks and resets.
+- Every register powers up at a value given by an input that the two designs
+  share. Both resets are held low for the first four ``clk`` edges, and from
+  then on the outputs and the macros' input pins are compared in every cycle,
+  for every input sequence, later resets included. What the macros return is
+  shared, so their contents count as equal in both designs.
+- ``product.py`` keeps one copy of each register that the two designs must hold
+  alike, from which both read, and asserts that their next values agree. The
+  registers that a mutant can make differ are kept in both designs, with the
+  invariants of its ``m<number>.py`` that say when they may differ. ABC's
+  ``pdr`` proves the assertion, which makes the kept copy exact.
+
+For mutant 21 the next values are compared from power-up on. For mutant 102
+they are compared from the first edge on, so the proof starts both designs
+from the state that the design has after one edge with ``rst_n`` low. The
+invariants of mutant 102 follow the last slot-map beat from its request to its
+handshake through the beat buffer.
+
+``make test-prove-mutants`` runs the same flow on designs that must fail, and
+each ends in a counterexample: mutant 24 of the draw, which the bench catches,
+under the invariants of mutant 21 and under those of mutant 102, the reset of
+``vox_tvalid`` removed, and mutant 21 with no register kept apart.
+
+==================  ========================  ================================  ============
+Proof               Command                   Result                            Time
+==================  ========================  ================================  ============
+1, 21, 102          ``make eq-mutants``       no answer for any (exit 2)        674, 636 and
+                                                                                609 s
+21 and 102          ``make prove-mutants``    both proved, ``pdr`` in 1.20 s    236 s
+                                              and 1.97 s
+1                   ``make prove-mutant-1``   undecided, ``pdr`` stopped at     805 s
+                                              600 s in frame 1
+bad inputs          ``make                    four counterexamples, each in     444 s
+                    test-prove-mutants``      frame 0 or 1
+==================  ========================  ================================  ============
+
+The times are those of one run of each target on commit f5c38b7, from an empty
+``build/mutants``, on a machine shared with other work.
 
 Project checks
 ==============
@@ -264,6 +346,16 @@ Weaknesses
   has zero delay, so it cannot see an unknown that only a race or a glitch
   would make.
 - The SLVT and fanout checks find cells and registers by name patterns.
+- Mutant 1 of the draw is not proved equivalent. The invariants of
+  ``tests/mutants/m1.py`` are not inductive, and neither they nor the
+  equivalence checker settle it. The sign-off command still counts mutants 1,
+  21 and 102 as survivors, because its own proofs do not use the project's.
+- The mutant proofs read the RTL with Yosys, not with synthesis or the
+  simulator, take the kit's clock gate as an enable sampled at the rising edge,
+  read x as 0 and compare the macros' pins only after the reset. Mutant 102's
+  proof starts both designs from the design's state after the first reset
+  edge, so the mutant's own first cycle from power-up is not covered.
+- The mutant proofs and their negative tests are not part of ``make ci``.
 - The ``patches`` run offers 16 x 16 patches aligned to multiples of 16 only.
   A patch that is not aligned can lose voxels to the probe cap. A quick script
   that was not kept found that about 62% of randomly placed unaligned ground
