@@ -108,6 +108,7 @@ ci:
 	$(MAKE) check-xstate-netlist check-xstate-synth CHECKS_BASE=$(PNR_DIR)/scan_stitch
 	$(MAKE) test-checks CHECKS_BASE=$(PNR_DIR)/scan_stitch
 	$(MAKE) test-bench-figures
+	$(MAKE) prove-mutants test-prove-mutants
 	$(MAKE) docs
 
 # the whole block from a clean checkout to GDS, the sign-off run and the own

@@ -120,7 +120,8 @@ the floorplan check and its negative test, the early sign-off of the placed
 design, the equivalence proofs of the synthesized netlist and of the netlist
 after global placement, the four-state reset checks of the RTL, the stitched
 netlist and the synthesized netlist, the negative tests of the project's own
-checks and a parse of the documents. It took 6.6 minutes on a clean checkout
+checks, the sequential proofs of the surviving mutants with their negative
+cases, and a parse of the documents. It took 6.6 minutes on a clean checkout
 of commit be10f24.
 
     make signoff
