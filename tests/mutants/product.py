@@ -160,12 +160,73 @@ for label in labels + ["prefix_q"]:
         module.connect(output, g(label))
 shared = len(terms) - 1
 
+
+def port_names(item, port, mutant):
+    names = []
+    for bit in item.getPort(ys.IdString(port)).bits():
+        if bit.wire is None:
+            names.append(str(bit.data))
+            continue
+        name = bit.wire.name.str()
+        if mutant and name.startswith("\\gate."):
+            name = "\\gold." + name[len("\\gate."):]
+        names.append((name, bit.offset))
+    return tuple(names)
+
+
+def signature(item, mutant):
+    params = tuple(sorted((key.str(), item.getParam(key).as_int()) for key in item.parameters.keys()))
+    return (item.type.str(), params, port_names(item, "\\A", mutant), port_names(item, "\\B", mutant))
+
+
+def free_input(width):
+    made = module.addWire(fresh("free"), width)
+    made.port_input = True
+    return ys.SigSpec(made)
+
+
+# cells of the types in the spec's list become uninterpreted functions. For a
+# design cell and a mutant cell of one type and one set of parameters whose inputs
+# have the same names, the design's result is a fresh input, and the mutant's is
+# that input when both operands agree and another fresh input when they do not.
+# Every run of the two designs is still a run of the product, so the proof stays
+# sound, and the solver no longer has to show that two multipliers agree
+uninterpreted = spec.get("uninterpreted", [])
+cut = 0
+if uninterpreted:
+    # merge the cells that read the same signals in both designs first, so that
+    # only pairs reading registers kept apart remain and the control stays exact
+    ys.run_pass("opt_merge -share_all", design)
+    found = list(module.cells_.values())
+    design_cells = {}
+    for item in found:
+        name = item.name.str().replace("$flatten\\", "\\")
+        if item.type.str() in uninterpreted and name.startswith("\\gold."):
+            design_cells[signature(item, False)] = item
+    for item in found:
+        name = item.name.str().replace("$flatten\\", "\\")
+        if item.type.str() not in uninterpreted or not name.startswith("\\gate."):
+            continue
+        twin = design_cells.pop(signature(item, True), None)
+        if twin is None:
+            continue
+        value = item.getPort(ys.IdString("\\Y"))
+        twin_value = twin.getPort(ys.IdString("\\Y"))
+        item.setPort(ys.IdString("\\Y"), ys.SigSpec(module.addWire(fresh("cut"), value.size())))
+        twin.setPort(ys.IdString("\\Y"), ys.SigSpec(module.addWire(fresh("cut"), value.size())))
+        module.connect(twin_value, free_input(value.size()))
+        agree = all_of(eq(item.getPort(ys.IdString("\\A")), twin.getPort(ys.IdString("\\A"))),
+                       eq(item.getPort(ys.IdString("\\B")), twin.getPort(ys.IdString("\\B"))))
+        module.addMux(fresh("c"), free_input(value.size()), twin_value, agree, value)
+        cut += 1
+    module.fixup_ports()
+
 # the spec's invariants hold from prefix count settle_from on, its lemmas always
 settle = any_of(*[eq(prefix, step) for step in range(spec.get("settle_from", 0), 5)])
 invariants = [implies(settle, term) for term in spec.get("invariants", [])]
 terms += spec.get("lemmas", []) + invariants
-print("product: %d registers shared, %d apart, %d lemmas, %d invariants"
-      % (shared, len(apart), len(spec.get("lemmas", [])), len(invariants)))
+print("product: %d registers shared, %d apart, %d cells cut, %d lemmas, %d invariants"
+      % (shared, len(apart), cut, len(spec.get("lemmas", [])), len(invariants)))
 if os.environ.get("PROOF_PROBES"):
     for index, term in enumerate(terms):
         probe = module.addWire(ys.IdString("\\holds_%d" % index), 1)
