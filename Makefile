@@ -181,25 +181,43 @@ define prove_mutant
 	  echo "mutant $(1), $(notdir $(2)): $$(tail -1 $(3).abc)"
 endef
 
-prove-mutants: $(MUTANT_DIR)/design.il $(MUTANT_DIR)/m21/mutant.il $(MUTANT_DIR)/m102/mutant.il
+# the same product for invariants that follow from themselves in one step: they
+# must hold in the first six frames and after any step from a state where they hold
+define induct_mutant
+	PROOF_DESIGN=$(MUTANT_DIR)/design.il PROOF_MUTANT=$(MUTANT_DIR)/m$(1)/mutant.il PROOF_SPEC=$(2) \
+	  PROOF_OUT=$(MUTANT_DIR)/m$(1)/$(3).aig yosys -q -l $(MUTANT_DIR)/m$(1)/$(3).log -y tests/mutants/product.py
+	cd $(MUTANT_DIR)/m$(1) && timeout 1800 yosys-abc \
+	  -c "read_aiger $(3).aig; orpos; strash; &get; &fraig -x; &put; print_stats; bmc3 -F 6; ind -F 2" > $(3).abc 2>&1; \
+	  echo "mutant $(1), $(notdir $(2)): $$(grep -h '^No output asserted\|was asserted in frame' $(3).abc) $$(grep -h '^Networks are' $(3).abc)"
+endef
+
+prove-mutants: $(MUTANT_DIR)/design.il $(MUTANT_DIR)/m21/mutant.il $(MUTANT_DIR)/m102/mutant.il $(MUTANT_DIR)/m1/mutant.il
 	$(call prove_mutant,21,tests/mutants/m21.py,proof)
 	$(call prove_mutant,102,tests/mutants/m102.py,proof)
+	$(call induct_mutant,1,tests/mutants/m1.py,proof)
 	grep -q '^Property proved' $(MUTANT_DIR)/m21/proof.abc
 	grep -q '^Property proved' $(MUTANT_DIR)/m102/proof.abc
+	grep -q '^No output asserted in 6 frames' $(MUTANT_DIR)/m1/proof.abc
+	grep -q '^Networks are equivalent' $(MUTANT_DIR)/m1/proof.abc
 
-# mutant 1: the invariants are not yet inductive, and ABC ends undecided
 prove-mutant-1: $(MUTANT_DIR)/design.il $(MUTANT_DIR)/m1/mutant.il
-	$(call prove_mutant,1,tests/mutants/m1.py,proof)
-	grep -q '^Property proved' $(MUTANT_DIR)/m1/proof.abc
+	$(call induct_mutant,1,tests/mutants/m1.py,proof)
+	grep -q '^No output asserted in 6 frames' $(MUTANT_DIR)/m1/proof.abc
+	grep -q '^Networks are equivalent' $(MUTANT_DIR)/m1/proof.abc
 
 # each must end in a counterexample: a mutant that the bench catches, under
-# both sets of invariants, a reset removed, and mutant 21 with no register apart
-test-prove-mutants: $(MUTANT_DIR)/design.il $(MUTANT_DIR)/m24/mutant.il $(MUTANT_DIR)/mnoreset/mutant.il $(MUTANT_DIR)/m21/mutant.il
+# the invariants of all three, a reset removed, mutant 21 with no register
+# apart, and mutant 1 without the invariants of the lower words of bank B
+test-prove-mutants: $(MUTANT_DIR)/design.il $(MUTANT_DIR)/m24/mutant.il $(MUTANT_DIR)/mnoreset/mutant.il $(MUTANT_DIR)/m21/mutant.il $(MUTANT_DIR)/m1/mutant.il
 	$(call prove_mutant,24,tests/mutants/m21.py,bad)
 	$(call prove_mutant,24,tests/mutants/m102.py,late)
+	$(call induct_mutant,24,tests/mutants/m1.py,wide)
 	$(call prove_mutant,noreset,tests/mutants/m21.py,bad)
 	$(call prove_mutant,21,tests/mutants/none.py,bad)
+	$(call induct_mutant,1,tests/mutants/m1_upper.py,upper)
 	grep -q 'was asserted in frame' $(MUTANT_DIR)/m24/bad.abc
 	grep -q 'was asserted in frame' $(MUTANT_DIR)/m24/late.abc
+	grep -q 'was asserted in frame\|^Networks are UNDECIDED' $(MUTANT_DIR)/m24/wide.abc
 	grep -q 'was asserted in frame' $(MUTANT_DIR)/mnoreset/bad.abc
 	grep -q 'was asserted in frame' $(MUTANT_DIR)/m21/bad.abc
+	grep -q '^Networks are UNDECIDED' $(MUTANT_DIR)/m1/upper.abc

@@ -3,8 +3,11 @@
 # The invariants follow that product: bank B takes it only through the shift
 # input of word 31 in phases 88 to 98, and each copy stays above the words that
 # the requantizer reads until a load of bank B overwrites it
-shared_from = 2
 settle_from = 2
+
+# products and sums are known only to agree on equal operands
+uninterpreted = ["$mul", "$add", "$sub"]
+
 mlp = "u_top.u_core.u_mlp."
 lanes = mlp + "u_lanes."
 requant = mlp + "u_requant."
@@ -88,11 +91,10 @@ for index, s in enumerate(stages):
 for i in range(32):
     invariants.append(implies(differs(lane[i] + "act_q"), eq(enable["operand_ctrl_q"], 0)))
     invariants.append(implies(differs(lane[i] + "product_q"), eq(enable["lane_ctrl_q"], 0)))
-for k in range(32):
-    if k < 21:
-        invariants.append(eq(differs(words[k]), 0))
-    else:
-        invariants.append(implies(differs(words[k]), any_of(le(tail_due, 88), ge(tail_due, 100), ge(tail_due, 120 - k))))
+for k in range(21, 32):
+    invariants.append(implies(differs(words[k]), any_of(le(tail_due, 88), ge(tail_due, 100), ge(tail_due, 120 - k))))
+below = [eq(differs(words[k]), 0) for k in range(21)]
+invariants += below
 
 # before the reset has cleared the lanes' control, only the load can differ
 lemmas.append(implies(le(prefix, 1), all_of(*[eq(differs(label), 0) for label in apart[1:]])))
