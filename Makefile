@@ -181,8 +181,8 @@ define prove_mutant
 	  echo "mutant $(1), $(notdir $(2)): $$(tail -1 $(3).abc)"
 endef
 
-# the same product for invariants that follow from themselves in one step: they
-# must hold in the first six frames and after any step from a state where they hold
+# the same product for invariants that are inductive in one step, checked in the
+# first six frames and over one step from any state in which they hold
 define induct_mutant
 	PROOF_DESIGN=$(MUTANT_DIR)/design.il PROOF_MUTANT=$(MUTANT_DIR)/m$(1)/mutant.il PROOF_SPEC=$(2) \
 	  PROOF_OUT=$(MUTANT_DIR)/m$(1)/$(3).aig yosys -q -l $(MUTANT_DIR)/m$(1)/$(3).log -y tests/mutants/product.py
@@ -217,7 +217,7 @@ test-prove-mutants: $(MUTANT_DIR)/design.il $(MUTANT_DIR)/m24/mutant.il $(MUTANT
 	$(call induct_mutant,1,tests/mutants/m1_upper.py,upper)
 	grep -q 'was asserted in frame' $(MUTANT_DIR)/m24/bad.abc
 	grep -q 'was asserted in frame' $(MUTANT_DIR)/m24/late.abc
-	grep -q 'was asserted in frame\|^Networks are UNDECIDED' $(MUTANT_DIR)/m24/wide.abc
+	grep -q 'was asserted in frame' $(MUTANT_DIR)/m24/wide.abc
 	grep -q 'was asserted in frame' $(MUTANT_DIR)/mnoreset/bad.abc
 	grep -q 'was asserted in frame' $(MUTANT_DIR)/m21/bad.abc
 	grep -q '^Networks are UNDECIDED' $(MUTANT_DIR)/m1/upper.abc
