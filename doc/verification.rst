@@ -132,8 +132,8 @@ drain of 256 voxels         1,792 cycles from the last write
 line coverage               99.8% (877 of 879)
 branch coverage             98.9% (373 of 377)
 mutants caught, all         28 of 30 (3 more proved equivalent by
-                            the sign-off command, mutant 21 by
-                            the project)
+                            the sign-off command, mutants 1 and 21
+                            by the project)
 mutants caught, control     19 of 20 (2 more proved equivalent by
                             the sign-off command, mutant 102 by
                             the project)
@@ -178,8 +178,8 @@ The mutants group of the sign-off command, run alone on commit f5c38b7
 30 mutants and 19 of 20 in control, and left the same three survivors as
 signoff-1. Each was read against the RTL and *Point schedule*, and no
 input sequence was found that tells it from the design, so no test was added
-for any of them. Two are proved equivalent to the design from reset, and the
-third is not proved. The design was not changed to remove any of them.
+for any of them. All three are proved equivalent to the design from reset. The
+design was not changed to remove any of them.
 
 .. list-table::
    :header-rows: 1
@@ -197,7 +197,7 @@ third is not proved. The design was not changed to remove any of them.
        product overwrites them at its phase 8, and the copies that word 31 of
        bank B shifts in during phases 88 to 98 stop at word 21, one above the
        last word that unit 2 reads.
-     - not proved
+     - proved
    * - 21, all
      - ``vfe_drain.sv:131``, the reset term of the clock gate of the voxel-drop
        tally held at 0
@@ -239,35 +239,95 @@ Yosys and ABC stand in for it (``make prove-mutants``, ``tests/mutants/``):
 - ``product.py`` keeps one copy of each register that the two designs must hold
   alike, from which both read, and asserts that their next values agree. The
   registers that a mutant can make differ are kept in both designs, with the
-  invariants of its ``m<number>.py`` that say when they may differ. ABC's
-  ``pdr`` proves the assertion, which makes the kept copy exact.
+  invariants of its ``m<number>.py`` that say when they may differ. A proof of
+  the assertion in every reachable state makes the kept copy exact.
 
-For mutant 21 the next values are compared from power-up on. For mutant 102
-they are compared from the first edge on, so the proof starts both designs
-from the state that the design has after one edge with ``rst_n`` low. The
-invariants of mutant 102 follow the last slot-map beat from its request to its
-handshake through the beat buffer.
+ABC's ``pdr`` proves mutants 21 and 102. For mutant 21 the next values are
+compared from power-up on. For mutant 102 they are compared from the first edge
+on, so the proof starts both designs from the state that the design has after
+one edge with ``rst_n`` low. The invariants of mutant 102 follow the last
+slot-map beat from its request to its handshake through the beat buffer.
 
-``make test-prove-mutants`` runs the same flow on designs that must fail, and
-each ends in a counterexample: mutant 24 of the draw, which the bench catches,
-under the invariants of mutant 21 and under those of mutant 102, the reset of
-``vox_tvalid`` removed, and mutant 21 with no register kept apart.
+For mutant 1 the next values are compared from power-up on. It keeps 133
+registers apart: the broadcast load and activation, the enable bits of the
+three lane control stages, the operand, product and accumulator of every lane,
+and the 32 words of bank B. Its invariants hold from the second edge on and
+say the following.
 
-==================  ========================  ================================  ============
-Proof               Command                   Result                            Time
-==================  ========================  ================================  ============
-1, 21, 102          ``make eq-mutants``       no answer for any (exit 2)        674, 636 and
-                                                                                609 s
-21 and 102          ``make prove-mutants``    both proved, ``pdr`` in 1.20 s    236 s
-                                              and 1.97 s
-1                   ``make prove-mutant-1``   undecided, ``pdr`` stopped at     805 s
-                                              600 s in frame 1
-bad inputs          ``make                    four counterexamples, each in     444 s
-                    test-prove-mutants``      frame 0 or 1
-==================  ========================  ================================  ============
+- The slot count is at most 79. The head phase is the slot count while the head
+  is live and 0 otherwise. The tail phase is the slot count plus 80 while the
+  tail is live and the count is below 47, and 0 otherwise.
+- The four bank strobes of the requantizer are those that the phases of the
+  cycle before select, or 0 after a core reset. A live head in phase 5, 6, 7 or
+  8 has the first product of layer 1 in the matching stage of the lane control.
+- The broadcast load differs only when the design's load, first and feature
+  flags are all low, the tail is in phase 84 or gone and a live head is at most
+  in phase 4. The enables of the three lane control stages differ in the same
+  way one, two and three cycles later, with the design's enable low.
+- The broadcast activation differs only while the first stage's enable is low,
+  a lane operand only while the second stage's enable is low, and a product only
+  while the third stage's enable is low.
+- The accumulators differ only while the tail is gone or past phase 87 and a
+  live head has not passed phase 8, where its first product overwrites them.
+  Words of bank B differ only while the tail is gone or past phase 88 and a
+  live head has not passed phase 55, where bank B loads. Word k (21 to 31)
+  does not differ in tail phases 89 to 119 - k, and words 0 to 20 never differ.
 
-The times are those of one run of each target on commit f5c38b7, from an empty
-``build/mutants``, on a machine shared with other work.
+The run checks that the assertion holds in the first six frames and that one
+step from any state in which it holds keeps it (``bmc3 -F 6`` and ``ind -F 2``),
+which is an induction in one step. In this proof the lane multipliers, the
+accumulator adders and the bias adders of the three requantizer units, 67 pairs
+of cells in all, are uninterpreted functions. Once Yosys has merged the cells
+that read the same signals in both designs, each remaining pair of ``$mul``,
+``$add`` or ``$sub`` cells of one type and one set of parameters gives the
+design a fresh input as its result. The mutant gets that input when both
+operands agree and another fresh input when they do not. Every run of the two
+designs is still a run of the product, with the fresh inputs set to the true
+results, so what holds for every run of the product holds for the designs. The
+proof shows nothing about these values beyond equal operands giving equal
+results, and none of the invariants refers to them.
+
+The invariants of mutant 1 were already inductive as first written, and what
+stopped the proof was the solver. ``pdr`` learns the asserted conjunction of
+about 560 terms over some 12,000 latches clause by clause. In runs by hand
+while this proof was written, it stopped undecided at 600 s in frame 1 on the
+full product and in frame 4 with the cells cut, and ABC's induction step on
+the full product was stopped after 25 minutes. With the cells cut the step
+ends in two to three minutes. The step of the committed flow was also given to
+Yices as one SAT problem, by a script that was not kept, and had no solution
+(178 s).
+
+``make test-prove-mutants`` runs the same flows on designs that must fail:
+mutant 24 of the draw, which the bench catches, under the invariants of each of
+the three mutants, the reset of ``vox_tvalid`` removed, mutant 21 with no
+register kept apart, and mutant 1 without the invariants of words 0 to 20 of
+bank B (``tests/mutants/m1_upper.py``). The four runs of ``pdr`` and the
+six-frame check of mutant 24 under the invariants of mutant 1 each end in a
+counterexample in frame 0 or 1. Mutant 1 without those invariants shows no
+difference in six frames, and its induction step fails (``Networks are
+UNDECIDED``). ABC then holds a state in which the assertion holds and which
+breaks it one step later.
+
+==================  =====================  ===========================  ==========  =======
+Proof               Command                Result                       Time        Commit
+==================  =====================  ===========================  ==========  =======
+1, 21, 102          ``make eq-mutants``    no answer for any (exit 2)   674, 636    f5c38b7
+                                                                        and 609 s
+1                   ``make                 undecided, ``pdr`` stopped   805 s       f5c38b7
+                    prove-mutant-1``       at 600 s in frame 1
+21, 102 and 1       ``make                 all three proved: ``pdr``    468 s       fab3e3c
+                    prove-mutants``        in 0.75 and 2.68 s, the
+                                           induction step of mutant 1
+                                           in 153 s
+bad inputs          ``make                 five counterexamples, each   565 s       84dbebc
+                    test-prove-mutants``   in frame 0 or 1, and one
+                                           failed induction step
+==================  =====================  ===========================  ==========  =======
+
+The times are those of one run of each target, on a machine shared with other
+work. The runs of ``make prove-mutants`` started from an empty
+``build/mutants``. The run of ``make test-prove-mutants`` on 84dbebc reused the
+designs that earlier runs had left there.
 
 Project checks
 ==============
@@ -346,15 +406,21 @@ Weaknesses
   has zero delay, so it cannot see an unknown that only a race or a glitch
   would make.
 - The SLVT and fanout checks find cells and registers by name patterns.
-- Mutant 1 of the draw is not proved equivalent. The invariants of
-  ``tests/mutants/m1.py`` are not inductive, and neither they nor the
-  equivalence checker settle it. The sign-off command still counts mutants 1,
-  21 and 102 as survivors, because its own proofs do not use the project's.
+- The sign-off command still counts mutants 1, 21 and 102 as survivors,
+  because its own proofs do not use the project's.
 - The mutant proofs read the RTL with Yosys, not with synthesis or the
-  simulator, take the kit's clock gate as an enable sampled at the rising edge,
-  read x as 0 and compare the macros' pins only after the reset. Mutant 102's
-  proof starts both designs from the design's state after the first reset
-  edge, so the mutant's own first cycle from power-up is not covered.
+  simulator. They hold ``scan_en`` at 0, take the kit's clock gate as an enable
+  sampled at the rising edge, read x as 0, share what the macros return between
+  both designs, so their contents count as equal, and compare the outputs and
+  the macros' pins only after the reset. Mutant 102's proof starts both designs
+  from the design's state after the first reset edge, so the mutant's own first
+  cycle from power-up is not covered.
+- Mutant 1's proof rests on the cut of its arithmetic cells in
+  ``tests/mutants/product.py``, which no test checks beyond the failed
+  induction step of ``m1_upper.py``, and on ABC's ``ind``, whose answer was
+  checked once against Yices by a script that was not kept.
+- The negative run of mutant 1 itself ends in a counterexample to the
+  induction step, not in a trace from reset.
 - The mutant proofs and their negative tests are not part of ``make ci``.
 - The ``patches`` run offers 16 x 16 patches aligned to multiples of 16 only.
   A patch that is not aligned can lose voxels to the probe cap. A quick script
