@@ -226,11 +226,14 @@ at the frozen outline and RTL, and the block was signed off again.
      - Three mutants survived the bench (``phase_tail + 1``, the tile-count
        clock gate's reset term, the ``drain_done`` finish compare).
      - Minor
-     - Open. A test for each mutant that an input can tell from the design,
-       and a sequential proof from reset for each that no input can, are not
-       yet in the project, so the three still survive.
-     - Not yet covered. The mutants check of signoff-5 still lists the three
-       survivors, which the verification document discusses.
+     - No input sequence tells any of the three from the design at the
+       outputs, so each has a sequential proof of equivalence from reset.
+       The equivalence checker gave no answer, and proofs with Yosys and ABC
+       stand in, each seen to fail on bad inputs. The design and the draw are
+       unchanged, so the sign-off command still counts the three as
+       survivors.
+     - ``make prove-mutants`` and ``make test-prove-mutants`` in CI, and the
+       proof table in the verification document
    * - C5
      - The README and runs gave no clock-tree figures, so the SRAM lead, the
        ``lite_clk`` balance and the lane array's skew could not be checked

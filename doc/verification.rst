@@ -173,10 +173,8 @@ crossing latency            2      2            2
 Mutants that survive
 --------------------
 
-The mutants group of the sign-off command, run alone on commit f5c38b7
-(``signoff run signoff/vfe.toml --only mutants -j 4``, 4 minutes), caught 28 of
-30 mutants and 19 of 20 in control, and left the same three survivors as
-signoff-1. Each was read against the RTL and *Point schedule*, and no
+The mutants group of run signoff-6 (commit ac338eb) caught 28 of 30 mutants
+and 19 of 20 in control, and left the same three survivors as signoff-1. Each was read against the RTL and *Point schedule*, and no
 input sequence was found that tells it from the design, so no test was added
 for any of them. All three are proved equivalent to the design from reset. The
 design was not changed to remove any of them.
@@ -308,6 +306,10 @@ difference in six frames, and its induction step fails (``Networks are
 UNDECIDED``). ABC then holds a state in which the assertion holds and which
 breaks it one step later.
 
+``make ci`` runs ``make prove-mutants`` and ``make test-prove-mutants`` at
+every landing, so a change that breaks a proof or lets a bad input through
+stops it.
+
 ==================  =====================  ===========================  ==========  =======
 Proof               Command                Result                       Time        Commit
 ==================  =====================  ===========================  ==========  =======
@@ -421,7 +423,6 @@ Weaknesses
   checked once against Yices by a script that was not kept.
 - The negative run of mutant 1 itself ends in a counterexample to the
   induction step, not in a trace from reset.
-- The mutant proofs and their negative tests are not part of ``make ci``.
 - The ``patches`` run offers 16 x 16 patches aligned to multiples of 16 only.
   A patch that is not aligned can lose voxels to the probe cap. A quick script
   that was not kept found that about 62% of randomly placed unaligned ground

@@ -122,5 +122,7 @@ Not run or not judged
   and compared those over 20,000 random cycles.
 - No timed gate-level simulation was run.
 - The mutants check leaves three survivors, which are discussed in
-  *Euphrates-VFE verification*, section Mutants that survive. None of them
-  has a test or a proof of equivalence yet.
+  *Euphrates-VFE verification*, section Mutants that survive. At the release
+  none of them had a test or a proof of equivalence. All three were proved
+  equivalent to the design from reset afterwards, with no change to the RTL
+  or the layout.

@@ -2,8 +2,9 @@ Sign-off after the mutant proofs
 ================================
 
 Run signoff-6 repeats the whole sign-off on commit ac338eb, which adds the
-sequential proofs of the surviving mutants and runs them in CI, but changes
-neither the RTL nor the flow. It ran ``make signoff`` in a fresh clone with an
+sequential proofs of surviving mutants 21 and 102 and runs them in CI, but
+changes neither the RTL nor the flow. The proof of mutant 1 came later and
+does not touch them either. It ran ``make signoff`` in a fresh clone with an
 empty build folder, without ``--record``, in 25.5 minutes on a machine shared
 with other work. It ended::
 

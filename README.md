@@ -18,8 +18,13 @@ checks passed and five not applicable, and every one of the project's own
 checks passed on the same layout. The sign-off command's release run
 (`signoff run signoff/vfe.toml --release`, run release-1) then passed all 30
 checks that apply, on the same checkout at commit 38e538e, which adds only the
-recorded figures of signoff-5. Nothing is open, so there is no `signoff/pending`. The runs are
-recorded in [runs/release_1_0.rst](runs/release_1_0.rst).
+recorded figures of signoff-5. Nothing is open, so there is no
+`signoff/pending`. The runs are recorded in
+[runs/release_1_0.rst](runs/release_1_0.rst). After the release, the three
+mutants that survive the bench were proved equivalent to the design, with no
+change to the RTL or the layout, and `make signoff` on a clean checkout of
+commit ac338eb (run signoff-6, [runs/signoff_6.rst](runs/signoff_6.rst))
+passed again with every figure equal to release-1's.
 
 **RTL freeze.** The RTL is frozen at commit 7c5c0ba. Since then only its
 assertions changed (commit 956b7cf), to wait for the reset of their domain,
@@ -56,7 +61,7 @@ assumed macro powers, so they are estimates.
 | size | about 48,000 cells planned | 37,453 synthesized, 42,223 placed, 799 of them hold cells |
 | DRC, LVS | no marker beyond a stock block's | 0 markers on the deck's 66 windows, none on M8, LVS passed |
 | coverage | 90% of lines and branches | 99.8% and 98.9% |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20; the three survivors proved equivalent (own proofs) |
 | scan | full scan, 16 chains on clk, one on lite_clk | 17 chains, 9,750 flops, shift simulation clean (own check) |
 | reset | no control output unknown after reset | none on the RTL, the synthesized and the final netlist (own check) |
 | power, TT, sustained workload | none | 66.4 mW, 48.3 mW of it in the SRAMs |
@@ -101,9 +106,13 @@ run records, and the last of them is an open case of the design review:
 - 799 hold cells remain, about half of them at the input registers of the
   data ports, one a bit at the crossing's first stage.
 - Three mutants survive the bench (28 of 30 and 19 of 20 are caught, above
-  the limits). None of them has yet a test that tells it from the design or a
-  sequential proof that no input can (doc/verification.rst, case C4 of
-  doc/design_review.rst).
+  the limits). No input tells them from the design at the outputs, and each is
+  proved equivalent to the design from reset by the project's own proofs
+  (`make prove-mutants`, in CI), since the equivalence checker gave no answer.
+  The sign-off command does not read these proofs and still lists the three.
+  The proofs hold `scan_en` at 0 and share the SRAM contents between both
+  designs; their other assumptions are listed in doc/verification.rst (case
+  C4 of doc/design_review.rst).
 - A full drain takes 1,791 cycles, not the 1,700 first planned, and
   unaligned compact patches can lose voxels to the probe cap. The testbench's
   other weaknesses are listed in doc/verification.rst.
