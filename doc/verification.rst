@@ -313,23 +313,26 @@ stops it.
 ==================  =====================  ===========================  ==========  =======
 Proof               Command                Result                       Time        Commit
 ==================  =====================  ===========================  ==========  =======
-1, 21, 102          ``make eq-mutants``    no answer for any (exit 2)   674, 636    f5c38b7
-                                                                        and 609 s
-1                   ``make                 undecided, ``pdr`` stopped   805 s       f5c38b7
-                    prove-mutant-1``       at 600 s in frame 1
-21, 102 and 1       ``make                 all three proved: ``pdr``    468 s       fab3e3c
-                    prove-mutants``        in 0.75 and 2.68 s, the
+1, 21, 102          ``make eq-mutants``    no answer for any (exit 2)   677, 628    325b845
+                                                                        and 594 s
+21, 102 and 1       ``make                 all three proved: ``pdr``    417 s       0e6df0c
+                    prove-mutants``        in 0.78 and 2.60 s, the
                                            induction step of mutant 1
-                                           in 153 s
-bad inputs          ``make                 five counterexamples, each   565 s       84dbebc
-                    test-prove-mutants``   in frame 0 or 1, and one
-                                           failed induction step
+                                           in 138 s
+bad inputs          ``make                 five counterexamples, each   538 s       0e6df0c
+                    test-prove-mutants``   in frame 0 or 1, and the
+                                           failed induction step of
+                                           ``m1_upper.py``
 ==================  =====================  ===========================  ==========  =======
 
-The times are those of one run of each target, on a machine shared with other
-work. The runs of ``make prove-mutants`` started from an empty
-``build/mutants``. The run of ``make test-prove-mutants`` on 84dbebc reused the
-designs that earlier runs had left there.
+The times are those of one run of each target in the working clone, on a
+machine shared with other work. ``make prove-mutants`` started from an empty
+``build/mutants``, and ``make test-prove-mutants`` reused the designs that it
+left there. Commit 325b845 has the same RTL, tests and make files as 0e6df0c.
+Before the cut of the arithmetic cells, ``make prove-mutant-1`` ended
+undecided with ``pdr`` stopped at 600 s in frame 1 (805 s in all). The CI run
+on a clean checkout of 0e6df0c gave the same results for every proof and bad
+input.
 
 Project checks
 ==============

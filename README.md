@@ -130,9 +130,10 @@ design, the equivalence proofs of the synthesized netlist and of the netlist
 after global placement, the four-state reset checks of the RTL, the stitched
 netlist and the synthesized netlist, the negative tests of the project's own
 checks, the sequential proofs of the surviving mutants with their negative
-cases, and a parse of the documents. It took 18.6 minutes on a clean checkout
-of commit ac338eb, with an empty HOME and only the system directories on the
-PATH.
+cases, and a parse of the documents. It took 25.3 minutes on a clean checkout
+of commit 0e6df0c, with an empty HOME, only the system directories on the
+PATH and other runs sharing the machine (18.6 minutes on commit ac338eb,
+before the proof of mutant 1).
 
     make signoff
 
