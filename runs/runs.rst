@@ -30,6 +30,7 @@ signoff-4   9ba7638  sign-off        +32.6   0      +5.0    0         0      6,9
 signoff-5   eb47815  sign-off        +32.6   0      +5.0    0         0      6,944  *Release 1.0*
 release-1   38e538e  sign-off        +32.6   0      +5.0    0         0      6,944  *Release 1.0*
 signoff-6   ac338eb  sign-off        +32.6   0      +5.0    0         0      6,944  *Sign-off after the mutant proofs*
+signoff-7   9d3929e  sign-off        +32.6   0      +5.0    0         0      6,944  *Sign-off of the final commit*
 ==========  =======  ==============  ======  =====  ======  ========  =====  =====  ===========================================
 
 The synthesis estimate of syn-1 met the clock with no margin; place-1's hold

@@ -24,7 +24,11 @@ recorded figures of signoff-5. Nothing is open, so there is no
 mutants that survive the bench were proved equivalent to the design, with no
 change to the RTL or the layout, and `make signoff` on a clean checkout of
 commit ac338eb (run signoff-6, [runs/signoff_6.rst](runs/signoff_6.rst))
-passed again with every figure equal to release-1's.
+passed again with every figure equal to release-1's. On commit 9d3929e, the
+last of that work, `make signoff` on a clean checkout in the working area
+(run signoff-7, [runs/signoff_7.rst](runs/signoff_7.rst)) ended SIGNOFF PASS
+with 30 checks passed, the lock check among them, the same figures and the
+same layout picture.
 
 **RTL freeze.** The RTL is frozen at commit 7c5c0ba. Since then only its
 assertions changed (commit 956b7cf), to wait for the reset of their domain,
@@ -130,10 +134,10 @@ design, the equivalence proofs of the synthesized netlist and of the netlist
 after global placement, the four-state reset checks of the RTL, the stitched
 netlist and the synthesized netlist, the negative tests of the project's own
 checks, the sequential proofs of the surviving mutants with their negative
-cases, and a parse of the documents. It took 25.3 minutes on a clean checkout
-of commit 0e6df0c, with an empty HOME, only the system directories on the
-PATH and other runs sharing the machine (18.6 minutes on commit ac338eb,
-before the proof of mutant 1).
+cases, and a parse of the documents. It took 23.5 minutes on a clean checkout
+of commit 9d3929e, with an empty HOME, only the system directories on the
+PATH and run signoff-7 sharing the machine (25.3 minutes on commit 0e6df0c,
+18.6 minutes on commit ac338eb before the proof of mutant 1).
 
     make signoff
 
