@@ -46,7 +46,8 @@ flow needs, with their versions and the step each runs, are in
 
 Figures from run signoff-5 (a clean checkout of commit eb47815), the
 release run release-1 on the same layout, and the project's own checks on that
-layout. SRAM paths, power and IR drop rest on typical-only SRAM views and the
+layout. Run signoff-7 (a clean checkout of commit 9d3929e) gave the same
+figures. SRAM paths, power and IR drop rest on typical-only SRAM views and the
 assumed macro powers, so they are estimates.
 
 | Target | Specification | Result |
