@@ -242,3 +242,102 @@ at the frozen outline and RTL, and the block was signed off again.
      - A clock report on the final layout, run by ``make signoff``, with the
        required figures derived in the plan beside the measured ones
      - ``make clock-report`` in signoff-5
+
+Release 1.1 review
+==================
+
+The release 1.1 ECO of the voxel hash, which changes the architecture of the
+hash, was reviewed before its RTL was taken into the layout, from the
+specification and the ECO plan alone. The plan then proposed the home slot
+(x + 391 y + 66 z + 128) mod 511.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 28 21
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - With x at weight 1, each row of a patch took 16 consecutive slots, and
+       a second patch that met the first needed more than eight probes. A
+       16 x 12 ground patch at x 100 to 115, y 200 to 211, z 5 with a 16 x 4
+       wall on its edge (y 211, z 6 to 9) had 239 different home slots for
+       256 voxels and lost 6 in raster order, 20.4 on average over random
+       such tiles.
+     - Serious
+     - Every weight and the constant times 64, a rotation of every digit by
+       six bits that adds no logic: (64 x + 496 y + 136 z + 16) mod 511. The
+       rows of a patch then lie 64 slots apart.
+     - ``make hash-count`` (wall on ground, patch with random voxels), and the
+       weight search of ``scripts/hash_weights.py``
+   * - E2
+     - The interface's south engine computed the home slot with release
+       1.0's bit permutation, so an engine built for release 1.0 finds almost
+       no voxel of a release 1.1 tile. The ECO plan said that a consumer sees
+       no difference.
+     - Serious
+     - The interface gives the release 1.1 home slot, and the integration
+       notes say that the engine's lookup must change with the block.
+     - The patched interface and the integration notes
+   * - E3
+     - The claim of no shared home slot holds for the 8 x 8 x 4 box with z
+       short only. A box 8 in x, 4 in y and 8 in z shares 26 home slots (with
+       the first weights it lost 20 voxels in raster order).
+     - Minor
+     - The specification names the orientation. With the weights of E1 the
+       other two orientations share 26 and 9 home slots but lose no voxel.
+     - The ``boxes`` run of the patched testbench (all three orientations)
+       and ``make hash-count``
+   * - E4
+     - The specification's example gave the plain digit sum (1,022), which the
+       register never holds. The plain sum of the five digits reaches 2,129
+       and does not fit 11 bits, and the register's value depends on how the
+       digits are grouped.
+     - Minor
+     - The specification names the grouping of the carry-save levels, gives
+       the bound 1,533 of the register, and gives its examples as register
+       values.
+     - ``make check-home``, which compares the home register with the model
+       for all 2^25 keys, in CI
+   * - E5
+     - The ECO plan said that a register added in cycle 6 would add a cycle to
+       the point latency. The hash answer is used first in cycle 39, so the
+       latency would stay 106, and the real cost is a new flop on the frozen
+       clock tree and chains.
+     - Minor
+     - The ECO plan says so. No register is added.
+     - Latency 106 on the patched bench, and the ECO's frozen clock tree
+   * - E6
+     - The voxel registers' outputs go from 25 to 40 loads, and the key
+       comparison and the insertion word on the same nets are held by the
+       ECO, so the paths from ``u_quant.voxel_*`` could lose slack that the
+       repair of the new cone does not see.
+     - Minor
+     - The ECO's nets from the voxel registers may be buffered by its repair,
+       and the ECO reports the worst paths from those registers before and
+       after. The sign-off timing covers every path.
+     - The ECO's run record and its sign-off timing
+   * - E7
+     - The ECO's equivalence check compares the layout with the netlist the
+       cone was copied from, so a fault of that synthesis would not be seen.
+     - Minor
+     - The ECO's sign-off configuration also compares the layout with the
+       patched RTL (its rtl check), and the patched testbench runs on both
+       netlists.
+     - The ECO's sign-off run
+   * - E8
+     - The ECO plan cited a derivation of the weights and counts by shape
+       that the specification did not yet hold.
+     - Minor
+     - The specification's section Home slot of release 1.1 gives both.
+     - The specification
+   * - E9
+     - Test patterns made for release 1.0 capture the old digit sum into
+       ``digit_sum_q``, so they fail on release 1.1.
+     - Minor
+     - The project has no pattern set. The integration notes say that
+       patterns must be made on the release 1.1 netlist.
+     - The integration notes

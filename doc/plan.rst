@@ -182,11 +182,205 @@ Two examples: x = 15, y = 15, z = 1 gives D0 = 511 and home slot 0, and
 x = 9, y = 15, z = 1 gives home slot 505, whose probe window wraps from slot 510
 to slot 0.
 
-A 16 x 16 patch aligned to multiples of 16 in both of its axes (ground in x
-and y, or a wall in x and z or in y and z) takes 256 different home slots, so
-a tile that holds only such a patch keeps every voxel. A patch that is not
-aligned can put several voxels on one home slot and lose some of them to the
-probe cap.
+A 16 x 16 patch aligned to multiples of 16 in both of its axes takes 256
+different home slots as ground (in x and y) or as a wall in x and z. As a wall
+in y and z it does not, because y[0] and z[3] both weigh 16, as do y[2] and
+z[1] (64) and y[3] and z[2] (128), but voxels that share a home slot then lie
+at least 16 slots from the next group, and the probes keep every voxel. A
+patch that is not aligned can put several voxels on one home slot and lose
+some of them to the probe cap. Release 1.1 replaces this home slot (see the
+next section).
+
+Home slot of release 1.1
+------------------------
+
+Walls and ground reach the block as unaligned patches, and release 1.0's home
+slot loses up to 36 of the 256 voxels of such a patch. Release 1.1 computes
+the home slot as a weighted sum of the coordinates, (64 x + 496 y + 136 z +
+16) mod 511, over the five digits that the release 1.1 specification gives in
+its section Voxel key and home slot. The change is made as an ECO on the
+routed layout of release 1.0 (*Euphrates-VFE release 1.1 hash ECO*).
+
+A voxel is lost to the probe cap only when the eight slots from its home slot
+are all taken when its first point arrives. A tile in which no two voxels
+share a home slot therefore loses none, in any order of its points. For a
+weighted sum h = (W x + A y + B z + C) mod 511, two voxels share a home slot
+exactly when their difference (dx, dy, dz) gives W dx + A dy + B dz = 0 (mod
+511). This does not depend on where the shape lies, so a shape that maps
+without a shared home slot at one offset does so at every offset, which a bit
+permutation does not give. A 16 x 16 patch in x and y, for example, needs
+dx + A dy to be non-zero mod 511 for every (dx, dy) other than (0, 0) with
+both within -15 to 15.
+
+A constant multiple mod 511 is a sum of rotated 9-bit digits, and a negative
+one is a complemented digit, so the cost of a weight is the number of signed
+powers of two it needs. The five digits of the table in the patched
+specification are the least that carry x, two terms of y and two of z, and
+the digit count is the largest number of key bits that fall on one bit
+position. ``scripts/hash_weights.py`` searches every pair (A, B) with W = 1:
+
+- 1,856 pairs give no shared home slot in the four target shapes (16 x 16 in
+  each axis plane and the 8 x 8 x 4 box with z short).
+- 36 of them need five digits, and none fewer.
+- Multiplying all three weights by 2^k rotates every digit by k bits and
+  costs no logic. Of the 36 pairs times the nine rotations, 31 weight sets
+  lose no voxel of 21 recorded shapes (patches of 16 x 16, 32 x 8, 8 x 32,
+  64 x 4 and 4 x 64 in the three planes where they fit, boxes of 8 x 8 x 4,
+  8 x 4 x 8 and 4 x 8 x 8, a diagonal wall and sloped ground in four phases).
+- Of those, 16 also lose no voxel in 300 tiles each of a 16 x 4 wall
+  standing on a 16 x 12 ground patch and of two 16 x 8 half patches.
+
+W = 1 itself fails the mixed tiles: each row of a patch then takes 16
+consecutive slots, and a voxel of a second patch whose home slot falls in the
+first half of such a run needs more than eight probes. (64, 496, 136) is one
+of the 16 and is the reviewed pair (1, 391, 66) rotated by six bits.
+
+A metal-only change cannot be shown to reach these targets, and none was
+found. The present adder sums three 9-bit digits, so a rewiring of its 27
+inputs gives each of the 25 key bits a weight 2^p, with at most three bits on
+each position p, and no inverter can be added. A rewiring that keeps the home
+slot linear in the coordinates, so that its collisions do not move with the
+offset, must give each coordinate a power-of-two weight. Only 12 such weight
+sets fit three digits, and the best of them loses 250 voxels over the four
+target shapes (``scripts/hash_weights.py``). Every other rewiring is not
+linear, and the voxels it loses change with the carries of the offset. In an
+aligned patch alone, the four low bits of x, y and z would need twelve
+different positions for the three planes to map without a shared home slot,
+and the adder has nine. A search over rewirings, starting from release 1.0's
+(``scripts/hash_rewiring.py``, four seeds), found wirings that keep every
+voxel of the four shapes at the 28 offsets it was judged on, but each of them
+loses voxels at other offsets (run hash-rewiring-1 in the record of release
+1.1). The search does not prove that no wiring exists. The chosen home slot
+also needs two carry-save levels that the present adder does not have, so it
+needs new cells.
+
+The model's count of lost voxels (``make hash-count``, which writes this
+table) puts one point a voxel in raster order, x fastest, and takes 1,000
+random offsets of each shape:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Shape
+     - Worst, 1.0
+     - Mean, 1.0
+     - Worst, 1.1
+     - Mean, 1.1
+   * - 16x16 ground
+     - 12
+     - 1.19
+     - 0
+     - 0.00
+   * - 16x16 x-z wall
+     - 36
+     - 11.41
+     - 0
+     - 0.00
+   * - 16x16 y-z wall
+     - 11
+     - 0.05
+     - 0
+     - 0.00
+   * - 8x8x4 box
+     - 27
+     - 7.83
+     - 0
+     - 0.00
+   * - 8x4x8 box
+     - 8
+     - 0.91
+     - 0
+     - 0.00
+   * - 4x8x8 box
+     - 13
+     - 1.16
+     - 0
+     - 0.00
+   * - 32x8 ground
+     - 58
+     - 5.92
+     - 0
+     - 0.00
+   * - 8x32 ground
+     - 16
+     - 3.41
+     - 0
+     - 0.00
+   * - 64x4 ground
+     - 122
+     - 71.45
+     - 0
+     - 0.00
+   * - 4x64 ground
+     - 18
+     - 4.68
+     - 0
+     - 0.00
+   * - 32x8 x-z wall
+     - 68
+     - 26.64
+     - 0
+     - 0.00
+   * - 8x32 x-z wall
+     - 20
+     - 1.40
+     - 0
+     - 0.00
+   * - 64x4 x-z wall
+     - 126
+     - 57.54
+     - 0
+     - 0.00
+   * - 32x8 y-z wall
+     - 2
+     - 0.22
+     - 0
+     - 0.00
+   * - 8x32 y-z wall
+     - 7
+     - 0.03
+     - 0
+     - 0.00
+   * - 64x4 y-z wall
+     - 16
+     - 1.30
+     - 0
+     - 0.00
+   * - 16x16 diagonal wall
+     - 1
+     - 0.01
+     - 0
+     - 0.00
+   * - 16x16 sloped ground
+     - 16
+     - 0.98
+     - 0
+     - 0.00
+   * - wall on ground
+     - 34
+     - 10.58
+     - 0
+     - 0.00
+   * - 16x12 patch and 64 random voxels
+     - 31
+     - 10.77
+     - 2
+     - 0.08
+   * - 2000 random tiles of 256 voxels
+     - 8
+     - 1.123
+     - 8
+     - 1.160
+
+The random tiles compare the two home slots on the same 2,000 tiles of 256
+uniformly random keys. The mean loss is 1.123 voxels with release 1.0 and
+1.160 with release 1.1, a difference of +0.036 with a standard error of 0.040
+(the standard deviation of the per-tile differences over the square root of
+the tile count), within the two standard errors that the target allows.
+``make hash-count`` fails when a target shape loses a voxel, when any shape
+loses more than before, or when the random tiles lose more by over two
+standard errors.
 
 Probing, insertion and caps
 ---------------------------
