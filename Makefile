@@ -29,7 +29,7 @@ $(SYN_DIR)/vfe_top.v: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
 # each stage reads the one before it and writes NAME.odb, NAME.def and NAME.v
 define pnr_stage
 $(1): $(PNR_DIR)/$(1).odb
-$(PNR_DIR)/$(1).odb: flow/$(1).tcl flow/common.tcl $(wildcard flow/settings/*.tcl) $(2)
+$(PNR_DIR)/$(1).odb: flow/$(1).tcl flow/common.tcl $(filter-out flow/settings/hash_eco.tcl,$(wildcard flow/settings/*.tcl)) $(2)
 	mkdir -p $(PNR_DIR)
 	$(PNR_RUN) flow/$(1).tcl > $(PNR_DIR)/$(1).log 2>&1 || (tail -30 $(PNR_DIR)/$(1).log; exit 1)
 endef
@@ -100,16 +100,32 @@ docs:
 
 # every landing: bench, coverage and mutants, the flow through global placement with
 # its checks and proofs, the reset checks on RTL and gates, the own checks'
-# negative tests and the documents
+# negative tests, the release 1.1 bench and hash checks, and the documents;
+# the five groups are independent and run side by side
+CI_GROUPS := ci-signoff ci-layout ci-proofs ci-eco docs
+.PHONY: $(CI_GROUPS) ci-eco-bench
 ci:
-	signoff run signoff/vfe.toml -j 8 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+	$(MAKE) -j $(words $(CI_GROUPS)) --output-sync=target $(CI_GROUPS)
+
+ci-signoff:
+	signoff run signoff/vfe.toml -j 6 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci
+
+ci-layout:
 	$(MAKE) ci-flow
 	$(MAKE) check-xstate
 	$(MAKE) check-xstate-netlist check-xstate-synth CHECKS_BASE=$(PNR_DIR)/scan_stitch
 	$(MAKE) test-checks CHECKS_BASE=$(PNR_DIR)/scan_stitch
 	$(MAKE) test-bench-figures
+
+ci-proofs:
 	$(MAKE) prove-mutants test-prove-mutants
-	$(MAKE) docs
+
+ci-eco:
+	$(MAKE) ci-eco-bench
+	$(MAKE) check-home test-check-home test-hash-count
+
+ci-eco-bench: $(ECO_SRC)/applied
+	signoff run signoff/vfe_eco.toml -j 2 --only design,bench --out $(BUILD)/signoff/ci-eco
 
 # the whole block from a clean checkout to GDS, the sign-off run and the own
 # scripts on the final layout (SIGNOFF_FLAGS=--record renews runs/signoff.csv);
@@ -123,6 +139,7 @@ signoff:
 	signoff run signoff/vfe.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) bench-figures || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
 
 # copies the small hand-off views that integration reads into views/, where
@@ -221,3 +238,125 @@ test-prove-mutants: $(MUTANT_DIR)/design.il $(MUTANT_DIR)/m24/mutant.il $(MUTANT
 	grep -q 'was asserted in frame' $(MUTANT_DIR)/mnoreset/bad.abc
 	grep -q 'was asserted in frame' $(MUTANT_DIR)/m21/bad.abc
 	grep -q '^Networks are UNDECIDED' $(MUTANT_DIR)/m1/upper.abc
+
+# release 1.1: the hash ECO on the routed database of release 1.0; the patches
+# in eco/ are applied to a copy of the sources in build/eco/src
+ECO_BUILD := $(BUILD)/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_LATE := $(ECO_BUILD)/late
+ECO_VIEW_DIR := $(ECO_LATE)/views
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+ECO_SOURCES := $(RTL_FILES) $(wildcard model/*.sv tb/*.sv doc/*.rst) design.json
+.PHONY: eco-source eco-synth eco-finish eco-views eco-layout-image eco-signoff eco-committed-views
+
+eco-source: $(ECO_SRC)/applied
+# the copy is patched aside and synced by content, so that a file whose
+# content did not change keeps its date and the stages after it stand
+$(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_SOURCES) scripts/eco_design.py
+	rm -rf $(ECO_BUILD)/patched
+	mkdir -p $(ECO_BUILD)/patched $(ECO_SRC)
+	cp -r rtl model tb doc design.json $(ECO_BUILD)/patched/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_BUILD)/patched --no-backup-if-mismatch < $$patch || exit 1; done
+	cd $(ECO_BUILD)/patched && find . -type f | while read file; do \
+	  cmp -s $$file ../src/$$file || { mkdir -p ../src/$$(dirname $$file) && cp $$file ../src/$$file; }; \
+	done
+	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) $(ECO_BUILD)/design.json
+	touch $@
+
+$(ECO_RTL_FILES): | $(ECO_SRC)/applied ;
+
+eco-synth: $(ECO_BUILD)/syn/vfe_top.v
+$(ECO_BUILD)/syn/vfe_top.v: $(ECO_RTL_FILES) $(SDC_FUNC) tools/synth.tcl | $(ECO_SRC)/applied
+	mkdir -p $(ECO_BUILD)/syn
+	$(SYNTH_RUN) $(ECO_BUILD)/syn $(SDC_FUNC) $(ECO_RTL_FILES) > $(ECO_BUILD)/syn/synth.log 2>&1 || (tail -20 $(ECO_BUILD)/syn/synth.log; exit 1)
+	tail -12 $(ECO_BUILD)/syn/synth.log
+
+# the new cone of the digit-sum register, from the patched netlist
+$(ECO_LATE)/hash_cone.txt: $(ECO_BUILD)/syn/vfe_top.v flow/hash_cone.tcl flow/common.tcl flow/settings/hash_eco.tcl
+	mkdir -p $(ECO_LATE)
+	PNR_DIR=$(ECO_LATE) ECO_NETLIST=$(ECO_BUILD)/syn/vfe_top.v ECO_CONE=$@ \
+	  $(PNR_RUN) flow/hash_cone.tcl > $(ECO_LATE)/hash_cone.log 2>&1 || (tail -20 $(ECO_LATE)/hash_cone.log; exit 1)
+	grep '^hash cone:' $(ECO_LATE)/hash_cone.log
+
+# the released database is the start
+$(ECO_LATE)/start.odb: $(LATE_DIR)/final.odb
+	mkdir -p $(ECO_LATE)
+	cp $(LATE_DIR)/final.odb $@
+
+$(ECO_LATE)/hash_eco.odb: $(ECO_LATE)/start.odb $(ECO_LATE)/hash_cone.txt flow/hash_eco.tcl flow/settings/hash_eco.tcl \
+  flow/settings/cts.tcl flow/settings/route.tcl $(LATE_COMMON)
+	PNR_DIR=$(ECO_LATE) ECO_CONE=$(ECO_LATE)/hash_cone.txt ECO_SPEF_DIR=$(VIEW_DIR) \
+	  $(PNR_RUN) flow/hash_eco.tcl > $(ECO_LATE)/hash_eco.log 2>&1 || (tail -30 $(ECO_LATE)/hash_eco.log; exit 1)
+	grep -E '^hash eco:|^(start|placed|hash_eco) (ss|ff):' $(ECO_LATE)/hash_eco.log
+
+eco-finish: $(ECO_LATE)/final.odb
+$(ECO_LATE)/final.odb: $(ECO_LATE)/hash_eco.odb flow/finish.tcl flow/merge_gds.py flow/settings/finish.tcl $(LATE_COMMON)
+	PNR_DIR=$(ECO_LATE) FINAL_STAGE=hash_eco $(PNR_RUN) flow/finish.tcl > $(ECO_LATE)/finish.log 2>&1 || (tail -30 $(ECO_LATE)/finish.log; exit 1)
+	$(call drop_stamp,$(ECO_VIEW_DIR)/vfe_top.lef $(ECO_VIEW_DIR)/vfe_top.sdc)
+	grep -E '^final (ss|ff):' $(ECO_LATE)/finish.log
+
+eco-views: $(ECO_VIEW_DIR)/vfe_top_ss.lib $(ECO_VIEW_DIR)/vfe_top_ff.lib
+$(ECO_VIEW_DIR)/vfe_top_%.lib: flow/views.tcl $(ECO_LATE)/final.odb $(SDC_FUNC)
+	PNR_DIR=$(ECO_LATE) VIEW_CORNER=$* $(PNR_RUN) flow/views.tcl > $(ECO_LATE)/views_$*.log 2>&1 || (tail -30 $(ECO_LATE)/views_$*.log; exit 1)
+	$(call drop_stamp,$@)
+
+# picture of the ECO layout with the new cells marked
+eco-layout-image: $(ECO_LATE)/layout.png
+$(ECO_LATE)/layout.png: flow/layout_image.tcl scripts/mark_cells.py scripts/shrink_png.py $(ECO_LATE)/final.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO_LATE)/final.def IMAGE_FILE=$(ECO_LATE)/layout_full.png IMAGE_DIE_ONLY=1 \
+	  openroad -no_splash -exit flow/layout_image.tcl > $(ECO_LATE)/layout_image.log 2>&1 || (tail -20 $(ECO_LATE)/layout_image.log; exit 1)
+	$(PYTHON_EXE) scripts/mark_cells.py --def $(ECO_LATE)/final.def --cells 'eco_hash_*' $(ECO_LATE)/layout_full.png $@
+	test $$(stat -c %s $@) -lt 307200
+
+eco-committed-views:
+	@for file in $(COMMITTED_VIEWS); do \
+	  test -s $(ECO_VIEW_DIR)/$$file || { echo "FAIL views: $(ECO_VIEW_DIR)/$$file is missing or empty"; exit 1; }; \
+	done
+	mkdir -p views/release_1_1
+	cp $(addprefix $(ECO_VIEW_DIR)/,$(COMMITTED_VIEWS)) views/release_1_1/
+
+# the ECO's layout, the own scripts on it and its sign-off run
+eco-signoff:
+	$(MAKE) eco-finish eco-views eco-layout-image
+	status=0; \
+	$(MAKE) check CHECK_STAGE=placed CHECK_DEF=$(ECO_LATE)/final.def || status=1; \
+	$(MAKE) checks CHECKS_BASE=$(ECO_LATE)/final CHECKS_DIR=$(ECO_BUILD)/checks \
+	  XSTATE_RTL="$(ECO_RTL_FILES)" XSTATE_SYNTH_NETLIST=$(ECO_BUILD)/syn/vfe_top.v || status=1; \
+	$(MAKE) check-home hash-count || status=1; \
+	signoff run signoff/vfe_eco.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	python3 scripts/bench_figures.py $(BUILD)/signoff/vfe_eco || status=1; \
+	exit $$status
+
+# the patched model's count of lost voxels by shape against release 1.0's,
+# with the release 1.1 targets; the table goes into the specification
+HASH_COUNT_DIR := $(BUILD)/hash_count
+.PHONY: hash-count test-hash-count check-home test-check-home
+hash-count: $(ECO_SRC)/applied
+	mkdir -p $(HASH_COUNT_DIR)
+	$(CHECK_SIM_RUN) --top drop_count model/vfe_model_pkg.sv tests/hash/drop_count.sv > $(HASH_COUNT_DIR)/release_1_0.log 2>&1
+	$(CHECK_SIM_RUN) --top drop_count $(ECO_SRC)/model/vfe_model_pkg.sv tests/hash/drop_count.sv > $(HASH_COUNT_DIR)/release_1_1.log 2>&1
+	python3 scripts/drop_table.py $(HASH_COUNT_DIR)/release_1_0.log $(HASH_COUNT_DIR)/release_1_1.log --rst $(HASH_COUNT_DIR)/table.rst
+
+# the same comparison the other way round must fail
+test-hash-count: hash-count
+	! python3 scripts/drop_table.py $(HASH_COUNT_DIR)/release_1_1.log $(HASH_COUNT_DIR)/release_1_0.log > $(HASH_COUNT_DIR)/swapped.log
+	grep '^FAIL hash_count' $(HASH_COUNT_DIR)/swapped.log
+
+# the patched hash's home register against the model for every one of the
+# 2^25 keys; release 1.0's hash must fail it
+HOME_MODELS := sim/sram_model.sv sim/fakeram7_256x34.sv sim/ICGx1_ASAP7_75t_L.sv $(ECO_SRC)/model/vfe_model_pkg.sv
+HOME_RTL = rtl/vfe_pkg.sv $(1)/vfe_clock_gate.sv $(1)/vfe_sram_hash.sv $(1)/vfe_hash.sv
+define home_check
+	$(CHECK_SIM_RUN) --top home_tb $(HOME_MODELS) $(call HOME_RTL,$(1)) tests/hash/home_tb.sv $(2) > $(HASH_COUNT_DIR)/$(3).log 2>&1; \
+	  status=$$?; grep '^home_' $(HASH_COUNT_DIR)/$(3).log; \
+	  [ $$status -eq 0 ] && grep -q '^home_mismatches 0$$' $(HASH_COUNT_DIR)/$(3).log
+endef
+
+check-home: $(ECO_SRC)/applied
+	mkdir -p $(HASH_COUNT_DIR)
+	$(call home_check,$(ECO_SRC)/rtl,,home)
+
+test-check-home: $(ECO_SRC)/applied
+	mkdir -p $(HASH_COUNT_DIR)
+	! { $(call home_check,rtl,+keys=100000,home_release_1_0); }
