@@ -124,7 +124,8 @@ ci-eco:
 	$(MAKE) ci-eco-bench
 	$(MAKE) check-home test-check-home test-hash-count
 
-ci-eco-bench: $(ECO_SRC)/applied
+ci-eco-bench:
+	$(MAKE) eco-source
 	signoff run signoff/vfe_eco.toml -j 2 --only design,bench --out $(BUILD)/signoff/ci-eco
 
 # the whole block from a clean checkout to GDS, the sign-off run and the own
