@@ -122,7 +122,7 @@ ci-proofs:
 
 ci-eco:
 	$(MAKE) ci-eco-bench
-	$(MAKE) check-home test-check-home test-hash-count
+	$(MAKE) test-eco-bench check-home test-check-home test-hash-count
 
 ci-eco-bench:
 	$(MAKE) eco-source
@@ -263,6 +263,7 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_SOURCES) scripts/eco_design.py
 	  cmp -s $$file ../src/$$file || { mkdir -p ../src/$$(dirname $$file) && cp $$file ../src/$$file; }; \
 	done
 	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) $(ECO_BUILD)/design.json
+	python3 scripts/eco_design.py --bench-only $(ECO_SRC)/design.json $(ECO_SRC) $(ECO_BUILD)/design_release_1_0.json
 	touch $@
 
 $(ECO_RTL_FILES): | $(ECO_SRC)/applied ;
@@ -361,3 +362,12 @@ check-home: $(ECO_SRC)/applied
 test-check-home: $(ECO_SRC)/applied
 	mkdir -p $(HASH_COUNT_DIR)
 	! { $(call home_check,rtl,+keys=100000,home_release_1_0); }
+
+# the patched testbench on release 1.0's RTL and model: the shape runs must
+# fail, on lost voxels
+.PHONY: test-eco-bench
+test-eco-bench: $(ECO_SRC)/applied
+	signoff run signoff/vfe_eco.toml -j 2 --only bench -D eco_design=$(ECO_BUILD)/design_release_1_0.json \
+	  --out $(BUILD)/signoff/eco-bench-release-1-0 > $(ECO_BUILD)/bench_release_1_0.log 2>&1 || true
+	python3 scripts/expect_failed.py --says "lost voxels" $(BUILD)/signoff/eco-bench-release-1-0/report.json bench \
+	  run/test=planes,seed=10 run/test=boxes,seed=11

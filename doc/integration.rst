@@ -719,6 +719,60 @@ gate-level simulations use the project's SRAM models at zero delay, as
 described in *Euphrates-VFE verification*, section Netlist simulations.
 
 
+Release 1.1
+===========
+
+Release 1.1 changes the home slot of the voxel hash to (64 x + 496 y + 136 z
++ 16) mod 511, so that compact wall and ground patches keep every voxel at any
+offset (*Euphrates-VFE release 1.1 hash ECO*). It is an ECO on the layout of
+release 1.0, and its figures below come from run RUN_ECO.
+
+For the sparse convolution engine, the slot-to-voxel map keeps its format, its
+64 beats, its place at the end of the drain and its timing. Its contents
+change, because each voxel lies in another slot. The engine's lookup computes
+the home slot as the block does, so it must take the release 1.1 home slot
+(*Euphrates-VFE interface*, section South engine, in the release 1.1
+specification). An engine built for release 1.0 finds almost no voxel of a
+release 1.1 tile. The coordinate list, the features, the voxel order and the
+header are unchanged.
+
+Everything else that this document gives for release 1.0 holds for release
+1.1. The ECO keeps the outline, the pins and their order, the clock tree, the
+scan chains and the place of every release 1.0 cell. It removes 32 cells of
+the old home-slot logic and adds 82, and the router rewires the nets around
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Setup slack at SS, functional and shift
+     - +32.6 ps, +5,574 ps
+     - SETUP_ECO
+   * - Hold slack at SS and FF
+     - +18.7 ps, +5.0 ps
+     - HOLD_ECO
+   * - Slowest path from the voxel registers at SS (flow timing)
+     - +150.7 ps
+     - +77.3 ps
+   * - Power at TT, sustained workload
+     - 66.4 mW
+     - POWER_ECO
+   * - Static IR drop, VDD and VSS
+     - 1.24%, 1.20%
+     - IR_ECO
+
+The views of the ECO layout are built into ``build/eco/late/views/`` and
+committed in ``views/release_1_1/`` (``make eco-committed-views``), beside
+those of release 1.0 in ``views/``, and the ECO's sign-off run holds them
+equal to the built ones. Test patterns made for release 1.0 capture the old
+digit sum into ``u_core.u_hash.digit_sum_q`` and must be made again on the
+release 1.1 netlist.
+
+
 Known limits
 ============
 

@@ -393,6 +393,43 @@ and ``csr_wready``, ``csr_bvalid`` and ``csr_rvalid`` unknown after it, in
 about 5 s because the bench stalls until its watchdog. CI runs this case on the
 stitched placement of its own flow.
 
+Release 1.1
+===========
+
+Release 1.1 changes the home slot of the hash (*Euphrates-VFE release 1.1
+hash ECO*). Its RTL, model, testbench and documents are the patches of
+``eco/`` applied to a copy of the sources, and it is verified as follows.
+
+====================  =============================================  ==========================
+Check                 What it holds                                  Bad input tried
+====================  =============================================  ==========================
+patched testbench     the eleven runs of the patched bench, the      release 1.0's RTL and
+                      new ``planes`` and ``boxes`` among them, on    model: ``planes`` lost 61
+                      the RTL and on both netlists of the ECO's      voxels in 5 of 12 tiles
+                      sign-off run                                   and ``boxes`` 157 in 15 of
+                                                                     16, and both failed
+home register         ``home_q`` of the patched hash equals the      release 1.0's hash:
+                      model's home slot for all 2^25 keys, one key   99,793 of the first
+                      a cycle (``make check-home``)                  100,000 keys differ
+lost voxels           the model's count by shape and on 2,000        the same comparison with
+                      random tiles meets the release 1.1 targets     the two releases swapped
+                      (``make hash-count``)                          fails on every shape
+====================  =============================================  ==========================
+
+CI runs the patched testbench (the sign-off command's design and bench
+checks on the ECO's configuration), ``make test-eco-bench``, ``make
+check-home``, ``make test-check-home`` and ``make test-hash-count``. ``make
+signoff`` runs the ECO's whole sign-off, ``make check-home`` and ``make
+hash-count``. ``make test-eco-bench`` runs the patched testbench on release
+1.0's RTL and model and passes only when ``planes`` and ``boxes`` fail on
+lost voxels. The ``caps`` run fails there too, because it builds keys for the
+new home slot, and the other eight runs pass.
+
+The ECO's sign-off compares its layout with the resynthesized patched RTL
+(equiv) and with the patched RTL itself (rtl), so a fault in the synthesis
+that the new cone was copied from would show in the rtl check or in the
+netlist runs of the patched testbench.
+
 Weaknesses
 ==========
 
@@ -431,3 +468,14 @@ Weaknesses
   that was not kept found that about 62% of randomly placed unaligned ground
   patches kept all 256 voxels, the worst one 244, and the worst unaligned x-z
   wall 220.
+- Release 1.1: because the home slot is linear mod 511, a shape's shared home
+  slots do not depend on its offset, so the random offsets of ``planes`` and
+  ``boxes`` vary only the bit patterns that the adder sees. The mixed tiles of
+  the model's count (a wall on ground, a patch with random voxels) are not
+  sent through the block.
+- Release 1.1: the model's count and ``scripts/hash_weights.py`` each restate
+  the probe rule (eight probes from the home slot, first free slot taken)
+  rather than calling the model's tile class, and put one point a voxel in
+  raster order. The search of ``scripts/hash_rewiring.py`` found no rewiring
+  of the present adder that meets the targets, which is not a proof that none
+  exists.

@@ -185,7 +185,7 @@
  
  Assertions
  ==========
-@@ -426,8 +432,7 @@
+@@ -463,11 +469,8 @@
    checked once against Yices by a script that was not kept.
  - The negative run of mutant 1 itself ends in a counterexample to the
    induction step, not in a trace from reset.
@@ -195,7 +195,7 @@
 -  patches kept all 256 voxels, the worst one 244, and the worst unaligned x-z
 -  wall 220.
 +- The ``patches`` run offers 16 x 16 patches aligned to multiples of 16, and
-+  ``planes`` and ``boxes`` unaligned ones. Because the home slot is linear mod
-+  511, a shape's shared home slots do not depend on its offset, so the random
-+  offsets of these runs vary only the bit patterns that the adder sees.
-\ No newline at end of file
++  ``planes`` and ``boxes`` unaligned ones.
+ - Release 1.1: because the home slot is linear mod 511, a shape's shared home
+   slots do not depend on its offset, so the random offsets of ``planes`` and
+   ``boxes`` vary only the bit patterns that the adder sees. The mixed tiles of

@@ -1,5 +1,10 @@
 include = ["signoff/vfe.limits.toml", "signoff/vfe_block.toml"]
-design = "build/eco/design.json"
+design = "$eco_design"
+
+# the patched design; its testbench alone with release 1.0's RTL and model is
+# the negative case of make test-eco-bench
+[vars]
+eco_design = "build/eco/design.json"
 
 [files]
 synth = "build/eco/syn/vfe_top.v"
