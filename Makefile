@@ -275,7 +275,7 @@ $(ECO_BUILD)/syn/vfe_top.v: $(ECO_RTL_FILES) $(SDC_FUNC) tools/synth.tcl | $(ECO
 	tail -12 $(ECO_BUILD)/syn/synth.log
 
 # the new cone of the digit-sum register, from the patched netlist
-$(ECO_LATE)/hash_cone.txt: $(ECO_BUILD)/syn/vfe_top.v flow/hash_cone.tcl flow/common.tcl flow/settings/hash_eco.tcl
+$(ECO_LATE)/hash_cone.txt: $(ECO_BUILD)/syn/vfe_top.v flow/hash_cone.tcl flow/cone.tcl flow/common.tcl flow/settings/hash_eco.tcl
 	mkdir -p $(ECO_LATE)
 	PNR_DIR=$(ECO_LATE) ECO_NETLIST=$(ECO_BUILD)/syn/vfe_top.v ECO_CONE=$@ \
 	  $(PNR_RUN) flow/hash_cone.tcl > $(ECO_LATE)/hash_cone.log 2>&1 || (tail -20 $(ECO_LATE)/hash_cone.log; exit 1)
@@ -286,7 +286,7 @@ $(ECO_LATE)/start.odb: $(LATE_DIR)/final.odb
 	mkdir -p $(ECO_LATE)
 	cp $(LATE_DIR)/final.odb $@
 
-$(ECO_LATE)/hash_eco.odb: $(ECO_LATE)/start.odb $(ECO_LATE)/hash_cone.txt flow/hash_eco.tcl flow/settings/hash_eco.tcl \
+$(ECO_LATE)/hash_eco.odb: $(ECO_LATE)/start.odb $(ECO_LATE)/hash_cone.txt flow/hash_eco.tcl flow/cone.tcl flow/settings/hash_eco.tcl \
   flow/settings/cts.tcl flow/settings/route.tcl $(LATE_COMMON)
 	PNR_DIR=$(ECO_LATE) ECO_CONE=$(ECO_LATE)/hash_cone.txt ECO_SPEF_DIR=$(VIEW_DIR) \
 	  $(PNR_RUN) flow/hash_eco.tcl > $(ECO_LATE)/hash_eco.log 2>&1 || (tail -30 $(ECO_LATE)/hash_eco.log; exit 1)

@@ -1,25 +1,11 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/settings/hash_eco.tcl
+source [file dirname [info script]]/cone.tcl
 
 # the patched netlist, alone
 read_verilog $::env(ECO_NETLIST)
 link_design vfe_top
 set block [ord::get_db_block]
-
-proc is_register {inst} {
-  set master [[$inst getMaster] getName]
-  foreach pattern $::cone_stop_masters {
-    if {[string match $pattern $master]} { return 1 }
-  }
-  return 0
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return ""
-}
 
 # fan-in of the end registers' D pins, back to register outputs
 set cone [dict create]

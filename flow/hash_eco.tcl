@@ -3,6 +3,7 @@ source [file dirname [info script]]/settings/floorplan.tcl
 source [file dirname [info script]]/settings/cts.tcl
 source [file dirname [info script]]/settings/route.tcl
 source [file dirname [info script]]/settings/hash_eco.tcl
+source [file dirname [info script]]/cone.tcl
 load_stage start
 source [file dirname [info script]]/timing.tcl
 set ::clock_tree_built 1
@@ -36,21 +37,6 @@ proc report_voxel_paths {stage} {
   }
 }
 report_voxel_paths start
-
-proc is_register {inst} {
-  set master [[$inst getMaster] getName]
-  foreach pattern $::cone_stop_masters {
-    if {[string match $pattern $master]} { return 1 }
-  }
-  return 0
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return $iterm }
-  }
-  return ""
-}
 
 proc signal_nets {inst} {
   set nets {}

@@ -4,28 +4,14 @@ import random
 
 import numpy as np
 
-SLOTS = 511
-PROBES = 8
+from hash_probe import SLOTS, drops
+
 KEY_BITS = [("x", bit) for bit in range(10)] + [("y", bit) for bit in range(10)] + [("z", bit) for bit in range(5)]
 
 # release 1.0's wiring: key bit of each adder input, digit D0 bits 0 to 8 first
 RELEASE_1_0 = [("x", 0), ("x", 1), ("x", 2), ("x", 3), ("y", 0), ("y", 1), ("y", 2), ("y", 3), ("z", 0),
                ("x", 6), ("y", 8), ("z", 4), ("x", 7), ("z", 3), ("x", 5), ("x", 9), ("z", 2), ("x", 4),
                ("y", 5), ("y", 9), ("y", 4), ("y", 6), ("y", 7), ("x", 8), ("z", 1)]
-
-
-def drops(homes):
-    taken = np.zeros(SLOTS, bool)
-    lost = 0
-    for home in homes:
-        for probe in range(PROBES):
-            slot = (home + probe) % SLOTS
-            if not taken[slot]:
-                taken[slot] = True
-                break
-        else:
-            lost += 1
-    return lost
 
 
 # a wiring gives each key bit one of the 27 adder inputs, of weight 2^(input mod 9)

@@ -4,8 +4,8 @@ import random
 
 import numpy as np
 
-SLOTS = 511
-PROBES = 8
+from hash_probe import SLOTS, drops
+
 
 # difference boxes of the shapes that must map without a shared home slot
 TARGETS = {"16x16 ground": (16, 16, 1), "16x16 x-z wall": (16, 1, 16), "16x16 y-z wall": (1, 16, 16),
@@ -46,20 +46,6 @@ def digits(a, b):
                     load[(bit + shift) % 9] += 1
             best = max(load) if best is None else min(best, max(load))
     return best
-
-
-def drops(homes):
-    taken = np.zeros(SLOTS, bool)
-    lost = 0
-    for home in homes:
-        for probe in range(PROBES):
-            slot = (home + probe) % SLOTS
-            if not taken[slot]:
-                taken[slot] = True
-                break
-        else:
-            lost += 1
-    return lost
 
 
 def patch(first, first_size, second, second_size, origin):

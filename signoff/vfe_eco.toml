@@ -68,8 +68,9 @@ figure = "bench_max_latency_max"
 max = 110
 
 [[goal]]
-figure = "bench_min_latency_min"
-min = 106
+figure = "eco_latency_spread"
+value = "bench_max_latency_max - bench_min_latency_min"
+max = 0
 
 # views of the ECO layout, committed by make eco-committed-views
 [[rebuilt]]

@@ -69,133 +69,7 @@ module drop_count;
     return axis == 2 ? 32 : 1024;
   endfunction
 
-  function automatic void report(string name, int worst, int total, int count);
-    $display("shape %s worst %0d mean %0.2f offsets %0d", name, worst, real'(total) / count, count);
-  endfunction
-
-  task automatic patch_shape(string name, int first_axis, int first_size, int second_axis, int second_size);
-    int worst;
-    int total;
-    worst = 0;
-    total = 0;
-    for (int run = 0; run < offsets; run++) begin
-      int origin[3];
-      int lost;
-      foreach (origin[axis]) begin
-        origin[axis] = pick(axis_limit(axis) - (axis == first_axis ? first_size : axis == second_axis ? second_size : 1) + 1);
-      end
-      tile.delete();
-      add_patch(first_axis, first_size, second_axis, second_size, origin[0], origin[1], origin[2]);
-      lost = drops();
-      total += lost;
-      if (lost > worst) begin
-        worst = lost;
-      end
-    end
-    report(name, worst, total, offsets);
-  endtask
-
-  task automatic box_shape(string name, int size_x, int size_y, int size_z);
-    int worst;
-    int total;
-    worst = 0;
-    total = 0;
-    for (int run = 0; run < offsets; run++) begin
-      int lost;
-      tile.delete();
-      add_box(size_x, size_y, size_z, pick(1025 - size_x), pick(1025 - size_y), pick(33 - size_z));
-      lost = drops();
-      total += lost;
-      if (lost > worst) begin
-        worst = lost;
-      end
-    end
-    report(name, worst, total, offsets);
-  endtask
-
-  // a wall x = y + c: 16 steps along the diagonal, 16 in z
-  task automatic diagonal_shape();
-    int worst;
-    int total;
-    worst = 0;
-    total = 0;
-    for (int run = 0; run < offsets; run++) begin
-      int x;
-      int y;
-      int z;
-      int lost;
-      x = pick(1009);
-      y = pick(1009);
-      z = pick(17);
-      tile.delete();
-      for (int k = 0; k < 16; k++) begin
-        for (int t = 0; t < 16; t++) begin
-          tile.push_back('{x + t, y + t, z + k});
-        end
-      end
-      lost = drops();
-      total += lost;
-      if (lost > worst) begin
-        worst = lost;
-      end
-    end
-    report("16x16 diagonal wall", worst, total, offsets);
-  endtask
-
-  // ground rising one step in z for every 4 voxels of x
-  task automatic sloped_shape();
-    int worst;
-    int total;
-    worst = 0;
-    total = 0;
-    for (int run = 0; run < offsets; run++) begin
-      int x;
-      int y;
-      int z;
-      int lost;
-      x = pick(1009);
-      y = pick(1009);
-      z = pick(28);
-      tile.delete();
-      for (int j = 0; j < 16; j++) begin
-        for (int i = 0; i < 16; i++) begin
-          tile.push_back('{x + i, y + j, z + (x + i) / 4 - x / 4});
-        end
-      end
-      lost = drops();
-      total += lost;
-      if (lost > worst) begin
-        worst = lost;
-      end
-    end
-    report("16x16 sloped ground", worst, total, offsets);
-  endtask
-
-  // a 16 x 4 wall standing on the edge of a 16 x 12 ground patch
-  task automatic wall_on_ground();
-    int worst;
-    int total;
-    worst = 0;
-    total = 0;
-    for (int run = 0; run < offsets; run++) begin
-      int x;
-      int y;
-      int z;
-      int lost;
-      x = pick(1009);
-      y = pick(1013);
-      z = pick(28);
-      tile.delete();
-      add_patch(0, 16, 1, 12, x, y, z);
-      add_patch(0, 16, 2, 4, x, y + 11, z + 1);
-      lost = drops();
-      total += lost;
-      if (lost > worst) begin
-        worst = lost;
-      end
-    end
-    report("wall on ground", worst, total, offsets);
-  endtask
+  typedef enum {PATCH, BOX, DIAGONAL, SLOPED, WALL_ON_GROUND, PATCH_AND_RANDOM} shape_t;
 
   function automatic bit known(voxel_t voxel);
     foreach (tile[index]) begin
@@ -216,23 +90,85 @@ module drop_count;
     end
   endfunction
 
-  task automatic patch_and_random();
+  // one tile of a shape at a random offset; sizes are axes and lengths for a
+  // patch, and x, y and z lengths for a box
+  function automatic void build(shape_t shape, int first, int second, int third, int fourth);
+    int x;
+    int y;
+    int z;
+    tile.delete();
+    case (shape)
+      PATCH: begin
+        int origin[3];
+        foreach (origin[axis]) begin
+          origin[axis] = pick(axis_limit(axis) - (axis == first ? second : axis == third ? fourth : 1) + 1);
+        end
+        add_patch(first, second, third, fourth, origin[0], origin[1], origin[2]);
+      end
+      BOX: begin
+        x = pick(1025 - first);
+        y = pick(1025 - second);
+        z = pick(33 - third);
+        add_box(first, second, third, x, y, z);
+      end
+
+      // a wall x = y + c, 16 steps along the diagonal and 16 in z
+      DIAGONAL: begin
+        x = pick(1009);
+        y = pick(1009);
+        z = pick(17);
+        for (int k = 0; k < 16; k++) begin
+          for (int t = 0; t < 16; t++) begin
+            tile.push_back('{x + t, y + t, z + k});
+          end
+        end
+      end
+
+      // ground rising one step in z for every 4 voxels of x
+      SLOPED: begin
+        x = pick(1009);
+        y = pick(1009);
+        z = pick(28);
+        for (int j = 0; j < 16; j++) begin
+          for (int i = 0; i < 16; i++) begin
+            tile.push_back('{x + i, y + j, z + (x + i) / 4 - x / 4});
+          end
+        end
+      end
+
+      // a 16 x 4 wall standing on the edge of a 16 x 12 ground patch
+      WALL_ON_GROUND: begin
+        x = pick(1009);
+        y = pick(1013);
+        z = pick(28);
+        add_patch(0, 16, 1, 12, x, y, z);
+        add_patch(0, 16, 2, 4, x, y + 11, z + 1);
+      end
+      default: begin
+        x = pick(1009);
+        y = pick(1013);
+        z = pick(32);
+        add_patch(0, 16, 1, 12, x, y, z);
+        add_random(256);
+      end
+    endcase
+  endfunction
+
+  task automatic count(string name, shape_t shape, int first = 0, int second = 0, int third = 0, int fourth = 0);
     int worst;
     int total;
     worst = 0;
     total = 0;
     for (int run = 0; run < offsets; run++) begin
       int lost;
-      tile.delete();
-      add_patch(0, 16, 1, 12, pick(1009), pick(1013), pick(32));
-      add_random(256);
+      build(shape, first, second, third, fourth);
       lost = drops();
       total += lost;
       if (lost > worst) begin
         worst = lost;
       end
     end
-    report("16x12 patch and 64 random voxels", worst, total, offsets);
+    $display("shape %s worst %0d mean %0.2f offsets %0d", name, worst, real'(total) / offsets, offsets);
   endtask
 
   // each random tile on a line of its own, for the paired comparison
@@ -253,26 +189,26 @@ module drop_count;
     end
     void'($urandom(20261221));
 
-    patch_shape("16x16 ground", 0, 16, 1, 16);
-    patch_shape("16x16 x-z wall", 0, 16, 2, 16);
-    patch_shape("16x16 y-z wall", 1, 16, 2, 16);
-    box_shape("8x8x4 box", 8, 8, 4);
-    box_shape("8x4x8 box", 8, 4, 8);
-    box_shape("4x8x8 box", 4, 8, 8);
-    patch_shape("32x8 ground", 0, 32, 1, 8);
-    patch_shape("8x32 ground", 0, 8, 1, 32);
-    patch_shape("64x4 ground", 0, 64, 1, 4);
-    patch_shape("4x64 ground", 0, 4, 1, 64);
-    patch_shape("32x8 x-z wall", 0, 32, 2, 8);
-    patch_shape("8x32 x-z wall", 0, 8, 2, 32);
-    patch_shape("64x4 x-z wall", 0, 64, 2, 4);
-    patch_shape("32x8 y-z wall", 1, 32, 2, 8);
-    patch_shape("8x32 y-z wall", 1, 8, 2, 32);
-    patch_shape("64x4 y-z wall", 1, 64, 2, 4);
-    diagonal_shape();
-    sloped_shape();
-    wall_on_ground();
-    patch_and_random();
+    count("16x16 ground", PATCH, 0, 16, 1, 16);
+    count("16x16 x-z wall", PATCH, 0, 16, 2, 16);
+    count("16x16 y-z wall", PATCH, 1, 16, 2, 16);
+    count("8x8x4 box", BOX, 8, 8, 4);
+    count("8x4x8 box", BOX, 8, 4, 8);
+    count("4x8x8 box", BOX, 4, 8, 8);
+    count("32x8 ground", PATCH, 0, 32, 1, 8);
+    count("8x32 ground", PATCH, 0, 8, 1, 32);
+    count("64x4 ground", PATCH, 0, 64, 1, 4);
+    count("4x64 ground", PATCH, 0, 4, 1, 64);
+    count("32x8 x-z wall", PATCH, 0, 32, 2, 8);
+    count("8x32 x-z wall", PATCH, 0, 8, 2, 32);
+    count("64x4 x-z wall", PATCH, 0, 64, 2, 4);
+    count("32x8 y-z wall", PATCH, 1, 32, 2, 8);
+    count("8x32 y-z wall", PATCH, 1, 8, 2, 32);
+    count("64x4 y-z wall", PATCH, 1, 64, 2, 4);
+    count("16x16 diagonal wall", DIAGONAL);
+    count("16x16 sloped ground", SLOPED);
+    count("wall on ground", WALL_ON_GROUND);
+    count("16x12 patch and 64 random voxels", PATCH_AND_RANDOM);
     random_shape();
     $display("drop_count done");
     $finish;
