@@ -725,7 +725,7 @@ Release 1.1
 Release 1.1 changes the home slot of the voxel hash to (64 x + 496 y + 136 z
 + 16) mod 511, so that compact wall and ground patches keep every voxel at any
 offset (*Euphrates-VFE release 1.1 hash ECO*). It is an ECO on the layout of
-release 1.0, and its figures below come from run RUN_ECO.
+release 1.0, and its figures below come from run signoff-8.
 
 For the sparse convolution engine, the slot-to-voxel map keeps its format, its
 64 beats, its place at the end of the drain and its timing. Its contents
@@ -751,19 +751,19 @@ them.
      - Release 1.1
    * - Setup slack at SS, functional and shift
      - +32.6 ps, +5,574 ps
-     - SETUP_ECO
+     - +32.6 ps, +5,574 ps
    * - Hold slack at SS and FF
      - +18.7 ps, +5.0 ps
-     - HOLD_ECO
+     - +18.9 ps, +5.0 ps
    * - Slowest path from the voxel registers at SS (flow timing)
      - +150.7 ps
      - +77.3 ps
    * - Power at TT, sustained workload
      - 66.4 mW
-     - POWER_ECO
+     - 66.4 mW
    * - Static IR drop, VDD and VSS
      - 1.24%, 1.20%
-     - IR_ECO
+     - 1.24%, 1.20%
 
 The views of the ECO layout are built into ``build/eco/late/views/`` and
 committed in ``views/release_1_1/`` (``make eco-committed-views``), beside

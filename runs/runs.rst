@@ -31,6 +31,10 @@ signoff-5   eb47815  sign-off        +32.6   0      +5.0    0         0      6,9
 release-1   38e538e  sign-off        +32.6   0      +5.0    0         0      6,944  *Release 1.0*
 signoff-6   ac338eb  sign-off        +32.6   0      +5.0    0         0      6,944  *Sign-off after the mutant proofs*
 signoff-7   9d3929e  sign-off        +32.6   0      +5.0    0         0      6,944  *Sign-off of the final commit*
+eco-1       trial    GDS             +23.5   0      +5.4    0         n/a    n/a    *Release 1.1*
+eco-2       trial    GDS             +23.5   0      +5.4    0         n/a    n/a    *Release 1.1*
+eco-try     trial    sign-off        +32.6   0      +5.0    0         0      6,949  *Release 1.1*
+signoff-8   682e894  sign-off        +32.6   0      +5.0    0         0      6,949  *Release 1.1*
 ==========  =======  ==============  ======  =====  ======  ========  =====  =====  ===========================================
 
 The synthesis estimate of syn-1 met the clock with no margin; place-1's hold
@@ -47,3 +51,11 @@ hold-2 on commit afdc89f and hold-5 on commit 8d7ef8d. hold-1 and hold-2 give
 the flow's own slack after routing, the later hold runs the sign-off slack
 check. signoff-4 failed
 the parasitics check and could not read its final netlist, see its record.
+
+eco-1, eco-2 and eco-try are the release 1.1 ECO on release 1.0's layout, made
+in the working tree on commit 081a902 with the ECO's files not yet
+committed; eco-1 and eco-2 give the flow's own slack after the ECO, eco-try
+the sign-off slack of its own configuration. From signoff-8 on, a row gives
+the release 1.1 layout; the release 1.0 layout of the same run gave the
+figures of signoff-5 again. The area of the release 1.1 rows is the
+standard-cell area of the ECO layout.

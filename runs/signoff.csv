@@ -20,3 +20,25 @@ vfe,setup_slack_ns,0.032633
 vfe,synth_cells,37453
 vfe,timed_endpoints,42473
 vfe,wire_length_um,450493
+vfe_eco,bench_crossing_latency,2
+vfe_eco,bench_cycles_per_point,80
+vfe_eco,bench_drain_cycles,1792
+vfe_eco,bench_lanes,32
+vfe_eco,bench_latency_max,106
+vfe_eco,bench_latency_min,106
+vfe_eco,bench_shape_drops,0
+vfe_eco,cell_area_um2,6948.71
+vfe_eco,core_area_um2,29341.2
+vfe_eco,die_area_um2,30254.5
+vfe_eco,excepted_endpoints,0
+vfe_eco,exceptions,2
+vfe_eco,hold_slack_ns,0.004954
+vfe_eco,latency_over_rate,26
+vfe_eco,latency_spread,0
+vfe_eco,period_ns,0.9375
+vfe_eco,point_rate,2560
+vfe_eco,power_mw,66.3623
+vfe_eco,setup_slack_ns,0.032628
+vfe_eco,synth_cells,36848
+vfe_eco,timed_endpoints,42473
+vfe_eco,wire_length_um,451257
