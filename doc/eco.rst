@@ -71,7 +71,10 @@ SS, so the new cone must be synthesized for delay and repaired after its
 placement. The answer of the hash is used first in cycle 39, when the
 max-pool copies it, so a register added in cycle 6 would leave the point
 latency at 106. It would still be a new flop on the frozen clock tree and the
-scan chains, and none is added while the stage meets the clock.
+scan chains, and none is added while the stage meets the clock. After the
+ECO the path keeps 77.3 ps of setup slack at SS (the flow's timing of the ECO
+stage), and the sign-off setup slack of the whole layout stays +32.6 ps (run
+signoff-8).
 
 What the ECO keeps
 ------------------

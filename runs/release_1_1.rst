@@ -1,9 +1,9 @@
 Release 1.1
 ===========
 
-Release 1.1 changes the home slot of the voxel
-hash to (64 x + 496 y + 136 z + 16) mod 511 by an ECO on the routed layout of
-release 1.0 (*Euphrates-VFE release 1.1 hash ECO*). ``make signoff`` rebuilds
+Release 1.1 changes the home slot of the voxel hash to (64 x + 496 y + 136 z
++ 16) mod 511 by an ECO on the routed layout of release 1.0 (*Euphrates-VFE
+release 1.1 hash ECO*). ``make signoff`` rebuilds
 release 1.0 from its frozen RTL and scripts, signs it off, runs the ECO on its
 database and signs the ECO's layout off with ``signoff/vfe_eco.toml``.
 
@@ -20,11 +20,14 @@ Runs
 
 Each run started from a new clone with an empty build folder:
 
-========================================================  ============  =========
-Command                                                   Run           Time
-========================================================  ============  =========
-``make signoff SIGNOFF_FLAGS=--record`` at 682e894         signoff-8     37.0 min
-========================================================  ============  =========
+==========================================================  ============  =========
+Command                                                     Run           Time
+==========================================================  ============  =========
+``make signoff SIGNOFF_FLAGS=--record`` at 682e894           signoff-8     37.0 min
+``make signoff`` at 55431c7                                 signoff-9     38.6 min
+``signoff run ... --only bench,goals --record`` in that      record-1      0.7 min
+clone
+==========================================================  ============  =========
 
 signoff-8 rebuilt release 1.0, signed it off, ran the ECO on its database and
 signed the ECO layout off. Its two verdicts were::
@@ -52,6 +55,21 @@ floorplan check passed, ``scan_shift_mismatches 0``, ``xstate_unknown_samples
 of the ECO's netlists were those of release 1.0: 32 lanes, 80 cycles per
 point, latency 106 for every point and crossing latency 2 on the RTL, the
 synthesized and the final netlist.
+
+signoff-9 failed. Release 1.0's configuration passed all 30 checks that
+apply, the record check among them, but the ECO's passed 30 and failed
+record::
+
+    FAIL  record       23 of 24 items passed, 0 s
+            fail listed: 1 figures are not in runs/signoff.csv (--record writes them): eco_latency_spread
+    SIGNOFF FAIL vfe_eco (not signed off): 30 passed; failed: record; not applicable: antenna, levels, faults
+
+Commit 86c58b4, after signoff-8, had added the ECO's goal that the latency is
+the same for every point, whose figure signoff-8 could not record. record-1
+ran the bench and goals checks of the ECO's configuration with ``--record`` on
+the build of signoff-9, which added the one row ``eco_latency_spread 0`` and
+left every other row as it was (the goals that need layout figures could not
+be computed in that partial run and are not recorded by it).
 
 Trial runs in the working tree came first. eco-1 swapped in the first
 weights, (x + 391 y + 66 z + 128) mod 511, and kept 112 ps of setup slack on

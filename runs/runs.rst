@@ -35,6 +35,7 @@ eco-1       trial    GDS             +23.5   0      +5.4    0         n/a    n/a
 eco-2       trial    GDS             +23.5   0      +5.4    0         n/a    n/a    *Release 1.1*
 eco-try     trial    sign-off        +32.6   0      +5.0    0         0      6,949  *Release 1.1*
 signoff-8   682e894  sign-off        +32.6   0      +5.0    0         0      6,949  *Release 1.1*
+signoff-9   55431c7  sign-off        +32.6   0      +5.0    0         0      6,949  *Release 1.1*
 ==========  =======  ==============  ======  =====  ======  ========  =====  =====  ===========================================
 
 The synthesis estimate of syn-1 met the clock with no margin; place-1's hold
@@ -58,4 +59,5 @@ committed; eco-1 and eco-2 give the flow's own slack after the ECO, eco-try
 the sign-off slack of its own configuration. From signoff-8 on, a row gives
 the release 1.1 layout; the release 1.0 layout of the same run gave the
 figures of signoff-5 again. The area of the release 1.1 rows is the
-standard-cell area of the ECO layout.
+standard-cell area of the ECO layout. signoff-9 failed the ECO's record
+check on a goal figure that signoff-8 had not recorded (see its record).

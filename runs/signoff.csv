@@ -30,6 +30,7 @@ vfe_eco,bench_shape_drops,0
 vfe_eco,cell_area_um2,6948.71
 vfe_eco,core_area_um2,29341.2
 vfe_eco,die_area_um2,30254.5
+vfe_eco,eco_latency_spread,0
 vfe_eco,excepted_endpoints,0
 vfe_eco,exceptions,2
 vfe_eco,hold_slack_ns,0.004954
