@@ -20,10 +20,13 @@ Release 1.1 changes the home slot of the voxel hash to (64 x + 496 y + 136 z
 clean checkout of commit 682e894 (run signoff-8) rebuilt release 1.0, ran the
 ECO on its database and ended SIGNOFF PASS for both sign-off configurations,
 `signoff/vfe.toml` (29 passed) and `signoff/vfe_eco.toml` (30 passed), with
-the record check not applicable because the run wrote the figures. This
-commit adds those figures to `runs/signoff.csv`; a clean-checkout `make
-signoff` that compares them and the sign-off command's release run on the
-ECO's configuration come next. The runs are recorded in
+the record check not applicable because the run wrote the figures to
+`runs/signoff.csv`. The next clean-checkout `make signoff` (run signoff-9,
+commit 55431c7) passed release 1.0's configuration with the record check,
+and failed only the ECO's record check, on the figure of a goal added after
+signoff-8, which run record-1 then recorded. A clean-checkout `make signoff`
+of this commit and the sign-off command's release run on the ECO's
+configuration come next. The runs are recorded in
 [runs/release_1_1.rst](runs/release_1_1.rst). Nothing is open, so there is
 no `signoff/pending`.
 
