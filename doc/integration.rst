@@ -725,7 +725,8 @@ Release 1.1
 Release 1.1 changes the home slot of the voxel hash to (64 x + 496 y + 136 z
 + 16) mod 511, so that compact wall and ground patches keep every voxel at any
 offset (*Euphrates-VFE release 1.1 hash ECO*). It is an ECO on the layout of
-release 1.0, and its figures below come from run signoff-8.
+release 1.0, and its figures below come from run signoff-8, which signoff-10
+and release-2 repeated.
 
 For the sparse convolution engine, the slot-to-voxel map keeps its format, its
 64 beats, its place at the end of the drain and its timing. Its contents

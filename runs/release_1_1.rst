@@ -27,7 +27,37 @@ Command                                                     Run           Time
 ``make signoff`` at 55431c7                                 signoff-9     38.6 min
 ``signoff run ... --only bench,goals --record`` in that      record-1      0.7 min
 clone
+``make signoff`` at c2d2439                                 signoff-10    36.0 min
+``signoff run signoff/vfe_eco.toml -j 8 --release`` in       release-2     19.6 min
+that clone
 ==========================================================  ============  =========
+
+Release 1.1 is commit c2d2439. signoff-10 and release-2 ran on one new clone
+of it, in which release 1.0's configuration and the ECO's each compared their
+figures with ``runs/signoff.csv``::
+
+    SIGNOFF PASS vfe: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS vfe_eco: 31 passed; not applicable: antenna, levels, faults
+
+release-2 ran the ECO's configuration with the release bars on the same
+build. Its report marks the run as a release, with no check left out::
+
+    PASS  frozen       7 of 7 items passed, 176 s
+    PASS  bench        15 of 15 items passed, 212 s
+    PASS  equiv        6 of 6 items passed, 763 s
+    PASS  rtl          7 of 7 items passed, 784 s
+    PASS  mutants      2 of 2 items passed, 1164 s
+    PASS  goals        15 of 15 items passed, 0 s
+    PASS  record       25 of 25 items passed, 0 s
+    SIGNOFF PASS vfe_eco: 31 passed; not applicable: antenna, levels, faults
+
+Both layouts of signoff-10 were those of signoff-8: the same ECO DEF and the
+same pictures byte for byte, and the same figures. Its own checks, ``make
+check-home`` and ``make hash-count`` passed again. Two commits share one
+message: 3dca8a7 holds the run records and c2d2439 the README lines of the
+same change. The log of signoff-10 begins with the lines of a first start
+in the same folder, which the new clone cut off after 23 s; the run itself
+is the second start.
 
 signoff-8 rebuilt release 1.0, signed it off, ran the ECO on its database and
 signed the ECO layout off. Its two verdicts were::
@@ -358,7 +388,7 @@ Not checked
 -----------
 
 - signoff-8 wrote the figures of both configurations to ``runs/signoff.csv``
-  and did not compare them; signoff-9 and release-2 compared them.
+  and did not compare them; signoff-10 and release-2 compared them.
 - The frozen check holds the places, the clock tree and the pins, not the
   logic, which the ECO changes. The logic is held by the equiv check against
   the resynthesized patched RTL and by the rtl check against the patched RTL.

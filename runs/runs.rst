@@ -36,6 +36,8 @@ eco-2       trial    GDS             +23.5   0      +5.4    0         n/a    n/a
 eco-try     trial    sign-off        +32.6   0      +5.0    0         0      6,949  *Release 1.1*
 signoff-8   682e894  sign-off        +32.6   0      +5.0    0         0      6,949  *Release 1.1*
 signoff-9   55431c7  sign-off        +32.6   0      +5.0    0         0      6,949  *Release 1.1*
+signoff-10  c2d2439  sign-off        +32.6   0      +5.0    0         0      6,949  *Release 1.1*
+release-2   c2d2439  sign-off        +32.6   0      +5.0    0         0      6,949  *Release 1.1*
 ==========  =======  ==============  ======  =====  ======  ========  =====  =====  ===========================================
 
 The synthesis estimate of syn-1 met the clock with no margin; place-1's hold

@@ -12,21 +12,20 @@ stream across the die in two flop stages.
 
 ![Routed layout of release 1.1, run signoff-8, with the cells of the hash ECO in magenta](runs/layout_1_1.png)
 
-**Release 1.1: signed off in run signoff-8; its release runs follow.**
-Release 1.1 changes the home slot of the voxel hash to (64 x + 496 y + 136 z
-+ 16) mod 511, so that unaligned 16 x 16 wall and ground patches and 8 x 8 x
-4 boxes keep every voxel, by an ECO on the routed layout of release 1.0
-([doc/eco.rst](doc/eco.rst)). `make signoff SIGNOFF_FLAGS=--record` on a
-clean checkout of commit 682e894 (run signoff-8) rebuilt release 1.0, ran the
-ECO on its database and ended SIGNOFF PASS for both sign-off configurations,
-`signoff/vfe.toml` (29 passed) and `signoff/vfe_eco.toml` (30 passed), with
-the record check not applicable because the run wrote the figures to
-`runs/signoff.csv`. The next clean-checkout `make signoff` (run signoff-9,
-commit 55431c7) passed release 1.0's configuration with the record check,
-and failed only the ECO's record check, on the figure of a goal added after
-signoff-8, which run record-1 then recorded. A clean-checkout `make signoff`
-of this commit and the sign-off command's release run on the ECO's
-configuration come next. The runs are recorded in
+**Release 1.1: commit c2d2439, SIGNOFF PASS.** Release 1.1 changes the home
+slot of the voxel hash to (64 x + 496 y + 136 z + 16) mod 511, so that
+unaligned 16 x 16 wall and ground patches and 8 x 8 x 4 boxes keep every
+voxel, by an ECO on the routed layout of release 1.0
+([doc/eco.rst](doc/eco.rst)). `make signoff` on a clean checkout of commit
+c2d2439 (run signoff-10) rebuilt release 1.0, ran the ECO on its database and
+ended SIGNOFF PASS for both sign-off configurations, `signoff/vfe.toml` (30
+passed) and `signoff/vfe_eco.toml` (31 passed), each with its record check,
+and every own check passed on both layouts. The sign-off command's release
+run on the ECO's configuration (`signoff run signoff/vfe_eco.toml --release`,
+run release-2, same checkout) then passed all 31 checks that apply, with
+nothing left out. The figures were recorded by signoff-8 (commit 682e894)
+and record-1; signoff-9 had failed the ECO's record check on a goal figure
+that was not yet recorded. The runs are recorded in
 [runs/release_1_1.rst](runs/release_1_1.rst). Nothing is open, so there is
 no `signoff/pending`.
 
@@ -57,7 +56,8 @@ flow needs, with their versions and the step each runs, are in
 Release 1.0's figures come from run signoff-5 (a clean checkout of commit
 eb47815), its release run release-1 and the project's own checks on that
 layout; signoff-7 and the release 1.0 half of signoff-8 gave the same.
-Release 1.1's come from the ECO half of run signoff-8 and release-2. SRAM
+Release 1.1's come from the ECO half of run signoff-8, which signoff-10 and
+release-2 repeated. SRAM
 paths, power and IR drop rest on typical-only SRAM views and the assumed macro
 powers, so they are estimates.
 
