@@ -165,7 +165,7 @@ proofs of the surviving mutants with their negative cases; the release 1.1
 testbench on its patched copy, the same testbench failing on release 1.0's
 hash, the home-register check over all keys with its negative case and the
 model's count of lost voxels with its negative case; and a parse of the
-documents. It took 9.8 minutes on a clean checkout of commit c0f339c,
+documents. It took 10.4 minutes on a clean checkout of commit 7dbe924,
 with an empty HOME and only the system directories on the PATH (23.5
 minutes on commit 9d3929e, when the groups ran one after another).
 
