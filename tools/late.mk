@@ -4,7 +4,7 @@ LATE_DIR ?= $(BUILD)/late
 FINAL_STAGE ?= eco
 ECO_FROM ?= route
 VIEW_DIR := $(LATE_DIR)/views
-LATE_COMMON := flow/common.tcl flow/timing.tcl flow/settings/floorplan.tcl
+LATE_COMMON := flow/common.tcl flow/timing.tcl flow/settings/floorplan.tcl $(GRADE_SETTINGS)
 
 .PHONY: cts route finish eco views layout-image signoff-quick
 
