@@ -6,8 +6,16 @@ RTL_FILES ?= rtl/vfe_pkg.sv $(filter-out rtl/vfe_pkg.sv,$(sort $(wildcard rtl/*.
 SDC_FUNC := constraints/vfe_func.sdc
 MACROS := fakeram7_256x34 fakeram7_256x32 fakeram7_64x256 fakeram_256x128
 
+# speed grade: empty for the 1.0667 GHz grade of releases 1.0 and 1.1; the
+# grade's make sets VFE_GRADE (constraints) and FLOW_GRADE (flow settings)
+VFE_GRADE ?=
+FLOW_GRADE ?=
+GRADE_SETTINGS := $(if $(FLOW_GRADE),$(wildcard flow/settings/$(FLOW_GRADE)/*.tcl))
+
 export PLATFORM_DIR
 export PNR_DIR
+export VFE_GRADE
+export FLOW_GRADE
 export SDC_FILE := $(SDC_FUNC)
 export NETLIST := $(SYN_DIR)/vfe_top.v
 
@@ -29,11 +37,11 @@ $(SYN_DIR)/vfe_top.v: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
 # each stage reads the one before it and writes NAME.odb, NAME.def and NAME.v
 define pnr_stage
 $(1): $(PNR_DIR)/$(1).odb
-$(PNR_DIR)/$(1).odb: flow/$(1).tcl flow/common.tcl $(filter-out flow/settings/hash_eco.tcl,$(wildcard flow/settings/*.tcl)) $(2)
+$(PNR_DIR)/$(1).odb: flow/$(1).tcl flow/common.tcl $(filter-out flow/settings/hash_eco.tcl,$(wildcard flow/settings/*.tcl)) $(GRADE_SETTINGS) $(2)
 	mkdir -p $(PNR_DIR)
 	$(PNR_RUN) flow/$(1).tcl > $(PNR_DIR)/$(1).log 2>&1 || (tail -30 $(PNR_DIR)/$(1).log; exit 1)
 endef
-$(eval $(call pnr_stage,floorplan,$(SYN_DIR)/vfe_top.v $(SDC_FUNC)))
+$(eval $(call pnr_stage,floorplan,$(SYN_DIR)/vfe_top.v $(SDC_FUNC) $(if $(FLOW_GRADE),views/release_1_1/vfe_top.pins)))
 $(eval $(call pnr_stage,tapcell,$(PNR_DIR)/floorplan.odb))
 $(eval $(call pnr_stage,power_grid,$(PNR_DIR)/tapcell.odb))
 $(eval $(call pnr_stage,scan_swap,$(PNR_DIR)/power_grid.odb))
@@ -78,8 +86,9 @@ equivalence: eq-synth eq-flow
 
 # constraints and taps before routing, on the last placement of the CI flow
 EARLY_DEF ?= $(PNR_DIR)/scan_stitch.def
+EARLY_CONFIG ?= signoff/vfe.toml
 early: $(PNR_DIR)/scan_stitch.odb
-	signoff run signoff/vfe.toml -j 8 --early $(EARLY_DEF) --out $(BUILD)/signoff/early
+	signoff run $(EARLY_CONFIG) -j 8 --early $(EARLY_DEF) --out $(BUILD)/signoff/early
 
 # CI: synthesis, the flow through global placement with its clones and chains,
 # the floorplan check and its own test, the early sign-off and equivalence;
@@ -266,7 +275,9 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(ECO_SOURCES) scripts/eco_design.py
 	python3 scripts/eco_design.py --bench-only $(ECO_SRC)/design.json $(ECO_SRC) $(ECO_BUILD)/design_release_1_0.json
 	touch $@
 
+ifeq ($(FLOW_GRADE),)
 $(ECO_RTL_FILES): | $(ECO_SRC)/applied ;
+endif
 
 eco-synth: $(ECO_BUILD)/syn/vfe_top.v
 $(ECO_BUILD)/syn/vfe_top.v: $(ECO_RTL_FILES) $(SDC_FUNC) tools/synth.tcl | $(ECO_SRC)/applied
@@ -371,3 +382,53 @@ test-eco-bench: $(ECO_SRC)/applied
 	  --out $(BUILD)/signoff/eco-bench-release-1-0 > $(ECO_BUILD)/bench_release_1_0.log 2>&1 || true
 	python3 scripts/expect_failed.py --says "lost voxels" $(BUILD)/signoff/eco-bench-release-1-0/report.json bench \
 	  run/test=planes,seed=10 run/test=boxes,seed=11
+
+# release 1.2: the 1.2 GHz grade of release 1.1, a new implementation of its
+# patched RTL by the same rules in a build folder of its own; make grade-TARGET
+# makes TARGET there (grade-synth, grade-place, grade-finish and so on)
+GRADE := g1200
+GRADE_BUILD := $(BUILD)/$(GRADE)
+GRADE_MAKE = $(MAKE) BUILD=$(GRADE_BUILD) RTL_FILES="$(ECO_RTL_FILES)" VFE_GRADE=1200 FLOW_GRADE=$(GRADE)
+grade-%: eco-source
+	$(GRADE_MAKE) $*
+
+# the patched design with the grade's clocks, which the bench runs take as
+# +period_ns
+GRADE_DESIGN := $(GRADE_BUILD)/design.json
+GRADE_LATE := $(GRADE_BUILD)/late
+GRADE_SIGNOFF := $(BUILD)/signoff/vfe_1200
+.PHONY: grade-description grade-build grade-signoff grade-committed-views ci-grade
+grade-description: $(GRADE_DESIGN)
+$(GRADE_DESIGN): $(ECO_SRC)/applied scripts/eco_design.py
+	mkdir -p $(GRADE_BUILD)
+	python3 scripts/eco_design.py --clock clk=0.8333 --clock lite_clk=1.6666 $(ECO_SRC)/design.json $(ECO_SRC) $@
+
+# the grade's layout, views and picture
+grade-build: eco-source
+	$(GRADE_MAKE) finish views layout-image
+
+# the own scripts on the grade's layout, its sign-off run, clock report and
+# bench figures
+grade-signoff: grade-build $(GRADE_DESIGN)
+	status=0; \
+	$(GRADE_MAKE) check CHECK_STAGE=placed CHECK_DEF=$(GRADE_LATE)/final.def || status=1; \
+	$(GRADE_MAKE) checks CHECKS_BASE=$(GRADE_LATE)/final || status=1; \
+	signoff run signoff/vfe_1200.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(GRADE_MAKE) clock-report CLOCK_POWER=$(GRADE_SIGNOFF)/power/instances.tsv || status=1; \
+	python3 scripts/bench_figures.py --period 0.8333 $(GRADE_SIGNOFF) || status=1; \
+	exit $$status
+
+grade-committed-views:
+	@for file in $(COMMITTED_VIEWS); do \
+	  test -s $(GRADE_LATE)/views/$$file || { echo "FAIL views: $(GRADE_LATE)/views/$$file is missing or empty"; exit 1; }; \
+	done
+	mkdir -p views/release_1_2
+	cp $(addprefix $(GRADE_LATE)/views/,$(filter-out vfe_top.pins,$(COMMITTED_VIEWS))) views/release_1_2/
+
+# CI: the grade's synthesis, its flow through global placement with the
+# floorplan check, the early sign-off of the placed design and equivalence
+ci-grade: $(GRADE_DESIGN)
+	$(GRADE_MAKE) repair_place
+	$(GRADE_MAKE) check CHECK_STAGE=placed CHECK_DEF=$(GRADE_BUILD)/pnr/repair_place.def
+	$(GRADE_MAKE) early EARLY_CONFIG=signoff/vfe_1200.toml
+	$(GRADE_MAKE) equivalence

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/common.tcl
-source [file dirname [info script]]/settings/clone.tcl
+stage_settings clone
 load_stage global_place
 
 set block [ord::get_db_block]
@@ -39,7 +39,7 @@ proc leaf_loads {net parity} {
 
 # halves along the longer side until each part fits one driver, with the
 # loads shared out evenly over the fewest drivers
-set group_size [expr {$max_loads - $scan_loads}]
+set group_size [expr {$max_loads - $scan_loads - $spare_loads}]
 proc split_by_place {leaves} {
   set size $::group_size
   set count [llength $leaves]

@@ -1,7 +1,7 @@
 source [file dirname [info script]]/common.tcl
-source [file dirname [info script]]/settings/floorplan.tcl
-source [file dirname [info script]]/settings/cts.tcl
-source [file dirname [info script]]/settings/scan_stitch.tcl
+stage_settings floorplan
+stage_settings cts
+stage_settings scan_stitch
 load_stage repair_place
 source [file dirname [info script]]/timing.tcl
 

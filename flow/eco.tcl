@@ -1,8 +1,8 @@
 source [file dirname [info script]]/common.tcl
-source [file dirname [info script]]/settings/floorplan.tcl
-source [file dirname [info script]]/settings/cts.tcl
-source [file dirname [info script]]/settings/route.tcl
-source [file dirname [info script]]/settings/eco.tcl
+stage_settings floorplan
+stage_settings cts
+stage_settings route
+stage_settings eco
 if {[info exists ::env(ECO_FROM)]} { set eco_source $::env(ECO_FROM) }
 load_stage $eco_source
 source [file dirname [info script]]/timing.tcl

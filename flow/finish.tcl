@@ -1,5 +1,5 @@
 source [file dirname [info script]]/common.tcl
-source [file dirname [info script]]/settings/finish.tcl
+stage_settings finish
 if {[info exists ::env(FINAL_STAGE)]} { set final_stage $::env(FINAL_STAGE) }
 load_stage $final_stage
 source [file dirname [info script]]/timing.tcl

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/common.tcl
-source [file dirname [info script]]/settings/floorplan.tcl
+stage_settings floorplan
 
 read_verilog $::env(NETLIST)
 link_design vfe_top
@@ -34,6 +34,11 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set rows_to_sites [expr {$aspect_ratio * $row_height / $site_width}]
 set rows [expr {2 * round(sqrt($core_area / $aspect_ratio) / $row_height / 2)}]
 set sites [expr {round($rows * $rows_to_sites)}]
+# a grade that drops into an earlier release's slot keeps its core
+if {[info exists core_rows]} {
+  set rows $core_rows
+  set sites $core_sites
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set margin_x [expr {$margin_sites * $site_width}]
@@ -122,6 +127,30 @@ proc stage_region {name x1 x2 pattern} {
 stage_region crossing_stage1 $core_west [expr {$core_west + $stage_reach}] u_crossing.stage1_q*
 stage_region crossing_stage2 [expr {$core_east - $stage_reach}] $core_east u_crossing.stage2_q*
 
+# pins where a grade's settings name an earlier release's pin order file: the
+# same layer and centre, 24 nm wide and 84 nm deep as place_pins draws them
+proc place_pins_from {path} {
+  set width 0.024
+  set depth 0.084
+  set file [open $path]
+  set lines [split [string trim [read $file]] \n]
+  close $file
+  foreach line $lines {
+    lassign $line edge order name layer along
+    switch $edge {
+      north { set location [list $along [expr {$::die_height - $depth / 2}]]; set size [list $width $depth] }
+      south { set location [list $along [expr {$depth / 2}]]; set size [list $width $depth] }
+      west { set location [list [expr {$depth / 2}] $along]; set size [list $depth $width] }
+      east { set location [list [expr {$::die_width - $depth / 2}] $along]; set size [list $depth $width] }
+      default { error "pin file $path: no edge $edge" }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+  }
+  set ports [llength [$::block getBTerms]]
+  if {[llength $lines] != $ports} { error "pin file $path: [llength $lines] pins for $ports ports" }
+  puts "pins: [llength $lines] from $path"
+}
+
 # pins
 proc port_order {patterns} {
   set names {}
@@ -132,17 +161,21 @@ proc port_order {patterns} {
   }
   return $names
 }
-foreach {edge from to ports} $pin_groups {
-  if {$edge in {top bottom}} {
-    set region "$edge:[expr {$from * $die_width}]-[expr {$to * $die_width}]"
-  } else {
-    set region "$edge:[expr {$core_south + $from}]-[expr {$core_south + $to}]"
+if {[info exists pin_file]} {
+  place_pins_from $pin_file
+} else {
+  foreach {edge from to ports} $pin_groups {
+    if {$edge in {top bottom}} {
+      set region "$edge:[expr {$from * $die_width}]-[expr {$to * $die_width}]"
+    } else {
+      set region "$edge:[expr {$core_south + $from}]-[expr {$core_south + $to}]"
+    }
+    set names [port_order $ports]
+    set_io_pin_constraint -pin_names $names -region $region
+    set_io_pin_constraint -pin_names $names -group -order
   }
-  set names [port_order $ports]
-  set_io_pin_constraint -pin_names $names -region $region
-  set_io_pin_constraint -pin_names $names -group -order
+  # 288 crossing pins share 20 um of edge, so pins may stand on adjacent tracks
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 1 -min_distance_in_tracks
 }
-# 288 crossing pins share 20 um of edge, so pins may stand on adjacent tracks
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 1 -min_distance_in_tracks
 
 save_stage floorplan

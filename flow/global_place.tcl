@@ -1,5 +1,5 @@
 source [file dirname [info script]]/common.tcl
-source [file dirname [info script]]/settings/global_place.tcl
+stage_settings global_place
 load_stage scan_swap
 
 global_placement -timing_driven -density $place_density -random_seed $place_seed

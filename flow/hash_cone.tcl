@@ -1,5 +1,5 @@
 source [file dirname [info script]]/common.tcl
-source [file dirname [info script]]/settings/hash_eco.tcl
+stage_settings hash_eco
 source [file dirname [info script]]/cone.tcl
 
 # the patched netlist, alone

@@ -1,8 +1,8 @@
 source [file dirname [info script]]/common.tcl
-source [file dirname [info script]]/settings/floorplan.tcl
-source [file dirname [info script]]/settings/cts.tcl
-source [file dirname [info script]]/settings/route.tcl
-source [file dirname [info script]]/settings/hash_eco.tcl
+stage_settings floorplan
+stage_settings cts
+stage_settings route
+stage_settings hash_eco
 source [file dirname [info script]]/cone.tcl
 load_stage start
 source [file dirname [info script]]/timing.tcl

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/common.tcl
-source [file dirname [info script]]/settings/power_grid.tcl
+stage_settings power_grid
 load_stage tapcell
 
 # supplies

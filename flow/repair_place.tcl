@@ -1,5 +1,5 @@
 source [file dirname [info script]]/common.tcl
-source [file dirname [info script]]/settings/repair_place.tcl
+stage_settings repair_place
 load_stage scan_stitch
 
 estimate_parasitics -placement

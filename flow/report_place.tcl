@@ -1,5 +1,5 @@
 source [file dirname [info script]]/common.tcl
-source [file dirname [info script]]/settings/clone.tcl
+stage_settings clone
 load_stage repair_place
 
 set block [ord::get_db_block]

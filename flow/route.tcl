@@ -1,7 +1,7 @@
 source [file dirname [info script]]/common.tcl
-source [file dirname [info script]]/settings/floorplan.tcl
-source [file dirname [info script]]/settings/cts.tcl
-source [file dirname [info script]]/settings/route.tcl
+stage_settings floorplan
+stage_settings cts
+stage_settings route
 load_stage cts
 source [file dirname [info script]]/timing.tcl
 set ::clock_tree_built 1

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/common.tcl
-source [file dirname [info script]]/settings/scan_stitch.tcl
+stage_settings scan_stitch
 load_stage clone
 
 set block [ord::get_db_block]

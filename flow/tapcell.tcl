@@ -1,6 +1,6 @@
 source [file dirname [info script]]/common.tcl
-source [file dirname [info script]]/settings/floorplan.tcl
-source [file dirname [info script]]/settings/tapcell.tcl
+stage_settings floorplan
+stage_settings tapcell
 load_stage floorplan
 
 set block [ord::get_db_block]

@@ -4,6 +4,10 @@ set stage $::env(CHECK_STAGE)
 if {$stage ni {floorplan global placed}} { error "CHECK_STAGE is floorplan, global or placed" }
 foreach name {floorplan tapcell clone scan_stitch} {
   source $settings/$name.tcl
+  # a speed grade's settings where they differ
+  if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne "" && [file exists $settings/$::env(FLOW_GRADE)/$name.tcl]} {
+    source $settings/$::env(FLOW_GRADE)/$name.tcl
+  }
 }
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -62,7 +66,17 @@ foreach inst [$block getInsts] {
   }
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-if {$stage eq "floorplan"} {
+if {$stage eq "floorplan" && [info exists core_rows]} {
+  # a grade with a fixed core: the rows and sites of its settings
+  set share [expr {$area / ($core_w * $core_h)}]
+  set found_rows [expr {[$core dy] / $row_h}]
+  set found_sites [expr {[$core dx] / $site_w}]
+  if {$found_rows != $core_rows || $found_sites != $core_sites} {
+    fail "outline: core of $found_sites sites by $found_rows rows, not the fixed $core_sites by $core_rows"
+  } else {
+    pass [format "outline: the fixed core, utilization %.2f%%" [expr {100 * $share}]]
+  }
+} elseif {$stage eq "floorplan"} {
   set share [expr {$area / ($core_w * $core_h)}]
   if {abs($share - $utilization) > 0.01} {
     fail [format "utilization %.2f%%, not %.0f%% within a point" [expr {100 * $share}] [expr {100 * $utilization}]]

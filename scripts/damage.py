@@ -53,6 +53,14 @@ def slvt(text):
     return changed, f"{count} RVT cells"
 
 
+# one scan flop of a DEF or netlist becomes SLVT
+def slvt_flop(text):
+    changed, count = re.subn(r"\bSDFHx1_ASAP7_75t_L\b", "SDFHx1_ASAP7_75t_SL", text, count=1)
+    if count == 0:
+        raise ValueError("no SDFHx1 LVT flop")
+    return changed, "one SDFHx1 flop"
+
+
 # the loads of one broadcast clone go back to the register it was cloned from
 def merge_clone(text):
     nets = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.M | re.S)
@@ -180,7 +188,7 @@ def cut_reset(text, netlist):
 
 def main():
     parser = argparse.ArgumentParser(description="write a damaged copy of a netlist, DEF or RTL file")
-    parser.add_argument("kind", choices=["scan-gate", "scan-flop", "scan-cut", "slvt", "merge-clone", "drop-line", "cut-reset"])
+    parser.add_argument("kind", choices=["scan-gate", "scan-flop", "scan-cut", "slvt", "slvt-flop", "merge-clone", "drop-line", "cut-reset"])
     parser.add_argument("source")
     parser.add_argument("output")
     parser.add_argument("--line", help="for drop-line: the exact line to remove")
@@ -196,7 +204,7 @@ def main():
             damaged, what = cut_reset(text, Netlist(args.source))
         else:
             damage = {"scan-gate": scan_gate, "scan-flop": scan_flop, "scan-cut": scan_cut,
-                      "slvt": slvt, "merge-clone": merge_clone}[args.kind]
+                      "slvt": slvt, "slvt-flop": slvt_flop, "merge-clone": merge_clone}[args.kind]
             damaged, what = damage(text)
     except (OSError, ValueError) as fault:
         sys.exit(f"error: cannot damage {args.source}: {fault}")

@@ -26,7 +26,8 @@ make_run() {
 
 expect() {
   local name=$1 outcome=$2 pattern=$3 folder=$work/$1 log=$work/$1.out
-  python3 scripts/bench_figures.py "$folder" > "$log" 2>&1
+  shift 3
+  python3 scripts/bench_figures.py "$@" "$folder" > "$log" 2>&1
   local status=$?
   if [ "$outcome" = pass ] && [ $status -eq 0 ] && grep -Eq "$pattern" "$log"; then
     echo "ok   $name: passed"
@@ -69,6 +70,13 @@ expect bench-failed fail 'did not end with BENCH PASS'
 make_run "$work/unreadable"
 sed -i 's/FIGURE lanes 32/FIGURE lanes thirty-two/' "$work/unreadable/gatesim/synth/$run.seed1.log"
 expect unreadable fail "unreadable line 'FIGURE lanes thirty-two'"
+
+make_run "$work/period"
+expect period pass '^clock period 0.9375 ns in every run$' --period 0.9375
+
+make_run "$work/period-differs"
+sed -i 's/clock period 0.9375 ns/clock period 0.8333 ns/' "$work/period-differs/gatesim/final/$run.ones.log"
+expect period-differs fail 'final/.*ones.log: clock period 0.8333 ns, not 0.9375 ns' --period 0.9375
 
 echo "bench figures: $passed passed, $failed failed"
 [ $failed -eq 0 ]

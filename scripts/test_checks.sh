@@ -55,9 +55,11 @@ damage cut-reset "$XSTATE_NETLIST" "$work/cut-reset.v" &&
   expect_failure xstate-netlist '^xstate: csr_awready unknown in cycle [0-9]+' \
     check-xstate-netlist XSTATE_NETLIST="$work/cut-reset.v" XSTATE_NETLIST_WORK="$work/xstate-netlist"
 
-# vt: every RVT cell made SLVT
+# vt: every RVT cell made SLVT, one flop made SLVT
 damage slvt "$VT_LAYOUT" "$work/slvt.def" &&
   expect_failure slvt '^FAIL SLVT share' check-vt VT_LAYOUT="$work/slvt.def"
+damage slvt-flop "$VT_LAYOUT" "$work/slvt-flop.def" &&
+  expect_failure slvt-flop '^FAIL 1 flops, latches or clock gates are not LVT' check-vt VT_LAYOUT="$work/slvt-flop.def"
 
 # fanout: the loads of one clone moved back onto its register
 damage merge-clone "$FANOUT_LAYOUT" "$work/merge-clone.def" &&

@@ -12,6 +12,9 @@ STANDARD_CELL = re.compile(r"^(\w+?)_ASAP7_75t_(R|L|SL)$")
 # area, so they are left out of the share and listed apart
 PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
+# flops, latches and clock gates stay LVT, because the hold margins of the
+# scan hops and the SRAM inputs rest on the LVT clock-to-QN
+SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ICG)")
 
 
 def def_masters(path):
@@ -56,6 +59,7 @@ def main():
         sys.exit(f"error: {fault}")
 
     by_vt = collections.Counter()
+    sequential = collections.Counter()
     physical = collections.Counter()
     macro_count = 0
     unknown = collections.Counter()
@@ -69,6 +73,8 @@ def main():
             physical[match.group(2)] += 1
         else:
             by_vt[match.group(2)] += 1
+            if SEQUENTIAL.match(master):
+                sequential[match.group(2)] += 1
     if unknown:
         sys.exit(f"error: cells of unknown masters: {dict(unknown)}")
     total = sum(by_vt.values())
@@ -80,8 +86,15 @@ def main():
     print(f"cells {total} slvt {by_vt['SL']} lvt {by_vt['L']} rvt {by_vt['R']} macros {macro_count}")
     print(f"physical_only {sum(physical.values())} (not counted), share with them {share_all:.1f}%")
     print(f"slvt_share_pct {share:.1f}")
+    print(f"sequential cells {sum(sequential.values())} lvt {sequential['L']} slvt {sequential['SL']} rvt {sequential['R']}")
+    failed = False
     if share > args.max_pct:
         print(f"FAIL SLVT share {share:.1f}% is above {args.max_pct:g}%")
+        failed = True
+    if sequential["SL"] or sequential["R"]:
+        print(f"FAIL {sequential['SL'] + sequential['R']} flops, latches or clock gates are not LVT")
+        failed = True
+    if failed:
         sys.exit(1)
 
 

@@ -1,13 +1,6 @@
-# what the release 1.0 layout and the release 1.1 ECO share: modes, SRAM
-# models, inserted scan, supply bumps, allowed constants and the clones
-[[mode]]
-name = "func"
-sdc = ["constraints/vfe_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/vfe_shift.sdc"]
-
+# what the layouts of releases 1.0, 1.1 and 1.2 share: SRAM models,
+# inserted scan, supply bumps, allowed constants and the clones; the modes
+# are each grade's own
 # project models of the kit macros: a write replaces the word
 [[macro]]
 name = "fakeram7_256x34"

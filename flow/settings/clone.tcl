@@ -6,4 +6,6 @@ set clone_patterns {
 set max_loads 16
 # each register also drives the scan input of the next flop in its chain
 set scan_loads 1
+# loads left free on each clone for the repairs after placement
+set spare_loads 0
 set inverter_master INVx2_ASAP7_75t_L
