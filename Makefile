@@ -109,11 +109,13 @@ docs:
 
 # every landing: bench, coverage and mutants, the flow through global placement with
 # its checks and proofs, the reset checks on RTL and gates, the own checks'
-# negative tests, the release 1.1 bench and hash checks, and the documents;
-# the five groups are independent and run side by side
-CI_GROUPS := ci-signoff ci-layout ci-proofs ci-eco docs
+# negative tests, the release 1.1 bench and hash checks, the 1.2 GHz grade's
+# synthesis, placement, early sign-off and equivalence, and the documents;
+# the six groups are independent and run side by side
+CI_GROUPS := ci-signoff ci-layout ci-proofs ci-eco ci-grade docs
 .PHONY: $(CI_GROUPS) ci-eco-bench
 ci:
+	$(MAKE) eco-source
 	$(MAKE) -j $(words $(CI_GROUPS)) --output-sync=target $(CI_GROUPS)
 
 ci-signoff:
@@ -140,9 +142,13 @@ ci-eco-bench:
 # the whole block from a clean checkout to GDS, the sign-off run and the own
 # scripts on the final layout (SIGNOFF_FLAGS=--record renews runs/signoff.csv);
 # the clock report and the bench figures read the sign-off run's power table
-# and netlist simulations, so they come last
+# and netlist simulations, so they come last. Release 1.0's layout and the
+# 1.2 GHz grade's are built side by side; the ECO of release 1.1 starts from
+# release 1.0's, and the sign-off runs go one at a time
+.PHONY: release-layout
 signoff:
-	$(MAKE) finish views layout-image
+	$(MAKE) eco-source
+	$(MAKE) -j 2 release-layout grade-build
 	status=0; \
 	$(MAKE) check CHECK_STAGE=placed CHECK_DEF=$(LATE_DIR)/final.def || status=1; \
 	$(MAKE) checks CHECKS_BASE=$(LATE_DIR)/final || status=1; \
@@ -150,7 +156,12 @@ signoff:
 	$(MAKE) clock-report || status=1; \
 	$(MAKE) bench-figures || status=1; \
 	$(MAKE) eco-signoff || status=1; \
+	$(MAKE) grade-signoff || status=1; \
 	exit $$status
+
+# release 1.0's layout, built beside the grade's
+release-layout:
+	$(MAKE) finish views layout-image
 
 # copies the small hand-off views that integration reads into views/, where
 # they are committed

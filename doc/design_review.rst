@@ -341,3 +341,133 @@ specification and the ECO plan alone. The plan then proposed the home slot
      - The project has no pattern set. The integration notes say that
        patterns must be made on the release 1.1 netlist.
      - The integration notes
+
+Release 1.2 review
+==================
+
+The plan of the 1.2 GHz grade (*Euphrates-VFE specification*, section Speed
+grade of release 1.2) was reviewed after the first placement of the grade and
+before its sign-off runs, from the specification, the interface, the schedule
+and the grade's limits alone. The review looked for faults in the budgets at
+the new period: ports, SRAM access, hold at FF with faster cells, skew across
+the lane array, and power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 28 21
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan let repair choose SLVT on any cone and also claimed that the
+       flops and the tree stay LVT. The SRAM input floor (a lead of at least
+       36 ps at FF) and the scan hops without hold cells rest on the LVT
+       clock-to-QN of 27 ps at FF, so an SLVT flop could break hold there.
+     - Serious
+     - Repair may choose no flop, latch or clock gate, so these stay as
+       synthesis and the scan swap made them, all LVT, and the tree takes LVT
+       buffers only. The plan now says that
+       data cones alone are open to SLVT. The own Vt check fails on any flop,
+       latch or clock gate that is not LVT, and a damaged layout with one
+       SLVT flop is seen to fail it.
+     - ``make checks`` (Vt) on the grade's layout and its negative case in
+       ``make test-checks``, the SRAM leads of the clock report at FF
+   * - G2
+     - Setup closure was argued from slack with ideal clocks. The 15 to 30 ps
+       taken off for the tree and routing had no source, the lane loop's
+       +42.4 ps had to cover the skew across the lane array, and ideal clocks
+       hide the early clock at the clock gates and the 30 ps lead of the port
+       registers. The RTL is fixed, so no stage can be added.
+     - Serious
+     - The plan gives the slack by class after the tree, after routing and at
+       sign-off from the grade's own runs, and the lane-array spread from its
+       clock report. The grade met the clock with implementation alone, so
+       no fallback was needed.
+     - Sign-off timing of the grade at SS, TT and FF, ``make clock-report``
+   * - G3
+     - The sign-off power adds the locked SRAM assumption of 21 mW to the
+       SRAMs' own Liberty power, and that assumption does not scale with the
+       clock. The check would report about 72 mW where the plan's scaled
+       estimate is 74.7 mW, hiding half the 5 mW margin.
+     - Serious
+     - The plan splits the power into the part that scales with the clock and
+       the locked 21 mW, and the run record gives the sign-off figure and the
+       figure with the assumed SRAM term scaled by 1.2 / 1.0667 (+2.6 mW),
+       both against 80 mW.
+     - Sign-off power check of the grade, and the grade's run record
+   * - G4
+     - The 48.3 mW of SRAM power had no source, and the 7% margin for faster
+       cells had no leakage estimate.
+     - Minor
+     - The plan says that the 48.3 mW is 27.3 mW of the SRAMs' Liberty power
+       and the locked 21 mW, and gives the grade's leakage apart.
+     - Sign-off power check of the grade
+   * - G5
+     - The 1.24% IR drop had no source, and only VDD was given.
+     - Minor
+     - The plan names release 1.1's run and gives both rails for both
+       releases.
+     - Sign-off IR check of the grade
+   * - G6
+     - The plan gave one window of 41.7 ps for the port registers. For the
+       ``csr_*`` registers on ``lite_clk`` 5% of the period is 83.3 ps, and no
+       figure of the plan checked the window.
+     - Minor
+     - The plan gives both windows and names the sign-off clocks check and
+       its port-skew figure, which measures the port registers against the
+       mean at every corner.
+     - Sign-off clocks check of the grade (``port_skew_ns``)
+   * - G7
+     - ``vox_tready`` has 385 ps to reach its registers, which carry the 30 ps
+       port lead, and the slice it enables is loaded by the drain.
+     - Minor
+     - The plan lists ``vox_tready`` among the port paths with its slack from
+       the grade's sign-off timing.
+     - Sign-off timing of the grade at SS
+   * - G8
+     - The port table gave the scan ports half a period, but in shift they
+       have 40% of 10 ns outside, and ``scan_en`` is held at 0 in func.
+     - Minor
+     - The table gives the resets alone, and the text gives the scan ports
+       and ``scan_en`` by mode.
+     - Sign-off sdc and constrained checks
+   * - G9
+     - The grade's stage budget took 61 ps of clock-to-QN and 29 ps of setup,
+       the 1.0667 GHz budget 60 and 25 ps, for the same flops.
+     - Minor
+     - The grade's plan takes both from the grade's placed path report
+       (61.0 and 28.9 ps for SDFHx1 at SS) and says that the older budget's
+       25 ps is low by about 4 ps.
+     - The specification
+   * - G10
+     - The SRAM lead at SS was given as 60 to 110 ps, below figures that the
+       1.0667 GHz grade measured, and the SRAM input paths had no slack.
+     - Minor
+     - The plan takes the leads at SS and FF from the grade's clock report and
+       gives the slack of the paths into and out of the SRAMs from its
+       sign-off timing.
+     - ``make clock-report`` and sign-off timing of the grade
+   * - G11
+     - Paths between ``clk`` and ``lite_clk`` lose 104 ps of budget at the new
+       period and were not assessed, and the reason given for the
+       ``lite_clk`` root delay was wrong.
+     - Minor
+     - The plan gives the gap between the two trees from the grade's clock
+       report and corrects the reason: the gap adds to the skew of these
+       paths at any period.
+     - Sign-off timing of the grade, ``make clock-report``
+   * - G12
+     - The interface gave only the 1.0667 GHz budgets, and the specification
+       only 13.3 M points/s and 99.4 ns.
+     - Minor
+     - The interface has a table of the grade's budgets, and the plan gives
+       15.0 M points/s and 88.3 ns for the grade.
+     - The specification and the interface
+   * - G13
+     - Several baselines were release 1.0's or had no source.
+     - Minor
+     - The plan names the release 1.1 runs behind each figure.
+     - The specification

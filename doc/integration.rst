@@ -774,6 +774,61 @@ digit sum into ``u_core.u_hash.digit_sum_q`` and must be made again on the
 release 1.1 netlist.
 
 
+Release 1.2
+===========
+
+Release 1.2 is the 1.2 GHz speed grade of release 1.1, for the SoC whose
+fabric clock runs at 1.2 GHz with an LPDDR5X-9600 memory. It has release
+1.1's RTL, function and cycle behaviour, so the sparse convolution engine
+sees release 1.1's voxel hash and slot map, and the throughput in cycles,
+the point latency (106 cycles) and the crossing latency (two cycles) are
+those of release 1.1. It is a new layout of release 1.1's RTL in the same
+footprint: the die, the macro places and the LEF outline are release 1.1's,
+and every pin is at release 1.1's place on the same layer, so its pin order
+file is release 1.1's (``views/release_1_1/vfe_top.pins``).
+
+What differs for the SoC is its timing. ``clk`` runs at 0.8333 ns and
+``lite_clk`` at 1.6666 ns, still divided by two from ``clk`` and
+phase-aligned with it at the block's pins. The port budgets keep their share
+of the period and are given in *Euphrates-VFE interface*, section Ports
+(373 ps outside for ``pt_*``, 418 ps for ``vox_*``, 458 ps for ``isp_*``,
+666 ps for ``csr_*`` and half a period for the resets). The grade's views,
+the Liberty views at SS and FF and the SDC among them, are built into
+``build/g1200/late/views/`` and committed in ``views/release_1_2/``
+(``make grade-committed-views``), and the grade's sign-off run holds them
+equal to the built ones. An SoC must time the grade with these views and not
+with release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1, 1.0667 GHz
+     - Release 1.2, 1.2 GHz
+   * - ``clk`` insertion, mean at SS and FF
+     - 246.3 ps, 149.0 ps
+     - 266.5 ps, 166.1 ps
+   * - ``lite_clk`` insertion, mean at SS and FF
+     - 254.3 ps, 143.8 ps
+     - 284.7 ps, 162.0 ps
+   * - Port-register skew (sign-off)
+     - 32.4 ps of 46.9
+     - 30.5 ps of 41.7
+   * - Power at TT, sustained workload
+     - 66.4 mW
+     - 72.8 mW
+   * - Static IR drop, VDD and VSS
+     - 1.24%, 1.20%
+     - 1.23%, 1.34%
+
+The power includes the limits' assumed 21 mW for the SRAMs, which does not
+scale with the clock. The IR drop margins that the SoC grid may take shrink
+by the grade's higher drop (see Power, which gives release 1.0's margins).
+Test patterns must be made on the grade's own netlist, whose scan chains are
+stitched anew.
+
+
 Known limits
 ============
 

@@ -220,6 +220,44 @@ Chains 0 to 15 are on ``clk`` and chain 16 on ``lite_clk``. In the RTL,
 ``scan_in`` is unread and ``scan_out`` is 0, and the chains exist only in the
 netlist.
 
+The 1.2 GHz grade of release 1.2 has the same ports with ``clk`` at 0.8333
+ns and ``lite_clk`` at 1.6666 ns. Each port class keeps its share of the
+period outside the block, and the budgets become the following. Scan shift is
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - Clock
+     - External delay (ps)
+     - Budget (ns)
+   * - ``pt_*``
+     - ``clk``
+     - 373
+     - 0.4303
+   * - ``vox_*``
+     - ``clk``
+     - 418
+     - 0.3853
+   * - ``isp_*``
+     - ``clk``
+     - 458
+     - 0.3453
+   * - ``csr_*``
+     - ``lite_clk``
+     - 666
+     - 0.9706
+   * - ``rst_n``
+     - ``clk``
+     - 416.65
+     - 0.3867
+   * - ``lite_rst_n``
+     - ``lite_clk``
+     - 833.3
+     - 0.8033
+
 
 Point stream
 ============

@@ -1386,3 +1386,246 @@ The port budgets are listed with the ports in *Euphrates-VFE interface*. The
 ready inputs ``vox_tready``, ``csr_bready`` and ``csr_rready`` must reach the
 load enable of their output slices within those budgets. No long carry chain or
 wide multiplexer is placed in one cycle.
+
+Speed grade of release 1.2
+==========================
+
+Release 1.2 is a 1.2 GHz speed grade of release 1.1 for the SoC whose fabric
+clock follows the command clock of an LPDDR5X-9600 memory (9,600 / 8 MHz).
+It has the RTL, ports, function and cycle behaviour of release 1.1 and drops
+into the same SoC slot, with the die, macro places and orientations and pin
+order of release 1.1. It is a new implementation of release 1.1's RTL at the
+faster clock, not an ECO on the 1.0667 GHz layout. At 80 cycles a point it
+takes 15.0 M points/s, twice the sustained load, and its point latency of 106
+cycles is 88.3 ns.
+
+The constraints of both grades are the project's SDC by mode, which takes the
+grade from ``VFE_GRADE`` (``1200`` for this grade). The flow takes the
+settings of ``flow/settings/g1200`` where they differ from the stock ones.
+The figures below come from the grade's runs in *Euphrates-VFE release 1.2
+runs*. Release 1.1's figures are those of run signoff-8, which signoff-10
+repeated.
+
+Period and port budgets
+-----------------------
+
+``clk`` has a period of 0.8333 ns and ``lite_clk`` 1.6666 ns, still
+divided by two outside the block and phase-aligned with ``clk``. Each port
+class keeps the share of its clock period that the 1.0667 GHz grade gives to
+the outside.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 16 16 16
+
+   * - Ports
+     - Share outside
+     - External delay, 1.0667 GHz (ps)
+     - External delay, 1.2 GHz (ps)
+     - Inside, 1.2 GHz (ps)
+   * - ``pt_*``
+     - 44.8%
+     - 420
+     - 373
+     - 430
+   * - ``vox_*``
+     - 50.1%
+     - 470
+     - 418
+     - 385
+   * - ``isp_*``
+     - 54.9%
+     - 515
+     - 458
+     - 345
+   * - ``csr_*`` (``lite_clk``)
+     - 40%
+     - 750
+     - 666
+     - 971
+   * - ``rst_n``, ``lite_rst_n``
+     - 50%
+     - 469, 938
+     - 417, 833
+     - 386, 803
+
+The inside figure is the period less the external delay less the 30 ps setup
+uncertainty, counted from the mean clock arrival at the registers. In func the
+scan inputs and outputs have half a period outside, and ``scan_en`` is held at
+0 by case analysis. In shift every port has 4 ns of the 10 ns period outside,
+as in the 1.0667 GHz grade.
+
+Port registers may stray from the mean arrival of their clock by 5% of its
+period at every corner, 41.7 ps on ``clk`` (46.9 ps at 1.0667 GHz) and
+83.3 ps on ``lite_clk``. The sign-off clocks check measures it. The data input
+registers keep their 30 ps lead on the tree (Clock tree), and with the
+spread of their own leaves they must stay inside the 41.7 ps.
+
+A register-to-register stage has about 0.68 ns for logic and wires: 0.8333
+ns less the 30 ps uncertainty, 61.0 ps of clock-to-QN and 28.9 ps of setup
+of an SDFHx1 flop at SS (from the grade's placed path report), and the 5%
+derate on the rest. The same flops serve the 1.0667 GHz grade, whose budget
+under Timing budget rounds their setup down to 25 ps.
+
+An SRAM read into a register has 0.8333 - 0.030 - 0.240 - 0.029 = 0.534 ns
+for the wire, plus the SRAM's clock lead at SS. A register into an SRAM input
+has 0.8333 - 0.030 - 0.061 - 0.055 = 0.687 ns less that lead. The grade's
+leads at SS are 68 to 100 ps, so an SRAM input keeps 0.59 to 0.62 ns. The
+SRAMs' typical-only views carry the 10% derate, as in the 1.0667 GHz grade.
+
+Paths that limit the grade
+--------------------------
+
+Release 1.1's RTL was synthesized at 0.8333 ns and placed with scan flops,
+clock gates, clones, derates and uncertainty on release 1.1's floorplan.
+Synthesis gave 15,462.5 um2 with the SRAMs, 98.4 um2 (1.8% of the logic)
+more than release 1.1's netlist at 0.9375 ns, and estimated the clock missed
+by 13 ps before any layout. After placement and repair every path met the
+clock with ideal clocks, and the tree, routing and sign-off extraction then
+gave the following slack at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Path class
+     - Placed, ideal clocks (ps)
+     - After the tree, flow (ps)
+     - Routed, flow (ps)
+     - Sign-off (ps)
+   * - Worst path of the block
+     - +35.9
+     - +11.5
+     - +25.5
+     - +32.9
+   * - Requantizer multiply, into ``high_q``, ``low_q`` and ``sum_q``
+     - +38.9
+     -
+     -
+     - +32.9
+   * - Lane 8 x 8 multiply, into ``product_q``
+     - +42.4
+     -
+     -
+     - +34.9
+   * - Quantizer, into ``diff_*_q``, ``low_*_q`` and ``high_*_q``
+     - +50.3
+     -
+     -
+     - +39.9
+   * - Hash digit sum, into ``digit_sum_q``
+     - +45.6
+     -
+     -
+     - +43.1
+   * - Lane accumulate from the ``lane_ctrl_q`` clones, into ``acc_q``
+     - +42.4
+     -
+     -
+     - +43.6
+   * - ``vox_tready`` into the drain and the output slice's clock gate
+     -
+     -
+     -
+     - +64.9
+   * - ``isp_in`` into the crossing's first stage
+     -
+     -
+     -
+     - +93.0
+   * - Into SRAM inputs, worst (WB write data from ``win_addr_q``)
+     -
+     -
+     -
+     - +139.4
+   * - Between ``lite_clk`` and ``clk``, worst
+     -
+     -
+     -
+     - +152.1
+   * - SRAM reads into registers, worst (AL)
+     -
+     -
+     -
+     - +575.9
+
+The placed figures by class are those of run grade-2, the others those of
+grade-3 and its sign-off run grade-try. The flow's figure after the tree is
+lower than after routing, because the flow estimates the wires of the
+repaired tree before routing. No logic is moved between stages, and the grade
+meets the clock with implementation alone.
+
+Threshold voltages
+------------------
+
+Synthesis maps with LVT first and mixes SLVT and RVT cells by slack, and
+repair may choose any of the three for data cells. Flops, latches and clock
+gates are barred from repair and from synthesis in any other threshold, so
+they stay LVT as the scan swap made them, and the tree is built from LVT
+buffers. The scan hops and the SRAM inputs keep the LVT clock-to-QN on which
+their hold margins rest. The share of SLVT cells stays low because synthesis
+and repair take an SLVT cell only where slack needs it: 7.0% at placement and
+8.8% on the final layout (3,879 of 44,196 cells), against 4.6% in release
+1.1 and the 32% allowed. The own Vt check of ``make signoff`` fails above 32%
+and on any flop, latch or clock gate that is not LVT.
+
+Sizing, clones and clock tree
+-----------------------------
+
+Each class keeps the treatment of the 1.0667 GHz grade. The multipliers and
+adders are sized by repair. The lane array keeps the broadcast and
+lane-control clones at 16 loads at most, placed by location, and each clone
+keeps one load free (``spare_loads``), because setup repair after the tree
+remapped logic onto two clones of the first layout, which then drove 17 loads.
+That gives 116 broadcast and lane-control drivers, where the first layout of
+the grade had 110 and release 1.1 has 117.
+
+The tree keeps its 30 ps skew target. The skew across the lane array came out
+at 25.1 ps at SS, so the accumulate loop keeps about 0.65 ns of its 0.68 ns.
+The SRAM clock pins keep their 50 ps lead at FF, because hold does not change
+with the period, and came out at 45.8 to 60.7 ps. The ``lite_clk`` root is
+delayed to the mean arrival of ``clk``, because the gap between the two trees
+adds to the skew of the paths between them at any period. The grade's gap
+after routing is 18.1 ps at SS, beyond the 10 ps aimed at under Clock tree,
+because the routed ``clk`` tree came out 12 ps faster than the estimate that
+the delay buffers were chosen by. The paths between the two clocks keep
++152 ps of setup slack at SS and meet hold at FF.
+
+Hold and power
+--------------
+
+Hold does not depend on the period. The scan hops, the SRAM inputs and the
+port registers are as in the 1.0667 GHz grade, and hold is repaired by the
+same passes (global route, then the scripted ECO stage on the routed
+database). The grade has more SLVT cells on data paths, and its layout
+carries 1,905 hold cells against release 1.0's 799. 1,392 of them serve
+1,006 ends of the data paths, 800 of those ends in the requantizer.
+
+The sign-off power at TT on the sustained workload is the cells' Liberty power,
+the SRAMs' included, plus the locked assumption of 21 mW for the nine SRAMs
+(the IR-drop assumption of the limits, added to each instance). In release
+1.1 (run signoff-8) that was 45.4 mW from Liberty and 21 mW assumed, 66.4 mW,
+and the 48.3 mW of SRAM power is 27.3 mW from Liberty and the 21 mW assumed.
+The Liberty part scales with the clock and the assumed part does not, so the
+same cells at 1.2 GHz would give 45.4 x 1.2 / 1.0667 + 21 = 72.0 mW at
+sign-off. The budget of 80 mW was set as release 1.1's total scaled by the
+clock ratio (74.7 mW) with 7% more for faster cells. Leakage (1.2 mW at TT in
+release 1.1) is given apart in the run record, and the record also gives the
+sign-off power with the assumed SRAM term scaled by the clock ratio (2.6 mW
+more), which must stay within 80 mW too.
+
+The static IR drop of release 1.1 (signoff-8) is 1.24% on VDD and 1.20% on
+VSS. With the current scaled by 1.125, about 1.40% is expected, against the
+2% limit.
+
+Outline, macros and pins
+------------------------
+
+The grade's floorplan keeps the core of release 1.1 (518 rows of 3,885
+sites, die 213.03 x 142.02 um), set in ``flow/settings/g1200/floorplan.tcl``
+in place of the 53% rule. The macro places follow from the core by the same
+rules, so they are those of release 1.1. The pins are placed from release
+1.1's committed pin order file, each on its layer and at its centre, rather
+than by the pin placer, which put 922 pins in the same order but up to 1 um
+away in the first layout. The grade's sign-off configuration holds its pin
+order file equal to release 1.1's committed one.

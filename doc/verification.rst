@@ -430,6 +430,26 @@ The ECO's sign-off compares its layout with the resynthesized patched RTL
 that the new cone was copied from would show in the rtl check or in the
 netlist runs of the patched testbench.
 
+Release 1.2
+===========
+
+Release 1.2 is release 1.1's RTL laid out again at 1.2 GHz, so it is verified
+with release 1.1's patched testbench, model and RTL, at the grade's clock. Its
+design description (``build/g1200/design.json``, made by ``make``) gives
+``clk`` 0.8333 ns and ``lite_clk`` 1.6666 ns, so that every testbench run,
+the power workload among them, runs with ``+period_ns=0.8333``. The grade's
+sign-off run checks the patched bench on the RTL and on both of the grade's
+netlists, and ``make bench-figures`` with ``--period 0.8333`` fails unless
+every workload log printed that period. The own checks of release 1.0 run on
+the grade's layout (floorplan and chains, scan shift through all 17 chains,
+four-state reset on the RTL and both netlists, Vt share, broadcast loads),
+and the Vt check also fails on any flop, latch or clock gate that is not LVT.
+
+CI runs the grade's synthesis, its flow through placement with the floorplan
+check, its early sign-off on the placed layout, and the equivalence of its
+synthesized netlist and of its netlist after global placement with the
+patched RTL.
+
 Weaknesses
 ==========
 
@@ -479,3 +499,8 @@ Weaknesses
   raster order. The search of ``scripts/hash_rewiring.py`` found no rewiring
   of the present adder that meets the targets, which is not a proof that none
   exists.
+- Release 1.2: the testbench runs the grade's netlists at zero delay, as for
+  the other releases, so the faster clock is checked by the sign-off timing
+  alone. The grade's power and IR drop rest on the SRAMs' typical Liberty
+  power and on the limits' assumed 21 mW, which does not scale with the
+  clock.
