@@ -342,9 +342,11 @@ report_stage_timing built
 # repair at both corners
 repair_scan_enable $slew_margin
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $hold_cells
+if {$cts_hold_repair} {
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use $hold_cells
+}
 detailed_placement -max_displacement $max_displacement
 check_placement
 

@@ -7,6 +7,7 @@ design = "$grade_design"
 # power workload among them, runs at +period_ns=0.8333
 [vars]
 grade_design = "build/g1200/design.json"
+grade_build = "build/g1200"
 
 # the project's SDC by mode, at the grade's clocks and port budgets
 [[mode]]
@@ -20,9 +21,9 @@ sdc = ["constraints/vfe_shift.sdc"]
 vars = { VFE_GRADE = "1200" }
 
 [files]
-synth = "build/g1200/syn/vfe_top.v"
-def = "build/g1200/late/final.def"
-gds = "build/g1200/late/final.gds"
+synth = "$grade_build/syn/vfe_top.v"
+def = "$grade_build/late/final.def"
+gds = "$grade_build/late/final.gds"
 
 # probe-cap drops over the patch and box runs of the patched testbench
 [[goal]]
@@ -47,17 +48,17 @@ max = 0
 # the pin order of release 1.1, which the grade keeps
 [[rebuilt]]
 committed = "views/release_1_1/*.pins"
-built = "build/g1200/late/views/*.pins"
+built = "$grade_build/late/views/*.pins"
 
 # views of the grade, committed by make grade-committed-views
 [[rebuilt]]
 committed = "views/release_1_2/*.lef"
-built = "build/g1200/late/views/*.lef"
+built = "$grade_build/late/views/*.lef"
 
 [[rebuilt]]
 committed = "views/release_1_2/*.lib"
-built = "build/g1200/late/views/*.lib"
+built = "$grade_build/late/views/*.lib"
 
 [[rebuilt]]
 committed = "views/release_1_2/*.sdc"
-built = "build/g1200/late/views/*.sdc"
+built = "$grade_build/late/views/*.sdc"

@@ -26,6 +26,9 @@ set sram_clock_buffer BUFx4_ASAP7_75t_L
 set sram_buffer_offset 3.0
 set fanin_depth 8
 
+# hold is repaired after the tree as well as on global routes
+set cts_hold_repair 1
+
 # repair, with a share of each slew and load limit in percent kept for routing
 set slew_margin 10
 set setup_margin 10
