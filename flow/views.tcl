@@ -5,10 +5,20 @@ source [file dirname [info script]]/timing.tcl
 set view_dir $pnr_dir/views
 
 # the port drivers would be counted into every arc of the model, so the
-# model's constraints are the block's without set_driving_cell
+# model's constraints are the block's without set_driving_cell; the speed
+# grade is written in, so that the file needs no VFE_GRADE where it is read
+set grade 1067
+if {[info exists ::env(VFE_GRADE)] && $::env(VFE_GRADE) ne ""} { set grade $::env(VFE_GRADE) }
 set source [open $::env(SDC_FILE)]
-set lines [lmap line [split [read $source] \n] { expr {[string match set_driving_cell* [string trim $line]] ? [continue] : $line} }]
+set lines {}
+foreach line [split [read $source] \n] {
+  set text [string trim $line]
+  if {[string match set_driving_cell* $text] || ([string match if* $text] && [string first ::env(VFE_GRADE) $text] >= 0)} continue
+  if {[string match {set grade *} $text]} { set line "set grade $grade" }
+  lappend lines $line
+}
 close $source
+if {[lsearch -exact $lines "set grade $grade"] < 0} { error "no grade line in $::env(SDC_FILE)" }
 set model_sdc $view_dir/vfe_top_model.sdc
 set target [open $model_sdc w]
 puts -nonewline $target [join $lines \n]

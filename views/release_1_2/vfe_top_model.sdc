@@ -7,8 +7,7 @@ set grades {
   1067 {clk 937.5 pt 420 vox 470 isp 515 csr 750}
   1200 {clk 833.3 pt 373 vox 418 isp 458 csr 666}
 }
-set grade 1067
-if {[info exists ::env(VFE_GRADE)] && $::env(VFE_GRADE) ne ""} { set grade $::env(VFE_GRADE) }
+set grade 1200
 if {![dict exists $grades $grade]} { error "no speed grade $grade" }
 set budget [dict get $grades $grade]
 set clk_period [dict get $budget clk]
