@@ -20,6 +20,29 @@ vfe,setup_slack_ns,0.032633
 vfe,synth_cells,37453
 vfe,timed_endpoints,42473
 vfe,wire_length_um,450493
+vfe_1200,bench_crossing_latency,2
+vfe_1200,bench_cycles_per_point,80
+vfe_1200,bench_drain_cycles,1792
+vfe_1200,bench_lanes,32
+vfe_1200,bench_latency_max,106
+vfe_1200,bench_latency_min,106
+vfe_1200,bench_shape_drops,0
+vfe_1200,cell_area_um2,7047.45
+vfe_1200,core_area_um2,29341.2
+vfe_1200,die_area_um2,30254.5
+vfe_1200,excepted_endpoints,0
+vfe_1200,exceptions,2
+vfe_1200,grade_latency_spread,0
+vfe_1200,hold_slack_ns,0.003907
+vfe_1200,latency_over_rate,26
+vfe_1200,latency_spread,0
+vfe_1200,period_ns,0.8333
+vfe_1200,point_rate,2560
+vfe_1200,power_mw,72.4215
+vfe_1200,setup_slack_ns,0.027659
+vfe_1200,synth_cells,38050
+vfe_1200,timed_endpoints,42469
+vfe_1200,wire_length_um,447855
 vfe_eco,bench_crossing_latency,2
 vfe_eco,bench_cycles_per_point,80
 vfe_eco,bench_drain_cycles,1792
