@@ -797,7 +797,8 @@ the Liberty views at SS and FF and the SDC among them, are built into
 ``build/g1200/late/views/`` and committed in ``views/release_1_2/``
 (``make grade-committed-views``), and the grade's sign-off run holds them
 equal to the built ones. An SoC must time the grade with these views and not
-with release 1.1's.
+with release 1.1's. The grade's figures below come from run signoff-13,
+release 1.1's from signoff-8.
 
 .. list-table::
    :header-rows: 1
@@ -808,19 +809,19 @@ with release 1.1's.
      - Release 1.2, 1.2 GHz
    * - ``clk`` insertion, mean at SS and FF
      - 246.3 ps, 149.0 ps
-     - 266.5 ps, 166.1 ps
+     - 266.4 ps, 166.0 ps
    * - ``lite_clk`` insertion, mean at SS and FF
      - 254.3 ps, 143.8 ps
-     - 284.7 ps, 162.0 ps
+     - 283.8 ps, 161.5 ps
    * - Port-register skew (sign-off)
      - 32.4 ps of 46.9
      - 30.5 ps of 41.7
    * - Power at TT, sustained workload
      - 66.4 mW
-     - 72.8 mW
+     - 72.4 mW
    * - Static IR drop, VDD and VSS
      - 1.24%, 1.20%
-     - 1.23%, 1.34%
+     - 1.36%, 1.30%
 
 The power includes the limits' assumed 21 mW for the SRAMs, which does not
 scale with the clock. The IR drop margins that the SoC grid may take shrink

@@ -1495,65 +1495,65 @@ gave the following slack at SS.
      - Sign-off (ps)
    * - Worst path of the block
      - +35.9
-     - +11.5
-     - +25.5
-     - +32.9
-   * - Requantizer multiply, into ``high_q``, ``low_q`` and ``sum_q``
+     - +12.9
+     - +17.0
+     - +27.7
+   * - Requantizer, into ``scaled_q``, ``low_q`` and ``high_q``
      - +38.9
      -
      -
-     - +32.9
+     - +27.7
+   * - ``vox_tready`` into the drain's count
+     -
+     -
+     -
+     - +32.8
+   * - Quantizer, into ``low_*_q``, ``diff_*_q`` and ``high_*_q``
+     - +50.3
+     -
+     -
+     - +35.7
    * - Lane 8 x 8 multiply, into ``product_q``
      - +42.4
      -
      -
-     - +34.9
-   * - Quantizer, into ``diff_*_q``, ``low_*_q`` and ``high_*_q``
-     - +50.3
-     -
-     -
-     - +39.9
-   * - Hash digit sum, into ``digit_sum_q``
-     - +45.6
-     -
-     -
-     - +43.1
+     - +38.8
    * - Lane accumulate from the ``lane_ctrl_q`` clones, into ``acc_q``
      - +42.4
      -
      -
-     - +43.6
-   * - ``vox_tready`` into the drain and the output slice's clock gate
+     - +41.4
+   * - Hash digit sum, into ``digit_sum_q``
+     - +45.6
      -
      -
-     -
-     - +64.9
+     - +60.1
    * - ``isp_in`` into the crossing's first stage
      -
      -
      -
-     - +93.0
+     - +118.6
    * - Into SRAM inputs, worst (WB write data from ``win_addr_q``)
      -
      -
      -
-     - +139.4
+     - +143.9
    * - Between ``lite_clk`` and ``clk``, worst
      -
      -
      -
-     - +152.1
-   * - SRAM reads into registers, worst (AL)
+     - +153.0
+   * - SRAM reads into registers, worst
      -
      -
      -
-     - +575.9
+     - +574.9
 
 The placed figures by class are those of run grade-2, the others those of
-grade-3 and its sign-off run grade-try. The flow's figure after the tree is
-lower than after routing, because the flow estimates the wires of the
-repaired tree before routing. No logic is moved between stages, and the grade
-meets the clock with implementation alone.
+the final layout (run grade-4, which signoff-13 rebuilt). The flow's figure
+after the tree is lower than after routing, because the flow estimates the
+wires of the repaired tree before routing. No logic is moved between stages,
+and the grade meets the clock with implementation alone.
 
 Threshold voltages
 ------------------
@@ -1565,7 +1565,7 @@ they stay LVT as the scan swap made them, and the tree is built from LVT
 buffers. The scan hops and the SRAM inputs keep the LVT clock-to-QN on which
 their hold margins rest. The share of SLVT cells stays low because synthesis
 and repair take an SLVT cell only where slack needs it: 7.0% at placement and
-8.8% on the final layout (3,879 of 44,196 cells), against 4.6% in release
+8.5% on the final layout (3,665 of 42,886 cells), against 4.6% in release
 1.1 and the 32% allowed. The own Vt check of ``make signoff`` fails above 32%
 and on any flop, latch or clock gate that is not LVT.
 
@@ -1581,15 +1581,15 @@ That gives 116 broadcast and lane-control drivers, where the first layout of
 the grade had 110 and release 1.1 has 117.
 
 The tree keeps its 30 ps skew target. The skew across the lane array came out
-at 25.1 ps at SS, so the accumulate loop keeps about 0.65 ns of its 0.68 ns.
+at 24.9 ps at SS, so the accumulate loop keeps about 0.65 ns of its 0.68 ns.
 The SRAM clock pins keep their 50 ps lead at FF, because hold does not change
-with the period, and came out at 45.8 to 60.7 ps. The ``lite_clk`` root is
+with the period, and came out at 46.0 to 61.8 ps (68.3 to 100.0 ps at SS). The ``lite_clk`` root is
 delayed to the mean arrival of ``clk``, because the gap between the two trees
 adds to the skew of the paths between them at any period. The grade's gap
-after routing is 18.1 ps at SS, beyond the 10 ps aimed at under Clock tree,
+after routing is 17.5 ps at SS, beyond the 10 ps aimed at under Clock tree,
 because the routed ``clk`` tree came out 12 ps faster than the estimate that
 the delay buffers were chosen by. The paths between the two clocks keep
-+152 ps of setup slack at SS and meet hold at FF.
++153 ps of setup slack at SS and meet hold at FF.
 
 Hold and power
 --------------
@@ -1597,9 +1597,13 @@ Hold and power
 Hold does not depend on the period. The scan hops, the SRAM inputs and the
 port registers are as in the 1.0667 GHz grade, and hold is repaired by the
 same passes (global route, then the scripted ECO stage on the routed
-database). The grade has more SLVT cells on data paths, and its layout
-carries 1,905 hold cells against release 1.0's 799. 1,392 of them serve
-1,006 ends of the data paths, 800 of those ends in the requantizer.
+database). The grade has more SLVT cells on data paths. Its first signed-off layout
+carried 1,905 hold cells against release 1.0's 799, 716 of them on the
+requantizer's bank B registers, which the hold repair after the tree had
+padded against the flow's estimate of the tree. The grade therefore repairs
+hold on global routes and in the ECO stage alone (``cts_hold_repair`` in
+``flow/settings/g1200/cts.tcl``), and its final layout carries 805 hold
+cells, 355 of them at port registers and 40 on scan paths.
 
 The sign-off power at TT on the sustained workload is the cells' Liberty power,
 the SRAMs' included, plus the locked assumption of 21 mW for the nine SRAMs
@@ -1612,11 +1616,13 @@ sign-off. The budget of 80 mW was set as release 1.1's total scaled by the
 clock ratio (74.7 mW) with 7% more for faster cells. Leakage (1.2 mW at TT in
 release 1.1) is given apart in the run record, and the record also gives the
 sign-off power with the assumed SRAM term scaled by the clock ratio (2.6 mW
-more), which must stay within 80 mW too.
+more), which must stay within 80 mW too. The grade's final layout gives
+72.4 mW at sign-off (51.4 mW from Liberty, 1.2 mW of it leakage, and the
+21 mW assumed), and 75.0 mW with the assumed term scaled.
 
 The static IR drop of release 1.1 (signoff-8) is 1.24% on VDD and 1.20% on
 VSS. With the current scaled by 1.125, about 1.40% is expected, against the
-2% limit.
+2% limit. The grade's final layout gives 1.36% on VDD and 1.30% on VSS.
 
 Outline, macros and pins
 ------------------------

@@ -38,6 +38,15 @@ signoff-8   682e894  sign-off        +32.6   0      +5.0    0         0      6,9
 signoff-9   55431c7  sign-off        +32.6   0      +5.0    0         0      6,949  *Release 1.1*
 signoff-10  c2d2439  sign-off        +32.6   0      +5.0    0         0      6,949  *Release 1.1*
 release-2   c2d2439  sign-off        +32.6   0      +5.0    0         0      6,949  *Release 1.1*
+grade-1     trial    GDS             +24.1   0      +6.4    0         n/a    n/a    *Release 1.2*
+grade-2     trial    GDS             +9.7    0      +3.4    0         n/a    n/a    *Release 1.2*
+grade-3     trial    GDS             +25.5   0      +3.7    0         n/a    n/a    *Release 1.2*
+grade-try   trial    sign-off        +32.9   0      +5.2    0         0      7,163  *Release 1.2*
+grade-4     trial    sign-off slack  +27.7   0      +3.9    0         n/a    n/a    *Release 1.2*
+signoff-11  773cac0  stopped         n/a     n/a    n/a     n/a       n/a    n/a    *Release 1.2*
+signoff-12  b6acdad  stopped         n/a     n/a    n/a     n/a       n/a    n/a    *Release 1.2*
+signoff-13  68aa483  sign-off        +27.7   0      +3.9    0         0      7,047  *Release 1.2*
+release-3   0f51a95  sign-off        +27.7   0      +3.9    0         0      7,047  *Release 1.2*
 ==========  =======  ==============  ======  =====  ======  ========  =====  =====  ===========================================
 
 The synthesis estimate of syn-1 met the clock with no margin; place-1's hold
@@ -63,3 +72,13 @@ the release 1.1 layout; the release 1.0 layout of the same run gave the
 figures of signoff-5 again. The area of the release 1.1 rows is the
 standard-cell area of the ECO layout. signoff-9 failed the ECO's record
 check on a goal figure that signoff-8 had not recorded (see its record).
+
+The grade rows are the 1.2 GHz grade of release 1.2, made in the working tree
+from commit ebe52c7 on, before the files of each change were committed;
+grade-1 to grade-3 give the flow's own slack after routing, grade-try the
+grade's whole sign-off run on grade-3 (all passed but record, which had no
+rows yet) and grade-4 its slack, clocks and electrical checks. signoff-11
+and signoff-12 were stopped, the first when grade-4 was taken in, the second
+after release 1.0's rebuilt check had failed on the model constraints of the
+views. From signoff-13 on, a row gives the grade's layout; releases 1.0 and
+1.1 in the same run gave the figures of signoff-5 and signoff-8 again.

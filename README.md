@@ -7,12 +7,32 @@ MLP on 32 multiply-accumulate lanes and max-pools the result into the voxel's
 64 features. At the end of each tile it sends the voxel list, the features and
 the slot-to-voxel map to the sparse convolution engine on a 128-bit
 AXI4-Stream. It is one flat ASAP7 block with nine SRAMs, closed at 1.0667 GHz
-(0.9375 ns) at SS (0.63 V, 100 C), and it carries the camera ISP's 288-bit
-stream across the die in two flop stages.
+(0.9375 ns) at SS (0.63 V, 100 C), and in a 1.2 GHz speed grade (0.8333 ns)
+in the same footprint, and it carries the camera ISP's 288-bit stream across
+the die in two flop stages.
 
-![Routed layout of release 1.1, run signoff-8, with the cells of the hash ECO in magenta](runs/layout_1_1.png)
+![Routed layout of the 1.2 GHz grade of release 1.2, run signoff-13](runs/layout_1_2.png)
 
-**Release 1.1: commit c2d2439, SIGNOFF PASS.** Release 1.1 changes the home
+**Release 1.2: commit 0f51a95, SIGNOFF PASS.** Release 1.2 is the 1.2 GHz
+speed grade of release 1.1 for an SoC whose fabric clock runs at 1.2 GHz with
+an LPDDR5X-9600 memory: release 1.1's RTL, function and cycle behaviour, laid
+out again at 0.8333 ns (`clk`) and 1.6666 ns (`lite_clk`) in release 1.1's
+die, macro places and pin order. `make signoff` on a clean checkout of commit
+68aa483 (run signoff-13) rebuilt release 1.0 and the grade side by side, ran
+the release 1.1 ECO, and ended SIGNOFF PASS for all three configurations,
+`signoff/vfe.toml`, `signoff/vfe_eco.toml` and `signoff/vfe_1200.toml`, and
+every own check passed on the three layouts. The sign-off command's release
+run on the grade's configuration (`signoff run signoff/vfe_1200.toml
+--release`, run release-3, same clone) then passed all 30 checks that
+apply. The grade met the clock with implementation alone, with no change to
+the RTL. The runs are recorded in [runs/release_1_2.rst](runs/release_1_2.rst)
+and the grade is derived in the specification's section Speed grade of
+release 1.2 ([doc/plan.rst](doc/plan.rst)). Nothing is open, so there is no
+`signoff/pending`.
+
+**Release 1.1: commit c2d2439, SIGNOFF PASS.** Release 1.1 is still signed
+off by every `make signoff`, and its layout picture is
+[runs/layout_1_1.png](runs/layout_1_1.png). It changes the home
 slot of the voxel hash to (64 x + 496 y + 136 z + 16) mod 511, so that
 unaligned 16 x 16 wall and ground patches and 8 x 8 x 4 boxes keep every
 voxel, by an ECO on the routed layout of release 1.0
@@ -26,12 +46,14 @@ run release-2, same checkout) then passed all 31 checks that apply, with
 nothing left out. The figures were recorded by signoff-8 (commit 682e894)
 and record-1; signoff-9 had failed the ECO's record check on a goal figure
 that was not yet recorded. The runs are recorded in
-[runs/release_1_1.rst](runs/release_1_1.rst). Nothing is open, so there is
-no `signoff/pending`.
+[runs/release_1_1.rst](runs/release_1_1.rst).
 
 **Release 1.0: commit 38e538e, SIGNOFF PASS.** Release 1.0 is still built
-and signed off by every `make signoff`, from its frozen RTL and scripts, and
-its views stay in `views/`. Its release runs are recorded in
+and signed off by every `make signoff`, from its frozen RTL, and its views
+stay in `views/`. For release 1.2 the constraints and the layout scripts
+learned to take a speed grade; without one they give release 1.0 the same
+netlist, layout and figures as before, and only the model constraints of its
+views were committed anew, with the grade written in. Its release runs are recorded in
 [runs/release_1_0.rst](runs/release_1_0.rst), and its layout picture is
 [runs/layout.png](runs/layout.png). After that release the three mutants that
 survive the bench were proved equivalent to the design
@@ -41,7 +63,7 @@ survive the bench were proved equivalent to the design
 assertions changed (commit 956b7cf), to wait for the reset of their domain,
 and the synthesized netlist is the same byte for byte. Release 1.1 leaves
 the frozen RTL as it is and changes the hash by a patch in `eco/`, which
-`make` applies to a copy. The die is 213.03 x
+`make` applies to a copy, and release 1.2 lays that patched copy out again. The die is 213.03 x
 142.02 um (core 209.79 x 139.86 um), 53.15% starting utilization of 37,453
 synthesized cells (5,764 um2) and 9,831 um2 of SRAMs, and the locked limits
 hold it fixed.
@@ -57,32 +79,33 @@ Release 1.0's figures come from run signoff-5 (a clean checkout of commit
 eb47815), its release run release-1 and the project's own checks on that
 layout; signoff-7 and the release 1.0 half of signoff-8 gave the same.
 Release 1.1's come from the ECO half of run signoff-8, which signoff-10 and
-release-2 repeated. SRAM
-paths, power and IR drop rest on typical-only SRAM views and the assumed macro
-powers, so they are estimates.
+release-2 repeated, and release 1.2's from the grade's part of run signoff-13,
+which release-3 repeated, with the own checks and the clock report of the same
+layout. SRAM paths, power and IR drop rest on typical-only SRAM views and the
+assumed macro powers, so they are estimates.
 
-| Target | Specification | Release 1.0 | Release 1.1 |
-|---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 0.9375 ns, setup slack >= 0 | +32.6 ps (func), +5,574 ps (shift) | +32.6 ps (func), +5,574 ps (shift) |
-| hold at SS and FF | slack >= 0, 8 ps uncertainty | +18.7 ps at SS, +5.0 ps at FF | +18.9 ps at SS, +5.0 ps at FF |
-| port budgets, 5% OCV, uncertainty | as the limits | sdc and clocks checks passed, port-register skew 32.4 ps of 46.9 | the same checks passed, port-register skew 32.4 ps |
-| cycles per point at 32 lanes | 80 (13.3 M points/s) | 80 on the RTL, the synthesized and the routed netlist | 80 on all three |
-| point latency | at most 110, identical for every point | 106 for every point, on all three | 106 for every point, on all three |
-| crossing-bus latency | exactly 2 cycles | 2, on all three | 2, on all three |
-| compact patches (release 1.1) | no probe-cap drop for 16 x 16 patches in the three axis planes and 8 x 8 x 4 boxes at any offset | up to 36 of 256 voxels lost (model's count) | none lost (model's count, `planes` and `boxes` runs) |
-| random tiles (release 1.1) | mean loss within two standard errors of release 1.0's | 1.123 voxels of 256 | 1.160 (+0.036, standard error 0.040) |
-| SLVT share | at most 32% of cells | 4.5% (own check) | 4.6% (own check) |
-| broadcast and lane-control loads | at most 16 after routing | 16 at most, 117 drivers (own check) | 16 at most (own check) |
-| outline | 3:2, long side east-west, 53% at start, fixed at RTL freeze | 213.03 x 142.02 um die (30,254.5 um2), 53.15% at floorplan, 57.4% routed | the same outline, 57.4% routed |
-| signal routing | M1 to M7, M8 and M9 for power | M2 to M7, nothing above M7 | the same |
-| static IR drop | 2% per rail | 1.24% VDD, 1.20% VSS | 1.24% VDD, 1.20% VSS |
-| size | about 48,000 cells planned | 37,453 synthesized, 42,223 placed, 799 of them hold cells | 42,274 placed (32 removed, 83 added) |
-| DRC, LVS | no marker beyond a stock block's | 0 markers on the deck's 66 windows, none on M8, LVS passed | 0 markers, none on M8, LVS passed |
-| coverage | 90% of lines and branches | 99.8% and 98.9% | 99.8% and 98.9% |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20; the three survivors proved equivalent (own proofs) | 28 of 30, 19 of 20 |
-| scan | full scan, 16 chains on clk, one on lite_clk | 17 chains, 9,750 flops, shift simulation clean (own check) | 17 chains, shift simulation clean |
-| reset | no control output unknown after reset | none on the RTL, the synthesized and the final netlist (own check) | none on the RTL and both netlists |
-| power, TT, sustained workload | none | 66.4 mW, 48.3 mW of it in the SRAMs | 66.4 mW |
+| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 (1.2 GHz) |
+|---|---|---|---|---|
+| clock at SS, 0.63 V, 100 C | 0.9375 ns (release 1.2: 0.8333 ns), setup slack >= 0 | +32.6 ps (func), +5,574 ps (shift) | +32.6 ps (func), +5,574 ps (shift) | 0.8333 ns: +27.7 ps (func), +5,617 ps (shift) |
+| hold at SS and FF | slack >= 0, 8 ps uncertainty | +18.7 ps at SS, +5.0 ps at FF | +18.9 ps at SS, +5.0 ps at FF | +21.2 ps at SS, +3.9 ps at FF |
+| port budgets, 5% OCV, uncertainty | as the limits | sdc and clocks checks passed, port-register skew 32.4 ps of 46.9 | the same checks passed, port-register skew 32.4 ps | the grade's budgets (373, 418, 458, 666 ps outside), the same checks passed, port-register skew 30.5 ps of 41.7 |
+| cycles per point at 32 lanes | 80 (13.3 M points/s) | 80 on the RTL, the synthesized and the routed netlist | 80 on all three | 80 on all three, at 0.8333 ns (15.0 M points/s) |
+| point latency | at most 110, identical for every point | 106 for every point, on all three | 106 for every point, on all three | 106 for every point (88.3 ns), on all three |
+| crossing-bus latency | exactly 2 cycles | 2, on all three | 2, on all three | 2, on all three |
+| compact patches (release 1.1) | no probe-cap drop for 16 x 16 patches in the three axis planes and 8 x 8 x 4 boxes at any offset | up to 36 of 256 voxels lost (model's count) | none lost (model's count, `planes` and `boxes` runs) | none lost (`planes` and `boxes` runs at 0.8333 ns) |
+| random tiles (release 1.1) | mean loss within two standard errors of release 1.0's | 1.123 voxels of 256 | 1.160 (+0.036, standard error 0.040) | as release 1.1, whose RTL it is |
+| SLVT share | at most 32% of cells | 4.5% (own check) | 4.6% (own check) | 8.5%, every flop and clock gate LVT (own check) |
+| broadcast and lane-control loads | at most 16 after routing | 16 at most, 117 drivers (own check) | 16 at most (own check) | 16 at most, 116 drivers (own check) |
+| outline | 3:2, long side east-west, 53% at start, fixed at RTL freeze | 213.03 x 142.02 um die (30,254.5 um2), 53.15% at floorplan, 57.4% routed | the same outline, 57.4% routed | release 1.1's die, macro places and pins, 57.8% routed |
+| signal routing | M1 to M7, M8 and M9 for power | M2 to M7, nothing above M7 | the same | the same |
+| static IR drop | 2% per rail | 1.24% VDD, 1.20% VSS | 1.24% VDD, 1.20% VSS | 1.36% VDD, 1.30% VSS |
+| size | about 48,000 cells planned | 37,453 synthesized, 42,223 placed, 799 of them hold cells | 42,274 placed (32 removed, 83 added) | 38,050 synthesized, 42,886 placed, 805 of them hold cells |
+| DRC, LVS | no marker beyond a stock block's | 0 markers on the deck's 66 windows, none on M8, LVS passed | 0 markers, none on M8, LVS passed | 0 markers, none on M8, LVS passed |
+| coverage | 90% of lines and branches | 99.8% and 98.9% | 99.8% and 98.9% | 99.8% and 98.9% |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20; the three survivors proved equivalent (own proofs) | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| scan | full scan, 16 chains on clk, one on lite_clk | 17 chains, 9,750 flops, shift simulation clean (own check) | 17 chains, shift simulation clean | 17 chains, shift simulation clean |
+| reset | no control output unknown after reset | none on the RTL, the synthesized and the final netlist (own check) | none on the RTL and both netlists | none on the RTL and both netlists |
+| power, TT, sustained workload | none (release 1.2: 80 mW) | 66.4 mW, 48.3 mW of it in the SRAMs | 66.4 mW | 72.4 mW (budget 80 mW), 75.0 mW with the assumed SRAM power scaled to the clock |
 
 The clock report of the same layout (`make clock-report`) gives a mean
 insertion of 246.3 ps for `clk` and 254.3 ps for `lite_clk` at SS (149.0 and
@@ -90,7 +113,9 @@ insertion of 246.3 ps for `clk` and 254.3 ps for `lite_clk` at SS (149.0 and
 38.9 to 57.8 ps ahead of the registers that drive them at FF, where hold needs
 36 ps, and 3.5 mW of clock network power. The required figures are derived
 beside the measured ones in the specification's clock tree section
-([doc/plan.rst](doc/plan.rst)).
+([doc/plan.rst](doc/plan.rst)). For the grade's layout it gives 266.4 and
+283.8 ps at SS (166.0 and 161.5 ps at FF), 24.9 ps of skew across the lane
+array, SRAM clock pins 46.0 to 61.8 ps ahead at FF and 4.3 mW of clock power.
 
 The planned size of 48,000 cells was 22% high: the first synthesis counted
 37,453, and the outline was sized from that count. The first signed-off layout
@@ -101,12 +126,13 @@ are in [runs/closure.rst](runs/closure.rst).
 ## What is closed and what is open
 
 Every check of the sign-off command passed for release 1.0 in signoff-5 and
-release-1 and for release 1.1 in signoff-8 and release-2, and every own check
-passed on both layouts: the floorplan and chain check, the scan shift
-simulation through all 17 chains, the four-state reset simulation on the RTL
-and on both netlists, the SLVT share and the broadcast loads, and for release
-1.1 the home register over all 2^25 keys and the model's count of lost
-voxels. Nothing is open in the sign-off. The following limits stand, and are
+release-1, for release 1.1 in signoff-8 and release-2 and for release 1.2 in
+signoff-13 and release-3, and every own check passed on all three layouts:
+the floorplan and chain check, the scan shift simulation through all 17
+chains, the four-state reset simulation on the RTL and on both netlists, the
+SLVT share with every flop and clock gate LVT and the broadcast loads, and for
+release 1.1 the home register over all 2^25 keys and the model's count of
+lost voxels. Nothing is open in the sign-off. The following limits stand, and are
 listed with their cause in [doc/verification.rst](doc/verification.rst) and
 in the run records:
 
@@ -147,6 +173,20 @@ in the run records:
 - No rewiring of release 1.0's adder was found that meets the release 1.1
   targets, and the search is no proof that none exists; the chosen home slot
   needs new cells in any case.
+- Release 1.2 is checked at 1.2 GHz by the sign-off timing alone, since the
+  netlist simulations have no delay. Its power is 72.4 mW with the limits'
+  assumed 21 mW for the SRAMs, which does not scale with the clock; with that
+  term scaled it would be 75.0 mW, a figure computed in the run record and not
+  by the sign-off command.
+- In release 1.2 the `lite_clk` tree arrives 17.5 ps after `clk` at SS, more
+  than the 10 ps aimed at, because its root delay was chosen before routing.
+  The paths between the two clocks keep +153 ps of setup slack and meet hold.
+  The grade's worst path (+27.7 ps, in the requantizer) loses 59 ps to the
+  skew between two gated branches and 31 ps to a hold cell, room that was not
+  taken back.
+- The mutant proofs of `make prove-mutants` read release 1.0's RTL. Releases
+  1.1 and 1.2 change only the hash, outside the three mutants' modules, and
+  were not proved apart.
 
 ## Building and testing
 
@@ -154,7 +194,7 @@ The test command, which CI runs on every landing through `.ci/run`, is
 
     make ci
 
-It runs five independent groups side by side: the sign-off command's lock,
+It runs six independent groups side by side: the sign-off command's lock,
 design, bench, coverage and mutant checks; synthesis and the flow through
 global placement with its clones and chains, the floorplan check and its
 negative test, the early sign-off of the placed design, the equivalence proofs
@@ -164,14 +204,18 @@ netlist and the negative tests of the project's own checks; the sequential
 proofs of the surviving mutants with their negative cases; the release 1.1
 testbench on its patched copy, the same testbench failing on release 1.0's
 hash, the home-register check over all keys with its negative case and the
-model's count of lost voxels with its negative case; and a parse of the
-documents. It took 10.4 minutes on a clean checkout of commit 7dbe924,
-with an empty HOME and only the system directories on the PATH (23.5
-minutes on commit 9d3929e, when the groups ran one after another).
+model's count of lost voxels with its negative case; the 1.2 GHz grade's
+synthesis, its flow through placement with the floorplan check, its early
+sign-off and the equivalence proofs of its synthesized and placed netlists;
+and a parse of the documents. It took «CITIME» minutes on a clean checkout of
+commit «CICOMMIT», with an empty HOME and only the system directories on the
+PATH (10.4 minutes with five groups on commit 7dbe924, 23.5 minutes on commit
+9d3929e, when the groups ran one after another).
 
     make signoff
 
-rebuilds the block from a clean checkout to GDS, writes the hand-off views
+rebuilds the block from a clean checkout to GDS, building release 1.0's
+layout and the 1.2 GHz grade's side by side, writes the hand-off views
 (GDS, final netlist, DEF, LEF abstract, Liberty for SS and FF, SPEF, SDC and
 the pin order, in `build/late/views/`), runs the project's own checks on the
 final layout, the whole sign-off run, and then the clock report (clock-tree
@@ -181,13 +225,18 @@ It then applies the patches of `eco/` to a copy of the sources in
 `build/eco/src`, synthesizes the patched RTL, runs the hash ECO on release
 1.0's routed database (`build/eco/late/`), writes the same views from it into
 `build/eco/late/views/`, runs the own checks, the home-register check and
-the model's count of lost voxels, and the ECO's whole sign-off run. The pin
-order, the LEF abstract, the Liberty views and the SDC of each release are
-also committed, release 1.0's in `views/` and release 1.1's in
-`views/release_1_1/`, and each sign-off run holds them equal to the built
-ones. After a layout that changes them,
+the model's count of lost voxels, and the ECO's whole sign-off run. Last it
+runs the own checks on the grade's layout (`build/g1200/late/`), its whole
+sign-off run with `signoff/vfe_1200.toml`, its clock report and its bench
+figures at 0.8333 ns. `make grade-TARGET` makes any target of the flow for
+the grade in `build/g1200` (`make grade-synth`, `grade-place`,
+`grade-finish`). The pin order, the LEF abstract, the Liberty views and the
+SDC of each release are also committed, release 1.0's in `views/`, release
+1.1's in `views/release_1_1/` and release 1.2's in `views/release_1_2/`
+(whose pin order is release 1.1's), and each sign-off run holds them equal to
+the built ones. After a layout that changes them,
 
-    make committed-views eco-committed-views
+    make committed-views eco-committed-views grade-committed-views
 
 copies the built ones there to be committed.
 
@@ -211,12 +260,12 @@ committed.
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `sim/` | the project's models of the four SRAM types and of the clock gate |
 | `model/`, `tb/` | the reference model and the self-checking testbench |
-| `constraints/` | SDC for the functional and scan-shift modes |
-| `flow/` | the layout stages from floorplan to hand-off, with settings by stage |
+| `constraints/` | SDC for the functional and scan-shift modes, with the clocks and port budgets of both speed grades |
+| `flow/` | the layout stages from floorplan to hand-off, with settings by stage and the 1.2 GHz grade's in `flow/settings/g1200/` |
 | `tools/` | everything that names the four tools: make includes and the synthesis script |
 | `scripts/`, `tests/` | the project's own checks and their benches, and the hash analysis of release 1.1 |
-| `signoff/` | the sign-off configurations of release 1.0 and of the release 1.1 ECO, and the locked limits |
-| `views/` | the committed hand-off views: pin order, LEF abstract, Liberty at SS and FF, SDC; release 1.1's in `views/release_1_1/` |
+| `signoff/` | the sign-off configurations of release 1.0, of the release 1.1 ECO and of the 1.2 GHz grade, and the locked limits |
+| `views/` | the committed hand-off views: pin order, LEF abstract, Liberty at SS and FF, SDC; release 1.1's in `views/release_1_1/`, release 1.2's in `views/release_1_2/` |
 | `eco/` | the release 1.1 patches to the RTL, the model, the testbench and the documents |
 | `doc/` | specification, interface, point schedule, design review, verification, integration notes and the release 1.1 ECO |
 | `runs/` | the table of runs, a record of each run that decided something, pictures |
