@@ -207,8 +207,8 @@ hash, the home-register check over all keys with its negative case and the
 model's count of lost voxels with its negative case; the 1.2 GHz grade's
 synthesis, its flow through placement with the floorplan check, its early
 sign-off and the equivalence proofs of its synthesized and placed netlists;
-and a parse of the documents. It took «CITIME» minutes on a clean checkout of
-commit «CICOMMIT», with an empty HOME and only the system directories on the
+and a parse of the documents. It took 7.0 minutes on a clean checkout of
+commit cee6132, with an empty HOME and only the system directories on the
 PATH (10.4 minutes with five groups on commit 7dbe924, 23.5 minutes on commit
 9d3929e, when the groups ran one after another).
 
