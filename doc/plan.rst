@@ -1402,8 +1402,8 @@ cycles is 88.3 ns.
 The constraints of both grades are the project's SDC by mode, which takes the
 grade from ``VFE_GRADE`` (``1200`` for this grade). The flow takes the
 settings of ``flow/settings/g1200`` where they differ from the stock ones.
-The figures below come from the grade's runs in *Euphrates-VFE release 1.2
-runs*. Release 1.1's figures are those of run signoff-8, which signoff-10
+The figures below come from the grade's runs in the run record *Release
+1.2*. Release 1.1's figures are those of run signoff-8, which signoff-10
 repeated.
 
 Period and port budgets

@@ -39,6 +39,9 @@ Runs
        at 0f51a95
      - release-3
      - 12.0 min
+   * - ``make signoff`` at 0a2a28a
+     - signoff-14
+     - 39.8 min
 
 Each ran in a new clone with an empty build folder, inside the working area so
 that the lock was compared too. signoff-11 was stopped during release 1.0's
@@ -83,6 +86,17 @@ clone. It ended::
 
 Its report marks the run as a release, with no check left out. Release 1.2
 is commit 0f51a95, which holds the grade's recorded figures.
+
+signoff-14 ran ``make signoff`` on a new clone of 0a2a28a, which differs from
+0f51a95 in documents alone, and compared every configuration's figures with
+``runs/signoff.csv``::
+
+    SIGNOFF PASS vfe: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS vfe_eco: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS vfe_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its grade layout was that of signoff-13 byte for byte, and every own check
+passed again on the three layouts.
 
 Attempts
 --------

@@ -47,6 +47,7 @@ signoff-11  773cac0  stopped         n/a     n/a    n/a     n/a       n/a    n/a
 signoff-12  b6acdad  stopped         n/a     n/a    n/a     n/a       n/a    n/a    *Release 1.2*
 signoff-13  68aa483  sign-off        +27.7   0      +3.9    0         0      7,047  *Release 1.2*
 release-3   0f51a95  sign-off        +27.7   0      +3.9    0         0      7,047  *Release 1.2*
+signoff-14  0a2a28a  sign-off        +27.7   0      +3.9    0         0      7,047  *Release 1.2*
 ==========  =======  ==============  ======  =====  ======  ========  =====  =====  ===========================================
 
 The synthesis estimate of syn-1 met the clock with no margin; place-1's hold

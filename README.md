@@ -23,8 +23,11 @@ the release 1.1 ECO, and ended SIGNOFF PASS for all three configurations,
 `signoff/vfe.toml`, `signoff/vfe_eco.toml` and `signoff/vfe_1200.toml`, and
 every own check passed on the three layouts. The sign-off command's release
 run on the grade's configuration (`signoff run signoff/vfe_1200.toml
---release`, run release-3, same clone) then passed all 30 checks that
-apply. The grade met the clock with implementation alone, with no change to
+--release`, run release-3, same clone, after the recorded figures had been
+committed as 0f51a95) then passed all 30 checks that apply. `make signoff`
+on a clean checkout of commit 0a2a28a, which adds only documents, repeated
+SIGNOFF PASS for all three with their record checks (run signoff-14: 30, 31
+and 30 passed). The grade met the clock with implementation alone, with no change to
 the RTL. The runs are recorded in [runs/release_1_2.rst](runs/release_1_2.rst)
 and the grade is derived in the specification's section Speed grade of
 release 1.2 ([doc/plan.rst](doc/plan.rst)). Nothing is open, so there is no
@@ -80,7 +83,7 @@ eb47815), its release run release-1 and the project's own checks on that
 layout; signoff-7 and the release 1.0 half of signoff-8 gave the same.
 Release 1.1's come from the ECO half of run signoff-8, which signoff-10 and
 release-2 repeated, and release 1.2's from the grade's part of run signoff-13,
-which release-3 repeated, with the own checks and the clock report of the same
+which release-3 and signoff-14 repeated, with the own checks and the clock report of the same
 layout. SRAM paths, power and IR drop rest on typical-only SRAM views and the
 assumed macro powers, so they are estimates.
 
@@ -127,7 +130,8 @@ are in [runs/closure.rst](runs/closure.rst).
 
 Every check of the sign-off command passed for release 1.0 in signoff-5 and
 release-1, for release 1.1 in signoff-8 and release-2 and for release 1.2 in
-signoff-13 and release-3, and every own check passed on all three layouts:
+signoff-13, release-3 and signoff-14, and every own check passed on all three
+layouts:
 the floorplan and chain check, the scan shift simulation through all 17
 chains, the four-state reset simulation on the RTL and on both netlists, the
 SLVT share with every flop and clock gate LVT and the broadcast loads, and for
