@@ -443,3 +443,25 @@ ci-grade: $(GRADE_DESIGN)
 	$(GRADE_MAKE) check CHECK_STAGE=placed CHECK_DEF=$(GRADE_BUILD)/pnr/repair_place.def
 	$(GRADE_MAKE) early EARLY_CONFIG=signoff/vfe_1200.toml
 	$(GRADE_MAKE) equivalence
+
+# release 1.3: release 1.1's patched RTL in the smaller SoC slot, placed from
+# the netlist that the ECO's equivalence reads, in a build folder of its own;
+# make compact-TARGET makes TARGET there (compact-place, compact-finish, ...)
+COMPACT := compact
+COMPACT_BUILD := $(BUILD)/$(COMPACT)
+COMPACT_LATE := $(COMPACT_BUILD)/late
+COMPACT_SIGNOFF := $(BUILD)/signoff/vfe_compact
+COMPACT_MAKE = $(MAKE) BUILD=$(COMPACT_BUILD) RTL_FILES="$(ECO_RTL_FILES)" FLOW_GRADE=$(COMPACT) \
+  SYN_DIR=$(ECO_BUILD)/syn XSTATE_SYNTH_NETLIST=$(ECO_BUILD)/syn/vfe_top.v
+compact-%: eco-source
+	$(COMPACT_MAKE) $*
+
+# the pin order and layers of a layout's edges against release 1.1's file
+PIN_ORDER_REFERENCE := views/release_1_1/vfe_top.pins
+PIN_ORDER_FILE ?= $(LATE_DIR)/views/vfe_top.pins
+.PHONY: check-pin-order test-pin-order
+check-pin-order:
+	python3 scripts/check_pin_order.py $(PIN_ORDER_FILE) $(PIN_ORDER_REFERENCE)
+
+test-pin-order:
+	bash scripts/test_pin_order.sh $(PIN_ORDER_REFERENCE)

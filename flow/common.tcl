@@ -91,3 +91,48 @@ set dont_use {
   DFFHQN*_ASAP7_75t_SL DFFHQN*_ASAP7_75t_R
 }
 
+
+# pin order: north and south from west to east, the crossing edges from
+# south to north
+proc write_pin_order {path tolerance} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set tolerance [expr {round($tolerance * $dbu)}]
+  set edges {north {} south {} west {} east {}}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$y >= [$die yMax] - $tolerance} {
+          set edge north
+          set along $x
+        } elseif {$y <= [$die yMin] + $tolerance} {
+          set edge south
+          set along $x
+        } elseif {$x <= [$die xMin] + $tolerance} {
+          set edge west
+          set along $y
+        } elseif {$x >= [$die xMax] - $tolerance} {
+          set edge east
+          set along $y
+        } else {
+          error "pin [$bterm getName] lies on no edge"
+        }
+        dict lappend edges $edge [list $along [$bterm getName] [[$box getTechLayer] getName]]
+      }
+    }
+  }
+  set pin_file [open $path w]
+  dict for {edge pins} $edges {
+    set order 0
+    foreach pin [lsort -integer -index 0 $pins] {
+      lassign $pin along name layer
+      puts $pin_file [format "%s %d %s %s %.3f" $edge $order $name $layer [expr {double($along) / $dbu}]]
+      incr order
+    }
+  }
+  close $pin_file
+}

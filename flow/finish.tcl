@@ -38,45 +38,7 @@ write_sdc -no_timestamp $view_dir/vfe_top.sdc
 
 write_abstract_lef -bloat_occupied_layers $view_dir/vfe_top.lef
 
-# pin order: north and south from west to east, the crossing edges from south to north
-set die [$block getDieArea]
-set tolerance [expr {round($edge_tolerance * $dbu)}]
-set edges {north {} south {} west {} east {}}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND}} continue
-  foreach pin [$bterm getBPins] {
-    foreach box [$pin getBoxes] {
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      if {$y >= [$die yMax] - $tolerance} {
-        set edge north
-        set along $x
-      } elseif {$y <= [$die yMin] + $tolerance} {
-        set edge south
-        set along $x
-      } elseif {$x <= [$die xMin] + $tolerance} {
-        set edge west
-        set along $y
-      } elseif {$x >= [$die xMax] - $tolerance} {
-        set edge east
-        set along $y
-      } else {
-        error "pin [$bterm getName] lies on no edge"
-      }
-      dict lappend edges $edge [list $along [$bterm getName] [[$box getTechLayer] getName]]
-    }
-  }
-}
-set pin_file [open $view_dir/vfe_top.pins w]
-dict for {edge pins} $edges {
-  set order 0
-  foreach pin [lsort -integer -index 0 $pins] {
-    lassign $pin along name layer
-    puts $pin_file [format "%s %d %s %s %.3f" $edge $order $name $layer [expr {double($along) / $dbu}]]
-    incr order
-  }
-}
-close $pin_file
+write_pin_order $view_dir/vfe_top.pins $edge_tolerance
 
 # layout: the routed DEF with the cells' own layouts
 set lefs [list $platform/lef/asap7_tech_1x_201209.lef]

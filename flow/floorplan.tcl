@@ -127,28 +127,71 @@ proc stage_region {name x1 x2 pattern} {
 stage_region crossing_stage1 $core_west [expr {$core_west + $stage_reach}] u_crossing.stage1_q*
 stage_region crossing_stage2 [expr {$core_east - $stage_reach}] $core_east u_crossing.stage2_q*
 
-# pins where a grade's settings name an earlier release's pin order file: the
-# same layer and centre, 24 nm wide and 84 nm deep as place_pins draws them
-proc place_pins_from {path} {
+# a pin drawn as place_pins draws them: 24 nm wide and 84 nm deep, centred
+# on its track
+proc put_pin {edge name layer along} {
   set width 0.024
   set depth 0.084
+  switch $edge {
+    north { set location [list $along [expr {$::die_height - $depth / 2}]]; set size [list $width $depth] }
+    south { set location [list $along [expr {$depth / 2}]]; set size [list $width $depth] }
+    west { set location [list [expr {$depth / 2}] $along]; set size [list $depth $width] }
+    east { set location [list [expr {$::die_width - $depth / 2}] $along]; set size [list $depth $width] }
+    default { error "no edge $edge" }
+  }
+  place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+}
+
+proc read_pin_file {path} {
   set file [open $path]
   set lines [split [string trim [read $file]] \n]
   close $file
-  foreach line $lines {
-    lassign $line edge order name layer along
-    switch $edge {
-      north { set location [list $along [expr {$::die_height - $depth / 2}]]; set size [list $width $depth] }
-      south { set location [list $along [expr {$depth / 2}]]; set size [list $width $depth] }
-      west { set location [list [expr {$depth / 2}] $along]; set size [list $depth $width] }
-      east { set location [list [expr {$::die_width - $depth / 2}] $along]; set size [list $depth $width] }
-      default { error "pin file $path: no edge $edge" }
-    }
-    place_pin -pin_name $name -layer $layer -location $location -pin_size $size
-  }
   set ports [llength [$::block getBTerms]]
   if {[llength $lines] != $ports} { error "pin file $path: [llength $lines] pins for $ports ports" }
+  return $lines
+}
+
+# pins where a grade's settings name an earlier release's pin order file
+proc place_pins_from {path} {
+  set lines [read_pin_file $path]
+  foreach line $lines {
+    lassign $line edge order name layer along
+    put_pin $edge $name $layer $along
+  }
   puts "pins: [llength $lines] from $path"
+}
+
+# pins in the order and on the layers of an earlier release's pin order file,
+# each group moved as a whole to the start of its stretch on the new edge, so
+# that neighbours keep their spacing and every pin stays on its track
+proc place_pins_in_order {path groups} {
+  set lines [read_pin_file $path]
+  set edges {top north bottom south left west right east}
+  set placed 0
+  foreach {edge from to patterns} $groups {
+    set names [port_order $patterns]
+    set members [lsort -integer -index 1 [lmap line $lines { expr {[lindex $line 2] in $names ? $line : [continue]} }]]
+    if {[llength $members] != [llength $names]} { error "pin file $path: [llength $members] of [llength $names] pins of $patterns" }
+    lassign [lindex $members 0] first_edge - - layer first_along
+    if {$first_edge ne [dict get $edges $edge]} { error "pin file $path: $patterns on the $first_edge edge, not $edge" }
+    if {$edge in {top bottom}} {
+      set start [expr {$from * $::die_width}]
+      set tracks [[$::block findTrackGrid [[ord::get_db_tech] findLayer $layer]] getGridX]
+    } else {
+      set start [expr {$::core_south + $from}]
+      set tracks [[$::block findTrackGrid [[ord::get_db_tech] findLayer $layer]] getGridY]
+    }
+    set track [lsearch -bisect -integer $tracks [expr {round($start * $::dbu)}]]
+    set start [expr {double([lindex $tracks [expr {$track + 1}]]) / $::dbu}]
+    foreach line $members {
+      lassign $line pin_edge order name pin_layer along
+      if {$pin_edge ne $first_edge} { error "pin file $path: $name on the $pin_edge edge, not $first_edge" }
+      put_pin $pin_edge $name $pin_layer [format %.3f [expr {$start + $along - $first_along}]]
+      incr placed
+    }
+  }
+  if {$placed != [llength $lines]} { error "pin file $path: $placed of [llength $lines] pins in the groups" }
+  puts "pins: $placed in the order of $path"
 }
 
 # pins
@@ -163,6 +206,8 @@ proc port_order {patterns} {
 }
 if {[info exists pin_file]} {
   place_pins_from $pin_file
+} elseif {[info exists pin_order_file]} {
+  place_pins_in_order $pin_order_file $pin_groups
 } else {
   foreach {edge from to ports} $pin_groups {
     if {$edge in {top bottom}} {
@@ -177,5 +222,9 @@ if {[info exists pin_file]} {
   # 288 crossing pins share 20 um of edge, so pins may stand on adjacent tracks
   place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance 1 -min_distance_in_tracks
 }
+
+# pin order of the floorplan, read by the pin order check before routing
+stage_settings finish
+write_pin_order $pnr_dir/floorplan.pins $edge_tolerance
 
 save_stage floorplan
