@@ -1,6 +1,6 @@
 # release 1.2: the 1.2 GHz speed grade of release 1.1, a new implementation of
 # its patched RTL in the outline and pin order of release 1.1
-include = ["signoff/vfe_1200.limits.toml", "signoff/vfe_block.toml"]
+include = ["signoff/vfe_1200.limits.toml", "signoff/vfe_block.toml", "signoff/vfe_bumps.toml"]
 design = "$grade_design"
 
 # the patched design with the grade's clocks, so that every bench run, the

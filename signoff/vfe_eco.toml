@@ -1,4 +1,4 @@
-include = ["signoff/vfe.limits.toml", "signoff/vfe_modes.toml", "signoff/vfe_block.toml"]
+include = ["signoff/vfe.limits.toml", "signoff/vfe_modes.toml", "signoff/vfe_block.toml", "signoff/vfe_bumps.toml"]
 design = "$eco_design"
 
 # the patched design; its testbench alone with release 1.0's RTL and model is
