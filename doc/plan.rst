@@ -1635,3 +1635,311 @@ rules, so they are those of release 1.1. The pins are placed from release
 than by the pin placer, which put 922 pins in the same order but up to 1 um
 away in the first layout. The grade's sign-off configuration holds its pin
 order file equal to release 1.1's committed one.
+
+Compact outline of release 1.3
+==============================
+
+Release 1.3 puts release 1.1 into the smaller slot of the next SoC. It is a new
+implementation of release 1.1's patched RTL with release 1.1's function, hash,
+cycle behaviour, clocks, port budgets and nine full-size SRAMs, and it must
+meet every target of release 1.1. The figures to beat are release 1.1's. The
+flow takes the settings of ``flow/settings/compact`` where they differ from
+the stock ones, and builds in ``build/compact`` (``make compact-TARGET``).
+
+This section was written from release 1.1's reports before the first
+placement of the compact outline. Release 1.1's placement and routing are
+those of release 1.0, since the ECO kept them. Its placed figures come from
+``make report`` on release 1.0's placement, its routed figures from the
+flow's log of the same layout, and its slack by class at sign-off from run
+plan-1 (``signoff run signoff/vfe_eco.toml --only slack`` on the rebuilt
+release 1.1 layout, classed by ``scripts/slack_classes.py``). The compact
+outline was checked with the floorplan stage and ``scripts/check_floorplan.tcl``
+only.
+
+Outline and density
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - Release 1.1
+     - Release 1.3
+   * - Die
+     - 213.03 x 142.02 um, 30,254.5 um2
+     - 192.78 x 128.52 um, 24,776.1 um2
+   * - Core (margins 30 sites and 4 rows a side)
+     - 209.79 x 139.86 um, 518 rows of 3,885 sites
+     - 189.54 x 126.36 um, 468 rows of 3,510 sites
+   * - Cells of the netlist at the floorplan
+     - 5,763.9 um2 (release 1.0's netlist)
+     - 5,750.6 um2 (patched netlist at 0.9375 ns)
+   * - Utilization at start, cells and SRAMs over the core
+     - 53.15%
+     - 65.06%
+   * - Core area outside the SRAMs
+     - 19,509.6 um2
+     - 14,118.9 um2
+   * - Rows left after halos, keep-out and dropped channel rows
+     - 15,012.8 um2
+     - 9,647.0 um2
+   * - Placed cells (with taps) over the area outside the SRAMs
+     - 6,841.7 um2, 35.1%
+     - 48.5% for the same cells
+   * - The same over the rows
+     - 45.6%
+     - 70.9% for the same cells
+
+The density that matters to the placer is the last row. The halos, the weight
+keep-out and the rows dropped in the narrow macro channels take about 4,500
+um2 in both outlines, which is 23% of release 1.1's free area and 32% of the
+compact one's. The placed cells therefore stand at 71% of the rows, and the
+tree, repair and hold cells add about three points. The target density of
+global placement rises from 0.62 to 0.80, because a target below the mean
+cannot be met. No padding is set at first.
+
+Macro arrangement
+-----------------
+
+The data flow of release 1.1 stays: points enter at the north, the weights
+feed the lane array from the west, the requantizer and max-pool write the
+feature SRAMs at the east, and the crossing runs along the south. What fits
+of release 1.1's plan in a core 13.5 um lower and 20.25 um narrower:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Group
+     - Release 1.1
+     - Release 1.3
+   * - WA, WB (MY)
+     - West edge on the band, 93.6 um of SRAM and a 5.04 um gap, top at
+       122.4 um, 18.5 um below the core edge
+     - Unchanged. The top is 5.0 um below the core edge, so the room above the
+       weights is a strip of 3 um of rows
+   * - F0..F3 (R0)
+     - East edge on the band, row from 116.6 um with 7 um channels, 31.2 um
+       free above
+     - Unchanged rules. The row starts at 96.3 um, 20.25 um further west, and
+       17.7 um are free above it
+   * - H0, H1, AL (MY)
+     - North edge from 63.6 um, 6 um channels, to 108.8 um
+     - The row would overlap F0. It moves 16.7 um west to 46.9 um, against the
+       halo of the weight keep-out, and ends at 91.1 um. Its bottom is at
+       84.2 um
+   * - Lane array
+     - Between the keep-out and F0, 47 to 121 um by 24 to 96 um (5,328 um2),
+       which held 2,871 um2 of cells at 53.9%
+     - Between the keep-out and F0's channel, 44.9 to 96.3 um by 24 to
+       82.2 um (2,990 um2). The same cells would stand at 96%, so the lanes
+       spread into the band and into the 14 um column between AL and F0
+   * - Input, quantizer, control registers
+     - Placed by the placer in the strip north of the F row (the sketch put the
+       input and quantizer over the weights)
+     - The strip north of the F row, 94.9 x 17.7 um (1,677 um2)
+   * - Crossing band
+     - 22 um high along the south, stages within 10 um of the west and east
+       edges
+     - Unchanged. The stage-1 to stage-2 path is 180 um, 20 um shorter
+
+The channels keep their widths. Each F channel is 7 um, 2 um halo on each side
+and 3 um without rows, in front of 269 pins on M4. The 269 wires leave on M4
+into the channel and turn onto M3, M5 and M7 (about 190, 145 and 110 tracks in
+7 um) or run over the next SRAM on M6, which the grid leaves free over 71 of
+its 84 um. Each H channel is 6 um, in front of 81 or 77 pins, with half the
+tracks. The weight keep-out stays 10 um wide (277 M3, 208 M5 and 156 M7
+tracks for the 512 read-data wires), since the weight rows are where the lane
+array is densest. The crossing band keeps 22 um (343 M6 tracks for the 288
+wires, and the pins of both edges on adjacent M4 tracks over 13.8 um).
+
+Two other arrangements are kept for the case that this first floorplan (A)
+fails at placement or global route. Floorplan B turns F0 and F2 to MY, so that
+the SRAMs face each other in pairs across two channels of 12 um, each holding
+8 um of rows for the max-pool logic of two SRAMs (1,344 um2 of rows more,
+beside the pins they serve, for 2 um more row width). Floorplan C keeps A and
+narrows the halos to 1 um on the sides without pins (about 700 um2 of rows
+more). Which one follows depends on where A fails.
+
+Power grid and bumps
+--------------------
+
+The grid keeps its rules, which follow the core: M1 and M2 rails, M5 stripes
+on the SRAM supply pins, M7 straps under the M9 straps, M8 straps 1 um wide
+and 1 um apart, M9 straps 1.6 um wide at 5.4 um for each net. The M9 straps
+of VDD fall at 5.67 + 5.4k um and those of VSS at 2.97 + 5.4k um, as in
+release 1.1.
+
+The bump list of release 1.1 (``signoff/vfe_bumps.toml``) is that die's, and
+its last VSS column (191.97 um) lies outside the compact core. The compact die
+takes its own bumps in ``signoff/vfe_compact.toml``, at the same pitch: four
+columns for each rail, 48.6 um apart, VDD at 11.07, 59.67, 108.27 and 156.87
+um and VSS at 35.37, 83.97, 132.57 and 181.17 um, in three rows at 14.26,
+64.26 and 114.26 um, centred on the die. That is 12 bumps for each rail, as
+over release 1.1's die, and each is taken as the points of the three M9 straps
+of its rail under a 16 um pad.
+
+Release 1.1 dropped 1.24% on VDD and 1.20% on VSS at 66.4 mW. The compact die
+carries the same current through the same number of bumps, with 18% less area
+per bump and shorter paths to the farthest cell, but 22% more current density
+over the standard-cell area. About 1.2 to 1.4% is expected on each rail,
+within the 2% limit.
+
+Congestion
+----------
+
+Release 1.1's global route used 24.6% of the routing resources (M4 the most,
+34.6%), and its first pass left an overflow of 486, tightest at the east end
+of the crossing band (200.6, 4.6 um), which the rerouting passes cleared. The
+compact die has 0.79 times the resources and about 0.9 times the wire length,
+so about 28% is expected overall and about 40% on M4. The expected hot spots
+are:
+
+- The weight pin edge and the lane array, where the 512 read-data wires, the
+  activation broadcast and the lane-control clones meet at 96% local density.
+- The F channels, where the max-pool's read-modify-write wires of 269 pins an
+  SRAM turn.
+- The east end of the band, where the 288 crossing wires meet the 288 east pins
+  and stage 2, as in release 1.1, now also crowded by cells spilled from the
+  lanes.
+
+Each attempt is judged at global placement and global route by the overflow,
+the congestion map and the picture. The broadcast and lane-control clones keep
+16 loads at most after routing, with one load free on each clone
+(``spare_loads``), because setup repair after the tree remapped logic onto two
+clones of the 1.2 GHz grade's first layout.
+
+Timing budget
+-------------
+
+Release 1.1's sign-off slack by class (run plan-1, functional mode) is below.
+The classes bound by logic (requantizer, quantizer, lane multiply and
+accumulate) gain nothing from shorter wires and lose slack if the denser
+placement spreads a lane or a requantizer unit, by an estimated 10 to 20 ps.
+The classes bound by wires gain: the crossing is 20 um shorter, and the SRAM
+inputs and outputs are nearer their logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Path class
+     - Ends
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - Requantizer
+     - 6,988
+     - +32.6
+     - +5.9
+   * - Quantizer
+     - 674
+     - +33.6
+     - +9.7
+   * - Lane 8 x 8 multiply, into ``product_q``
+     - 1,024
+     - +33.7
+     - +12.7
+   * - Lane accumulate, into ``acc_q``
+     - 2,044
+     - +39.4
+     - +9.7
+   * - Input ports into registers
+     - 353
+     - +42.6
+     - +5.3
+   * - Drain
+     - 1,316
+     - +98.8
+     - +7.4
+   * - Hash digit sum, into ``digit_sum_q``
+     - 22
+     - +100.2
+     - +16.7
+   * - ``isp_in`` into the crossing's first stage
+     - 288
+     - +125.9
+     - +5.0
+   * - Crossing's second stage to ``isp_out``
+     - 288
+     - +142.4
+     - +50.2
+   * - Into SRAM inputs
+     - 1,146
+     - +188.0
+     - +16.5
+   * - Between ``lite_clk`` and ``clk``
+     - 135
+     - +208.4
+     - +25.5
+   * - Crossing, first to second stage
+     - 288
+     - +434.6
+     - +72.1
+   * - SRAM reads into registers
+     - 684
+     - +465.1
+     - +106.4
+
+Hold does not shorten with the wires. The port registers keep their 30 ps
+lead, the SRAM clock pins their 50 ps lead at FF, and the chains are stitched
+again in the order of the clock leaves, so the hold cells should stay near
+release 1.1's 799. The tree of the smaller die is expected to be 5 to 10%
+shorter than release 1.1's (246.3 ps mean insertion at SS).
+
+Two points of the review of release 1.2 are taken in. The clock report
+gives the launch minus capture clock arrival of the ten worst setup paths at
+SS, and gated branches are balanced where that skew costs setup. The
+``lite_clk`` root delay is chosen from the estimated tree at the tree stage,
+and the ECO stage on the routed database takes a delay buffer out or puts one
+in where the extracted gap at SS exceeds half a buffer's step, so that the gap
+meets the 10 ps aimed at under Clock tree.
+
+Pins
+----
+
+Every edge keeps release 1.1's port order and layers
+(``views/release_1_1/vfe_top.pins``): all pins on M5 on the north and south
+edges and on M4 on the west and east edges, each group on adjacent tracks as
+in release 1.1. The flow places each group as a whole at the start of its
+stretch on the new edge, so every pin stays on its track and keeps its
+neighbours' spacing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 24 24
+
+   * - Edge
+     - Group
+     - Release 1.1, first pin (um)
+     - Release 1.3, first pin (um)
+   * - North
+     - ``pt_*``
+     - 60.684
+     - 90.636
+   * - North
+     - ``rst_n``, ``clk``, ``lite_clk``, ``lite_rst_n``
+     - 110.604
+     - 96.396
+   * - North
+     - ``scan_*``
+     - 129.180
+     - 100.284
+   * - North
+     - ``csr_*``
+     - 140.604
+     - 119.532
+   * - South
+     - ``vox_*``
+     - 141.084
+     - 127.260
+   * - West, east
+     - ``isp_in``, ``isp_out``
+     - 3.132
+     - 3.084
+
+The point and control ports move over the north-east strip, where the input,
+quantizer and control registers stand, and the clock pins stay at the middle
+of the north edge. ``make compact-check-pin-order`` compares each edge's
+order and layers with release 1.1's file, and fails on a swapped pair
+(``make test-pin-order``).
