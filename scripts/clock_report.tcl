@@ -146,6 +146,57 @@ foreach sram $srams {
   report $corner.sram.$short.offset_ps [ps [expr {[mean $times] - $pin_time}]]
 }
 
+# clock gate ahead of a clock pin
+proc clock_gate {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} { return [sta_name $inst] }
+    if {![is_repeater $master]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  return none
+}
+
+# worst setup paths, in the slow session
+# register to register only, so that both ends have a clock pin
+if {$corner eq "ss"} {
+  set setup_count 10
+  set paths [find_timing_paths -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+    -group_path_count $setup_count -endpoint_path_count 1 -sort_by_slack]
+  if {[llength $paths] < $setup_count} { fail "[llength $paths] register to register setup paths, fewer than $setup_count" }
+  set rank 0
+  foreach path [lrange $paths 0 [expr {$setup_count - 1}]] {
+    incr rank
+    set start [get_full_name [$path startpoint]]
+    set end [get_full_name [$path pin]]
+    set launch_pin [clock_pin_of [[sta::sta_to_db_pin [$path startpoint]] getInst]]
+    set capture_pin [clock_pin_of [[sta::sta_to_db_pin [$path pin]] getInst]]
+    if {$launch_pin eq "NULL" || $capture_pin eq "NULL"} { fail "no register clock pin on the setup path from $start to $end" }
+    set slack [expr {[$path slack] * 1e12}]
+    # late launch and early capture, as the setup check takes them
+    set launch [lindex [clock_arrival [sta::db_to_sta_pin $launch_pin] $corner] 1]
+    set capture [expr {[$path target_clk_delay] * 1e12}]
+    set crpr [expr {[$path crpr] * 1e12}]
+    foreach value [list $slack $launch $capture $crpr] {
+      if {![string is double -strict $value] || abs($value) > 1e6} { fail "cannot read the slack or clocks of the setup path from $start to $end" }
+    }
+    report $corner.setup_path.$rank.slack_ps [ps $slack]
+    report $corner.setup_path.$rank.start $start
+    report $corner.setup_path.$rank.end $end
+    report $corner.setup_path.$rank.launch_ps [ps $launch]
+    report $corner.setup_path.$rank.capture_ps [ps $capture]
+    report $corner.setup_path.$rank.launch_minus_capture_ps [ps [expr {$launch - $capture}]]
+    report $corner.setup_path.$rank.crpr_ps [ps $crpr]
+    report $corner.setup_path.$rank.launch_gate [clock_gate $launch_pin]
+    report $corner.setup_path.$rank.capture_gate [clock_gate $capture_pin]
+  }
+  report $corner.setup_paths $rank
+}
+
 # cell counts, power and the hold cells once, in the fast session, whose
 # arrivals the hold breakdown uses
 if {$corner ne "ff"} { exit 0 }
