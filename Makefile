@@ -456,6 +456,39 @@ COMPACT_MAKE = $(MAKE) BUILD=$(COMPACT_BUILD) RTL_FILES="$(ECO_RTL_FILES)" FLOW_
 compact-%: eco-source
 	$(COMPACT_MAKE) $*
 
+# the compact layout, views and picture
+.PHONY: compact-build compact-signoff compact-committed-views ci-compact
+compact-build: eco-source
+	$(COMPACT_MAKE) finish views layout-image
+
+# the own scripts on the compact layout, its sign-off run, clock report and
+# bench figures
+compact-signoff: compact-build
+	status=0; \
+	$(COMPACT_MAKE) check CHECK_STAGE=placed CHECK_DEF=$(COMPACT_LATE)/final.def || status=1; \
+	$(COMPACT_MAKE) check-pin-order || status=1; \
+	$(COMPACT_MAKE) checks CHECKS_BASE=$(COMPACT_LATE)/final || status=1; \
+	signoff run signoff/vfe_compact.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(COMPACT_MAKE) clock-report CLOCK_POWER=$(COMPACT_SIGNOFF)/power/instances.tsv || status=1; \
+	python3 scripts/bench_figures.py $(COMPACT_SIGNOFF) || status=1; \
+	exit $$status
+
+compact-committed-views:
+	@for file in $(COMMITTED_VIEWS); do \
+	  test -s $(COMPACT_LATE)/views/$$file || { echo "FAIL views: $(COMPACT_LATE)/views/$$file is missing or empty"; exit 1; }; \
+	done
+	mkdir -p views/release_1_3
+	cp $(addprefix $(COMPACT_LATE)/views/,$(COMMITTED_VIEWS)) views/release_1_3/
+
+# CI: the compact flow through global placement with the floorplan and pin
+# order checks, the early sign-off of the placed design and equivalence
+ci-compact:
+	$(COMPACT_MAKE) repair_place
+	$(COMPACT_MAKE) check CHECK_STAGE=placed CHECK_DEF=$(COMPACT_BUILD)/pnr/repair_place.def
+	$(COMPACT_MAKE) check-pin-order PIN_ORDER_FILE=$(COMPACT_BUILD)/pnr/floorplan.pins
+	$(COMPACT_MAKE) early EARLY_CONFIG=signoff/vfe_compact.toml
+	$(COMPACT_MAKE) equivalence
+
 # the pin order and layers of a layout's edges against release 1.1's file
 PIN_ORDER_REFERENCE := views/release_1_1/vfe_top.pins
 PIN_ORDER_FILE ?= $(LATE_DIR)/views/vfe_top.pins

@@ -59,6 +59,41 @@ proc setup_slack {pin} {
 }
 
 remove_fillers
+
+# lite_clk root delay against the extracted trees: the tree stage chose the
+# delay buffers by estimated wires, and each buffer of the chain is taken out
+# or another put in while the gap at SS exceeds half a buffer's step
+if {$eco_lite_balance} {
+  set core_pins [register_clock_pins clk]
+  set lite_pins [register_clock_pins lite_clk]
+  set delays [lsort [lmap inst [$block getInsts] { expr {[string match lite_clk_delay* [$inst getName]] ? $inst : [continue]} }]]
+  if {![llength $delays]} { error "eco: no lite_clk delay buffer" }
+  set probe [lindex $delays 0]
+  set step [expr {[lindex [clock_arrival [sta::db_to_sta_pin [$probe findITerm Y]] ss] 1] - \
+    [lindex [clock_arrival [sta::db_to_sta_pin [$probe findITerm A]] ss] 1]}]
+  set gap [expr {[mean_arrival $lite_pins ss] - [mean_arrival $core_pins ss]}]
+  set count [expr {round($gap / $step)}]
+  puts [format "eco: lite_clk %.1f ps after clk at ss, %d delay buffers of %.1f ps, %+d" $gap [llength $delays] $step [expr {-$count}]]
+  lassign [$probe getLocation] x y
+  set location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+  for {set taken 0} {$taken < $count && $taken < [llength $delays]} {incr taken} {
+    set buffer [lindex $delays $taken]
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $buffer} continue
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+  for {set added 0} {$added < -$count} {incr added} {
+    insert_buffer -buffer_cell $root_delay_buffer -net lite_clk -location $location \
+      -buffer_name lite_clk_delay_eco -net_name lite_clk_delay_eco
+  }
+}
+
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 global_route -start_incremental
 repair_scan_enable $slew_margin

@@ -12,3 +12,6 @@ set eco_hold_target 6
 set eco_hold_step 10
 set eco_hold_cell HB1xp67_ASAP7_75t_R
 set eco_setup_reserve 40
+
+# the lite_clk root delay stays as the tree stage chose it
+set eco_lite_balance 0
