@@ -45,6 +45,13 @@ check_placement
 set antennas [check_antennas]
 if {$antennas} { error "global route: $antennas antenna violations" }
 save_stage global_route
+write_guides $pnr_dir/global_route.guide
+
+# a trial of a floorplan may end here, to be judged at global route
+if {[info exists ::env(ROUTE_GLOBAL_ONLY)] && $::env(ROUTE_GLOBAL_ONLY)} {
+  puts "global route: stopped before detailed routing"
+  exit
+}
 
 # every row filled before the router sees them
 filler_placement $fill_cells
