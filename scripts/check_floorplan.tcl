@@ -141,7 +141,12 @@ foreach inst $macros {
     fail "macros: $name has its pins on the $side edge, not facing the logic to the $want"
     continue
   }
+  # the weights' read data fan out over the keep-out, and their other pins
+  # need rows beyond it
   set reach [expr {round(2 * $macro_halo * $dbu)}]
+  if {[string match u_core.u_mlp.u_weights.* $name]} {
+    set reach [expr {round(($weight_keepout + 2 * $macro_halo) * $dbu)}]
+  }
   if {$side eq "east"} {
     set front [list $x2 $y1 [expr {$x2 + $reach}] $y2]
   } else {

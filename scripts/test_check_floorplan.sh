@@ -54,6 +54,25 @@ fi
 run_check "$work/moved_pin.def" flow/settings "$work/moved_pin.log"
 expect_failure "pin on the wrong edge" "FAIL pins: isp_in\[0\]" "$work/moved_pin.log" $?
 
+# the hash row moved west against the weight keep-out, as in the first
+# compact plan
+python3 - "$def" "$work/hash_west.def" <<'PYTHON'
+import re
+import sys
+text = open(sys.argv[1]).read()
+macro = re.compile(r"(- u_core\.u_hash\.u_h0\.u_macro fakeram7_256x34 \+ FIXED \( )(-?\d+)( -?\d+ \))")
+moved, count = macro.subn(lambda m: f"{m.group(1)}40000{m.group(3)}", text, count=1)
+if count != 1:
+    sys.exit("H0 is not fixed in the DEF")
+open(sys.argv[2], "w").write(moved)
+PYTHON
+if [ $? -ne 0 ]; then
+  echo "FAIL could not damage the DEF"
+  exit 1
+fi
+run_check "$work/hash_west.def" flow/settings "$work/hash_west.log"
+expect_failure "hash row against the weight keep-out" "FAIL macros: the pin channel of u_core.u_mlp.u_weights.u_wb.u_macro is blocked by u_core.u_hash.u_h0.u_macro" "$work/hash_west.log" $?
+
 # signal routing allowed above M7
 cp -r flow/settings "$work/settings"
 sed -i 's/^set signal_layers .*/set signal_layers M1-M8/' "$work/settings/floorplan.tcl"
