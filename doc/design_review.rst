@@ -471,3 +471,108 @@ the lane array, and power.
      - Minor
      - The plan names the release 1.1 runs behind each figure.
      - The specification
+
+Release 1.3 review
+==================
+
+The plan of the compact outline (*Euphrates-VFE specification*, section
+Compact outline of release 1.3) was reviewed before the first placement of
+that outline, from the specification, the flow's settings and check scripts,
+the sign-off configuration, the compact floorplan and power grid stages, and
+release 1.1's built databases, logs and plan-1 timing tables. The review ran
+no placement, routing or sign-off, so its predictions of placement and
+routing were tested by the runs named in the last column. It did not read the
+interface in detail and found no fault in the hold of the port registers, the
+SRAM clock lead or the ``lite_clk`` root delay, which it did not analyse.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 28 21
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The compact settings held only the floorplan, so global placement
+       would run at release 1.1's target density of 0.62. Release 1.1's
+       movable cells need about 68% of the compact rows at the start of
+       placement and 71% after repair, above that target.
+     - Serious
+     - ``flow/settings/compact/global_place.tcl`` sets 0.80 with its basis.
+     - Global placement of run compact-1 (minimum feasible density 0.70,
+       final overflow 0.097)
+   * - R2
+     - The plan relied on one spare load on each broadcast and lane-control
+       clone, but only the 1.2 GHz grade's settings set it, and the denser
+       placement makes a 17-load clone after routing more likely.
+     - Serious
+     - ``flow/settings/compact/clone.tcl`` sets ``spare_loads`` to 1.
+     - The fanout check of ``make compact-signoff`` on the routed layout
+   * - R3
+     - With the hash row against the weight keep-out (H0 at 46.87 um), WB's
+       pin edge faces H0's halo above 82.24 um with no rows between. About
+       384 of WB's wires (119 read-data bits, the 256 write-data inputs,
+       address and controls) would take about 62% of the keep-out's vertical
+       tracks on top of the read-data fan-out, and the 547 um2 of weight-port
+       and requantizer logic that release 1.1 placed in front of those pins
+       would have no rows.
+     - Serious
+     - The hash row starts at 55.0 um, which leaves 8.1 um of rows between
+       the keep-out and H0, and still ends 2 um short of F0's halo.
+       The floorplan check now looks for another macro within the keep-out
+       plus two halos in front of the weights' pins.
+     - ``make check`` on the compact floorplan, the hash-row case of
+       ``make check-test``, the congestion map of run compact-1 at global
+       route, and the into-SRAM and weight-port classes at sign-off
+   * - R4
+     - The density was budgeted as a mean. Sorted into the compact regions,
+       release 1.1's cells need 90% of the lane array's rows and 91% of the
+       north's, so about 600 um2 must spill into the crossing band, which
+       rises from 43% to about 58%, around the crossing wires and the east
+       end that was tightest in release 1.1. The quantizer, requantizer and
+       input-port classes are the most exposed.
+     - Serious
+     - The plan states the demand of each region against its rows and names
+       the band as a hot spot. Floorplans B and C, which add rows, follow if
+       A fails at global route.
+     - Global route of run compact-1 (overflow, congestion map), setup by
+       class at sign-off
+   * - R5
+     - The lane array was measured to F0's channel, but F0 has no neighbour
+       on its west side, so its rows run to F0's halo (3,328 um2, not
+       2,990), and the north-east strip has 1,577 um2 of rows, not 1,677.
+     - Minor
+     - Corrected in the plan.
+     - The specification
+   * - R6
+     - The IR estimate used the die-area ratio. The current density rises by
+       38% over the area outside the SRAMs and by 1.5 to 1.7 times in the
+       lane array, where release 1.1 dropped 5.5 and 4.9 mV. The
+       configuration's comment gave the bump columns as 50 um apart (48.6).
+     - Minor
+     - The plan bases the estimate on the lane array and the corners, and
+       the comment is corrected.
+     - The IR check of the compact sign-off run
+   * - R7
+     - Pin counts included the supply pins (267, 79 and 75 signal pins),
+       release 1.1's hash row ends at 107.8 um, the layers below M5 scale
+       with the area outside the SRAMs (0.72, so about 43% on M4), and
+       floorplan B gains 730 to 910 um2 of rows, not 1,344.
+     - Minor
+     - Corrected in the plan.
+     - The specification
+   * - R8
+     - The slack table left out the weight port, output ports, lane
+       operands, hash, active-site list, max-pool and other classes, and gave
+       the setup count of input ports for hold.
+     - Minor
+     - The table lists every class with the counts of each check.
+     - ``scripts/slack_classes.py`` on the compact sign-off run
+   * - R9
+     - The floorplan check passed the first compact floorplan, because it
+       looked only 4 um in front of each macro, inside the weight keep-out.
+     - Minor
+     - As for R3, with a negative case.
+     - ``make check-test``

@@ -1725,31 +1725,36 @@ of release 1.1's plan in a core 13.5 um lower and 20.25 um narrower:
      - Unchanged rules. The row starts at 96.3 um, 20.25 um further west, and
        17.7 um are free above it
    * - H0, H1, AL (MY)
-     - North edge from 63.6 um, 6 um channels, to 108.8 um
-     - The row would overlap F0. It moves 16.7 um west to 46.9 um, against the
-       halo of the weight keep-out, and ends at 91.1 um. Its bottom is at
-       84.2 um
+     - North edge from 63.6 um, 6 um channels, to 107.8 um
+     - The row would overlap F0. It moves 8.6 um west to 55.0 um and ends at
+       99.2 um, 2 um short of F0's halo. Its bottom is at 84.2 um. Between the
+       weight keep-out and H0 stay 8.1 um of rows for the logic in front of
+       WB's write data, address and control pins, which lie above 82 um and
+       face the hash row
    * - Lane array
-     - Between the keep-out and F0, 47 to 121 um by 24 to 96 um (5,328 um2),
-       which held 2,871 um2 of cells at 53.9%
-     - Between the keep-out and F0's channel, 44.9 to 96.3 um by 24 to
-       82.2 um (2,990 um2). The same cells would stand at 96%, so the lanes
-       spread into the band and into the 14 um column between AL and F0
+     - Between the keep-out and F0, 44.9 to 121.5 um by 23.1 to 95.2 um,
+       which held 3,006 um2 of cells
+     - Between the keep-out and F0's halo, 44.9 to 101.3 um by 23.1 to
+       82.2 um (3,328 um2 of rows). The same cells would stand at 90%, above
+       the target density, so part of them spill into the band
    * - Input, quantizer, control registers
      - Placed by the placer in the strip north of the F row (the sketch put the
        input and quantizer over the weights)
-     - The strip north of the F row, 94.9 x 17.7 um (1,677 um2)
+     - The strip north of the F row, 1,577 um2 of rows. With the column
+       between AL and F0 and the strip over the weights, the north holds
+       2,345 um2 of rows for the 2,137 um2 of cells that release 1.1 placed
+       there (91%), so this logic spills too
    * - Crossing band
      - 22 um high along the south, stages within 10 um of the west and east
        edges
      - Unchanged. The stage-1 to stage-2 path is 180 um, 20 um shorter
 
 The channels keep their widths. Each F channel is 7 um, 2 um halo on each side
-and 3 um without rows, in front of 269 pins on M4. The 269 wires leave on M4
+and 3 um without rows, in front of 267 signal pins on M4. The wires leave on M4
 into the channel and turn onto M3, M5 and M7 (about 190, 145 and 110 tracks in
 7 um) or run over the next SRAM on M6, which the grid leaves free over 71 of
-its 84 um. Each H channel is 6 um, in front of 81 or 77 pins, with half the
-tracks. The weight keep-out stays 10 um wide (277 M3, 208 M5 and 156 M7
+its 84 um. Each H channel is 6 um, in front of 79 or 75 signal pins, with
+half the tracks. The weight keep-out stays 10 um wide (277 M3, 208 M5 and 156 M7
 tracks for the 512 read-data wires), since the weight rows are where the lane
 array is densest. The crossing band keeps 22 um (343 M6 tracks for the 288
 wires, and the pins of both edges on adjacent M4 tracks over 13.8 um).
@@ -1757,10 +1762,11 @@ wires, and the pins of both edges on adjacent M4 tracks over 13.8 um).
 Two other arrangements are kept for the case that this first floorplan (A)
 fails at placement or global route. Floorplan B turns F0 and F2 to MY, so that
 the SRAMs face each other in pairs across two channels of 12 um, each holding
-8 um of rows for the max-pool logic of two SRAMs (1,344 um2 of rows more,
-beside the pins they serve, for 2 um more row width). Floorplan C keeps A and
-narrows the halos to 1 um on the sides without pins (about 700 um2 of rows
-more). Which one follows depends on where A fails.
+8 um of rows for the max-pool logic of two SRAMs beside the pins they serve.
+The row then grows by about 7 um, and the rows gained are about 730 to
+910 um2. Floorplan C keeps A and narrows the halos to 1 um on the sides
+without pins (about 700 um2 of rows more). Which one follows depends on
+where A fails.
 
 Power grid and bumps
 --------------------
@@ -1780,11 +1786,15 @@ um and VSS at 35.37, 83.97, 132.57 and 181.17 um, in three rows at 14.26,
 over release 1.1's die, and each is taken as the points of the three M9 straps
 of its rail under a 16 um pad.
 
-Release 1.1 dropped 1.24% on VDD and 1.20% on VSS at 66.4 mW. The compact die
-carries the same current through the same number of bumps, with 18% less area
-per bump and shorter paths to the farthest cell, but 22% more current density
-over the standard-cell area. About 1.2 to 1.4% is expected on each rail,
-within the 2% limit.
+Release 1.1 dropped 1.24% on VDD and 1.20% on VSS at 66.4 mW, worst at the
+die corners beyond the outer bump columns (8.7 and 8.4 mV), and 5.5 and
+4.9 mV in the lane array. The compact die carries the same current through
+the same number of bumps. The outer columns stand 34 um from the core edge
+instead of 44 um, so the corners improve, but the current density rises by
+38% over the area outside the SRAMs and by 1.5 to 1.7 times in the lane
+array. Scaled, the lane array reaches 8.2 to 9.4 mV (1.2 to 1.3%), so about
+1.2 to 1.4% is expected on each rail, within the 2% limit, with the worst
+point moving into the lane array.
 
 Congestion
 ----------
@@ -1792,17 +1802,17 @@ Congestion
 Release 1.1's global route used 24.6% of the routing resources (M4 the most,
 34.6%), and its first pass left an overflow of 486, tightest at the east end
 of the crossing band (200.6, 4.6 um), which the rerouting passes cleared. The
-compact die has 0.79 times the resources and about 0.9 times the wire length,
-so about 28% is expected overall and about 40% on M4. The expected hot spots
-are:
+layers below M5, which the SRAMs block, have 0.72 times the resources in the
+compact die, and the wire length is about 0.9 times release 1.1's, so about
+43% is expected on M4 and about 31% overall. The expected hot spots are:
 
 - The weight pin edge and the lane array, where the 512 read-data wires, the
   activation broadcast and the lane-control clones meet at 96% local density.
 - The F channels, where the max-pool's read-modify-write wires of 269 pins an
   SRAM turn.
-- The east end of the band, where the 288 crossing wires meet the 288 east pins
-  and stage 2, as in release 1.1, now also crowded by cells spilled from the
-  lanes.
+- The crossing band, which takes the cells that the lane array and the north
+  cannot hold, about 600 um2, and goes from 43% to about 58% of its rows,
+  around the 288 crossing wires and the east end's stage 2.
 
 Each attempt is judged at global placement and global route by the overflow,
 the congestion map and the picture. The broadcast and lane-control clones keep
@@ -1813,73 +1823,134 @@ clones of the 1.2 GHz grade's first layout.
 Timing budget
 -------------
 
-Release 1.1's sign-off slack by class (run plan-1, functional mode) is below.
+Release 1.1's sign-off slack by class (run plan-1, functional mode) is below,
+setup at SS and hold at FF, each with its own count of ends.
 The classes bound by logic (requantizer, quantizer, lane multiply and
-accumulate) gain nothing from shorter wires and lose slack if the denser
+accumulate) gain nothing from shorter wires and lose slack where the denser
 placement spreads a lane or a requantizer unit, by an estimated 10 to 20 ps.
 The classes bound by wires gain: the crossing is 20 um shorter, and the SRAM
-inputs and outputs are nearer their logic.
+inputs and outputs are nearer their logic. The weight port, the hash and the
+active-site list stand around the moved hash row.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 16 16 16
+   :widths: 44 12 16 12 16
 
    * - Path class
-     - Ends
+     - Setup ends
      - Setup at SS (ps)
+     - Hold ends
      - Hold at FF (ps)
    * - Requantizer
      - 6,988
      - +32.6
+     - 6,988
      - +5.9
    * - Quantizer
      - 674
      - +33.6
+     - 674
      - +9.7
    * - Lane 8 x 8 multiply, into ``product_q``
      - 1,024
      - +33.7
+     - 1,024
      - +12.7
    * - Lane accumulate, into ``acc_q``
      - 2,044
      - +39.4
+     - 2,044
      - +9.7
    * - Input ports into registers
      - 353
      - +42.6
+     - 164
      - +5.3
    * - Drain
      - 1,316
      - +98.8
+     - 1,323
      - +7.4
+   * - Other
+     - 821
+     - +98.9
+     - 1,004
+     - +12.3
    * - Hash digit sum, into ``digit_sum_q``
      - 22
      - +100.2
+     - 22
      - +16.7
    * - ``isp_in`` into the crossing's first stage
      - 288
      - +125.9
+     - 288
      - +5.0
    * - Crossing's second stage to ``isp_out``
      - 288
      - +142.4
+     - 288
      - +50.2
+   * - Weight port
+     - 1,558
+     - +160.0
+     - 1,499
+     - +10.5
+   * - Registers to output ports
+     - 189
+     - +161.9
+     - 189
+     - +32.6
+   * - Active-site list
+     - 125
+     - +176.4
+     - 125
+     - +8.6
    * - Into SRAM inputs
      - 1,146
      - +188.0
+     - 1,146
      - +16.5
+   * - Hash
+     - 486
+     - +192.7
+     - 486
+     - +8.8
+   * - Max-pool
+     - 967
+     - +202.5
+     - 975
+     - +9.9
    * - Between ``lite_clk`` and ``clk``
      - 135
      - +208.4
+     - 95
      - +25.5
+   * - Lane operands and controls
+     - 1,309
+     - +239.3
+     - 1,309
+     - +14.0
+   * - Input
+     - 293
+     - +419.6
+     - 287
+     - +8.6
    * - Crossing, first to second stage
      - 288
      - +434.6
+     - 288
      - +72.1
    * - SRAM reads into registers
      - 684
      - +465.1
+     - 766
      - +106.4
+   * - Control registers
+     - 243
+     - +1342.3
+     - 257
+     - +10.2
 
 Hold does not shorten with the wires. The port registers keep their 30 ps
 lead, the SRAM clock pins their 50 ps lead at FF, and the chains are stitched

@@ -13,9 +13,9 @@ synth = "build/eco/syn/vfe_top.v"
 def = "$compact_build/late/final.def"
 gds = "$compact_build/late/final.gds"
 
-# the SoC's bumps over the smaller die, 50 um apart for each rail as over
-# release 1.1's die, each taken as the points of the three M9 straps of its
-# rail under a 16 um pad
+# the SoC's bumps over the smaller die, in columns 48.6 um and rows 50 um
+# apart for each rail as over release 1.1's die, each taken as the points of
+# the three M9 straps of its rail under a 16 um pad
 [power]
 sources.VDD = [
   ["M9", 5.670, 14.26],

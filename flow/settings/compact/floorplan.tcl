@@ -4,8 +4,10 @@ set core_rows 468
 set core_sites 3510
 
 # the hash row moves west into the gap between the weight keep-out and the
-# feature row, which now starts 16 um further west than release 1.1's row
-set hash_west 45.25
+# feature row, which now starts 20 um further west than release 1.1's row;
+# 8 um of rows stay between the keep-out and H0 for the logic in front of
+# WB's write and address pins, which face the hash row above 82 um
+set hash_west 53.4
 
 # pins in release 1.1's order and layers, each group at the start of its
 # stretch on the new edges; the point and control ports sit over the input,
