@@ -110,9 +110,10 @@ docs:
 # every landing: bench, coverage and mutants, the flow through global placement with
 # its checks and proofs, the reset checks on RTL and gates, the own checks'
 # negative tests, the release 1.1 bench and hash checks, the 1.2 GHz grade's
-# synthesis, placement, early sign-off and equivalence, and the documents;
-# the six groups are independent and run side by side
-CI_GROUPS := ci-signoff ci-layout ci-proofs ci-eco ci-grade docs
+# synthesis, placement, early sign-off and equivalence, the same for the
+# compact outline of release 1.3 with its pin order, and the documents; the
+# seven groups are independent and run side by side
+CI_GROUPS := ci-signoff ci-layout ci-proofs ci-eco ci-grade ci-compact docs
 .PHONY: $(CI_GROUPS) ci-eco-bench
 ci:
 	$(MAKE) eco-source
@@ -123,6 +124,7 @@ ci-signoff:
 
 ci-layout:
 	$(MAKE) ci-flow
+	$(MAKE) test-pin-order
 	$(MAKE) check-xstate
 	$(MAKE) check-xstate-netlist check-xstate-synth CHECKS_BASE=$(PNR_DIR)/scan_stitch
 	$(MAKE) test-checks CHECKS_BASE=$(PNR_DIR)/scan_stitch
@@ -142,13 +144,14 @@ ci-eco-bench:
 # the whole block from a clean checkout to GDS, the sign-off run and the own
 # scripts on the final layout (SIGNOFF_FLAGS=--record renews runs/signoff.csv);
 # the clock report and the bench figures read the sign-off run's power table
-# and netlist simulations, so they come last. Release 1.0's layout and the
-# 1.2 GHz grade's are built side by side; the ECO of release 1.1 starts from
-# release 1.0's, and the sign-off runs go one at a time
+# and netlist simulations, so they come last. The layouts of release 1.0,
+# the 1.2 GHz grade and the compact outline are built side by side; the ECO
+# of release 1.1 starts from release 1.0's, and the sign-off runs go one at
+# a time
 .PHONY: release-layout
 signoff:
 	$(MAKE) eco-source
-	$(MAKE) -j 2 release-layout grade-build
+	$(MAKE) -j 3 release-layout grade-build compact-build
 	status=0; \
 	$(MAKE) check CHECK_STAGE=placed CHECK_DEF=$(LATE_DIR)/final.def || status=1; \
 	$(MAKE) checks CHECKS_BASE=$(LATE_DIR)/final || status=1; \
@@ -157,6 +160,7 @@ signoff:
 	$(MAKE) bench-figures || status=1; \
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) grade-signoff || status=1; \
+	$(MAKE) compact-signoff || status=1; \
 	exit $$status
 
 # release 1.0's layout, built beside the grade's
