@@ -502,3 +502,9 @@ check-pin-order:
 
 test-pin-order:
 	bash scripts/test_pin_order.sh $(PIN_ORDER_REFERENCE)
+
+# demand of the global route's guides against the tracks, as a picture
+.PHONY: congestion-map
+congestion-map:
+	python3 scripts/congestion_map.py $(LATE_DIR)/global_route.guide $(LATE_DIR)/global_route.def \
+	  $(LATE_DIR)/congestion.png --lef $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) | tee $(LATE_DIR)/congestion.txt
