@@ -311,7 +311,7 @@ if {$stage ne "floorplan"} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend flops $inst
-      } elseif {[regexp {^(BUF|INV|HB)[0-9x]} [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^(BUF|HB[0-9]|INV|CKINV)} [[$inst getMaster] getName]]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lassign [scan_loads [$out getNet]] more_flops more_ports
