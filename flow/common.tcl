@@ -136,3 +136,30 @@ proc write_pin_order {path tolerance} {
   }
   close $pin_file
 }
+
+# a buffer of its own at the pin for every input port that reaches more than
+# repeaters, the clock ports left out
+proc buffer_input_ports {master clock_ports} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} continue
+    if {[$bterm getName] in $clock_ports} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![regexp {^(BUF|INV|HB)[0-9x]} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+    }
+    if {!$bare} continue
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    insert_buffer -buffer_cell $master -net [string map {[ \\[ ] \\]} [$net getName]] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name ${name}_port -net_name ${name}_port
+    incr count
+  }
+  return $count
+}

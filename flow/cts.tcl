@@ -282,27 +282,7 @@ close $report
 # every input port that reaches more than repeaters gets a buffer of its own
 # at the pin; this comes after the chains are stitched again, so that the
 # scan inputs keep theirs
-set clock_ports {clk lite_clk}
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"} continue
-  if {[$bterm getName] in $clock_ports} continue
-  set bare 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![is_repeater [$iterm getInst]]} { set bare 1 }
-  }
-  if {!$bare} continue
-  set box [$bterm getBBox]
-  set core [$block getCoreArea]
-  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
-  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
-  set name [string map {[ _ ] {}} [$bterm getName]]
-  insert_buffer -buffer_cell $port_buffer -net [string map {[ \\[ ] \\]} [$net getName]] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name ${name}_port -net_name ${name}_port
-  incr port_buffers
-}
-puts "ports: $port_buffers input buffers"
+puts "ports: [buffer_input_ports $port_buffer {clk lite_clk}] input buffers"
 
 # a scan output that shares its flop's output with logic gets a buffer that
 # drives the port alone

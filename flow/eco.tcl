@@ -129,6 +129,9 @@ dict for {pin slack} $narrow {
   }
 }
 set_dont_use $hold_cells
+
+# setup repair may have taken out the buffer of an input port
+puts "eco: [buffer_input_ports $port_buffer {clk lite_clk}] input ports buffered again"
 detailed_placement -max_displacement $max_displacement
 puts "eco: $added delay cells"
 check_placement
