@@ -1186,6 +1186,15 @@ hold above), so the earliest registers are those. Every SRAM lead is at least
 38.9 ps at FF, no SRAM input carries a hold cell, and ``lite_clk`` ends
 8.0 ps late at SS, within the 10 ps.
 
+At SS the report also lists the ten worst register-to-register setup paths
+with the late arrival of the launch clock, the early arrival of the capture
+clock, their difference, the common-path credit that the timer gives back
+and the clock gate, if any, on each side. A launch clock that is late by
+more than the credit costs the path that difference. On the 1.2 GHz grade's
+layout the worst path lost 63.4 ps of launch over capture with 8.5 ps given
+back, and only 19.5 ps of that was the nominal skew of the two gated
+branches; the rest was the derate on branches that split at the root buffer.
+
 Clock cells and power
 ---------------------
 
@@ -2014,3 +2023,26 @@ quantizer and control registers stand, and the clock pins stay at the middle
 of the north edge. ``make compact-check-pin-order`` compares each edge's
 order and layers with release 1.1's file, and fails on a swapped pair
 (``make test-pin-order``).
+
+Outcome
+-------
+
+The first floorplan (A, with the review's fixes) routed clean with timing
+met, so floorplans B and C were not needed. The flow differs from release
+1.1's in the compact settings: the fixed core, the hash row from 55.0 um,
+pins moved in groups, one spare load a clone, a target density of 0.90,
+clock buffers no larger than BUFx12f, hold repaired on global routes and by
+the ECO stage only, setup repaired to 35 ps by the ECO stage, and the
+``lite_clk`` root delay set again from the extracted trees.
+
+The density table above held: global placement needed at least 70.4% of the
+free area. The target density did not only bound the packing. Below 0.90 the
+placer spread the registers so far that the tree builder cut them into more
+and smaller leaves (977 leaf buffers at 0.75, 574 at 0.80, 475 at 0.90), and
+the clock power rose with them (5.4, 3.9 and 3.7 mW). M4 came to 42% of its
+resources at global route, against the 43% expected, and the crossing band
+was the hottest region, as the review predicted. The ``lite_clk`` root delay
+set in the ECO stage left a gap of -1.7 ps at SS, within the 10 ps aimed at.
+
+Each attempt, its figures and the comparison with release 1.1 are in the run
+record *Release 1.3*.

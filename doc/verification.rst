@@ -450,6 +450,48 @@ check, its early sign-off on the placed layout, and the equivalence of its
 synthesized netlist and of its netlist after global placement with the
 patched RTL.
 
+Release 1.3
+===========
+
+Release 1.3 is release 1.1's patched RTL laid out in the smaller slot, from
+the netlist that release 1.1's equivalence reads, so it is verified with
+release 1.1's patched testbench, model and design description at release
+1.1's clocks. Its sign-off run checks the patched bench on the RTL and on
+the shared synthesized netlist and its own final netlist, with the goals of
+80 cycles a point, a latency of at most 110 cycles, the same for every point,
+and no probe-cap drop in the ``planes`` and ``boxes`` runs. The own checks
+of release 1.0 run on the compact layout (floorplan and chains, scan shift
+through all 17 chains, four-state reset on the RTL and both netlists, Vt
+share with every flop, latch and clock gate LVT, broadcast loads, clock
+report).
+
+The compact layout keeps release 1.1's pin order and layers at new positions.
+``scripts/check_pin_order.py`` compares each edge's port order and each pin's
+layer in a built pin order file with ``views/release_1_1/vfe_top.pins``, and
+fails on any difference, a missing file, a gap in the order numbers or a line
+that does not parse. ``make compact-check-pin-order`` runs it on the final
+layout in ``make signoff`` and on the floorplan in CI, and ``make
+test-pin-order`` (CI) sees it fail on a swapped pair of north pins, a west pin
+on another layer, a missing south pin and an unparsed line, and pass the
+reference moved along its edges.
+
+The floorplan check also looks for another macro within the weight
+keep-out plus two halos in front of the weights' pins; ``make check-test``
+sees it fail on a floorplan with H0 moved against the keep-out. Its chain
+tracer passes CKINV cells, since repair put one on the way to a scan output of
+the compact layout.
+
+The clock report gives, at SS, the ten worst register-to-register setup
+paths with their late launch and early capture clock arrivals, the difference,
+the common-path credit and the clock gate on each side. It fails with fewer
+than ten such paths or a value it cannot read, as it was seen to do with all
+register-to-register paths cut by a false path in a scratch constraint file.
+
+CI runs the compact flow through placement with the floorplan and pin order
+checks, the early sign-off of the placed layout with the compact
+configuration, and the equivalence of the shared synthesized netlist and of
+the compact netlist after global placement with the patched RTL.
+
 Weaknesses
 ==========
 
@@ -504,3 +546,8 @@ Weaknesses
   alone. The grade's power and IR drop rest on the SRAMs' typical Liberty
   power and on the limits' assumed 21 mW, which does not scale with the
   clock.
+- Release 1.3: as release 1.1, whose RTL, bench and netlist it shares; the
+  layout is checked by the sign-off command and the own checks above. The
+  congestion map counts the router's guides against the tracks, which
+  approximates the router's own demand and leaves out the guides of one
+  gcell.
