@@ -43,6 +43,29 @@ vfe_1200,setup_slack_ns,0.027659
 vfe_1200,synth_cells,38050
 vfe_1200,timed_endpoints,42469
 vfe_1200,wire_length_um,447855
+vfe_compact,bench_crossing_latency,2
+vfe_compact,bench_cycles_per_point,80
+vfe_compact,bench_drain_cycles,1792
+vfe_compact,bench_lanes,32
+vfe_compact,bench_latency_max,106
+vfe_compact,bench_latency_min,106
+vfe_compact,bench_shape_drops,0
+vfe_compact,cell_area_um2,6941.2
+vfe_compact,compact_latency_spread,0
+vfe_compact,core_area_um2,23950.3
+vfe_compact,die_area_um2,24776.1
+vfe_compact,excepted_endpoints,0
+vfe_compact,exceptions,2
+vfe_compact,hold_slack_ns,0.005047
+vfe_compact,latency_over_rate,26
+vfe_compact,latency_spread,0
+vfe_compact,period_ns,0.9375
+vfe_compact,point_rate,2560
+vfe_compact,power_mw,66.4909
+vfe_compact,setup_slack_ns,0.042114
+vfe_compact,synth_cells,36848
+vfe_compact,timed_endpoints,42469
+vfe_compact,wire_length_um,411837
 vfe_eco,bench_crossing_latency,2
 vfe_eco,bench_cycles_per_point,80
 vfe_eco,bench_drain_cycles,1792
