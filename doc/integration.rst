@@ -830,6 +830,116 @@ Test patterns must be made on the grade's own netlist, whose scan chains are
 stitched anew.
 
 
+Release 1.3
+===========
+
+Release 1.3 is release 1.1 in the smaller slot of the next SoC. It has
+release 1.1's RTL, function, cycle behaviour, clocks and port budgets, so the
+sparse convolution engine sees release 1.1's voxel hash and slot map, and the
+throughput (80 cycles a point), the point latency (106 cycles) and the
+crossing latency (two cycles) are those of release 1.1. What changes for the
+SoC is the footprint, the pin positions and the bumps. Its views are built
+into ``build/compact/late/views/`` and committed in ``views/release_1_3/``
+(``make compact-committed-views``), and its sign-off run holds them equal to
+the built ones. The figures below come from run signoff-16.
+
+The die is 192.78 x 128.52 um (24,776.1 um2), 3:2 with the long side
+east-west, with the core 189.54 x 126.36 um at 1.62 um from the east and
+west edges and 1.08 um from the north and south edges, as in release 1.1.
+The LEF abstract has that size, and the M9 supply straps are its pins.
+
+Every edge keeps release 1.1's port order and layers (north and south on M5,
+west and east on M4), and each group of ports sits on adjacent tracks
+(0.048 um apart) as in release 1.1. Positions are the pin centres in um from
+the die's lower left corner, along the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 22 22
+
+   * - Edge
+     - Group, in order
+     - First pin
+     - Last pin
+   * - North
+     - ``pt_tdata[0]`` to ``pt_tready`` (68)
+     - 90.636
+     - 93.852
+   * - North
+     - ``rst_n``, ``clk``, ``lite_clk``, ``lite_rst_n``
+     - 96.396
+     - 96.540
+   * - North
+     - ``scan_en`` to ``scan_out[16]`` (35)
+     - 100.284
+     - 101.916
+   * - North
+     - ``csr_awaddr[0]`` to ``csr_rready`` (106)
+     - 119.532
+     - 124.572
+   * - South
+     - ``vox_tdata[0]`` to ``vox_tready`` (133)
+     - 127.260
+     - 133.596
+   * - West
+     - ``isp_in[0]`` to ``isp_in[287]``
+     - 3.084
+     - 16.860
+   * - East
+     - ``isp_out[0]`` to ``isp_out[287]``
+     - 3.084
+     - 16.860
+
+The full list is ``views/release_1_3/vfe_top.pins``. The crossing bus keeps
+each ``isp_out`` bit level with its ``isp_in`` bit, one track (0.048 um)
+lower than in release 1.1.
+
+The sign-off takes the SoC's bumps over the block as 12 for each rail, in
+three rows at 14.26, 64.26 and 114.26 um and four columns for each rail,
+48.6 um apart, each bump a 16 um pad over three M9 straps of its rail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Rail
+     - Bump columns, centre x in um
+   * - VDD
+     - 11.07, 59.67, 108.27, 156.87
+   * - VSS
+     - 35.37, 83.97, 132.57, 181.17
+
+The M9 straps of VDD lie at 5.67 + 5.4k um and those of VSS at
+2.97 + 5.4k um, so a bump map of the SoC that differs from this one must
+still land each pad on straps of its own rail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1
+     - Release 1.3
+   * - ``clk`` insertion, mean at SS and FF
+     - 246.3 ps, 149.0 ps
+     - 248.7 ps, 149.6 ps
+   * - ``lite_clk`` insertion, mean at SS and FF
+     - 254.3 ps, 143.8 ps
+     - 247.0 ps, 143.2 ps
+   * - Port-register skew (sign-off)
+     - 32.4 ps of 46.9
+     - 32.8 ps of 46.9
+   * - Power at TT, sustained workload
+     - 66.4 mW
+     - 66.5 mW
+   * - Static IR drop, VDD and VSS
+     - 1.24%, 1.20%
+     - 1.11%, 0.93%
+
+Test patterns must be made on release 1.3's own netlist, whose scan chains
+are stitched anew.
+
+
 Known limits
 ============
 

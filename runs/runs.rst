@@ -48,6 +48,14 @@ signoff-12  b6acdad  stopped         n/a     n/a    n/a     n/a       n/a    n/a
 signoff-13  68aa483  sign-off        +27.7   0      +3.9    0         0      7,047  *Release 1.2*
 release-3   0f51a95  sign-off        +27.7   0      +3.9    0         0      7,047  *Release 1.2*
 signoff-14  0a2a28a  sign-off        +27.7   0      +3.9    0         0      7,047  *Release 1.2*
+plan-1      367909a  sign-off slack  +32.6   0      +5.0    n/a       n/a    6,949  *Release 1.3*
+compact-1   trial    sign-off        +30.9   0      +6.8    0         0      6,979  *Release 1.3*
+compact-4   40fef7f  sign-off        +42.3   0      +5.3    0         0      7,018  *Release 1.3*
+compact-18  trial    sign-off        +41.5   0      +5.4    0         0      6,964  *Release 1.3*
+compact-22  633fa53  sign-off slack  +42.1   0      +5.0    0         n/a    n/a    *Release 1.3*
+signoff-15  bf943ff  sign-off        +42.3   0      +5.3    0         0      7,018  *Release 1.3*
+signoff-16  633fa53  sign-off        +42.1   0      +5.0    0         0      6,941  *Release 1.3*
+release-4   1e8a829  sign-off        +42.1   0      +5.0    0         0      6,941  *Release 1.3*
 ==========  =======  ==============  ======  =====  ======  ========  =====  =====  ===========================================
 
 The synthesis estimate of syn-1 met the clock with no margin; place-1's hold
@@ -83,3 +91,16 @@ and signoff-12 were stopped, the first when grade-4 was taken in, the second
 after release 1.0's rebuilt check had failed on the model constraints of the
 views. From signoff-13 on, a row gives the grade's layout; releases 1.0 and
 1.1 in the same run gave the figures of signoff-5 and signoff-8 again.
+
+The compact rows are release 1.3's layout in the smaller slot. plan-1 is the
+slack check of release 1.1's configuration on its rebuilt layout, read for
+the compact plan. compact-1 is the first compact layout with a whole sign-off
+try (all passed but power and record); compact-4's row is its compact
+layout in signoff-15, compact-18's a whole sign-off try after the input-port
+fix (all passed but record). compact-22 gives its power and slack checks,
+and signoff-16 and release-4 rebuilt that layout. Overflow is what the
+global route left beyond the tracks after repair, and the router found free
+tracks on every edge over the adjusted capacity. The other trials of release
+1.3 are listed in its record. From signoff-16 on, releases 1.0, 1.1 and 1.2
+in the same run gave the figures of signoff-5, signoff-8 and signoff-13
+again.
