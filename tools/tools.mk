@@ -25,8 +25,14 @@ define eq_netlist
 	grep -q 'wire \[16:0\] scan_out;' $(2)
 endef
 
-# one job: name, netlist; the registers are free and compared after both resets
+# one job: name, netlist; the registers are free and compared after both resets.
+# The hints are synthesis's stages, which eqcheck reads one folder below its
+# working folder: a build that places another build's netlist (SYN_DIR
+# outside BUILD) gets a copy of them, without which the placed netlist of
+# release 1.3 stayed inconclusive after 456 s
 define eq_job
+	test "$(abspath $(SYN_DIR))" = "$(abspath $(BUILD)/syn)" || \
+	  { rm -rf $(BUILD)/syn/stages && mkdir -p $(BUILD)/syn && cp -r $(SYN_DIR)/stages $(BUILD)/syn/stages; }
 	printf '%s\n' \
 	  'input_paths:' \
 	  "  - ['eq/ref.v', 'eq/ref.v.boxes']" \
