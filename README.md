@@ -7,13 +7,41 @@ MLP on 32 multiply-accumulate lanes and max-pools the result into the voxel's
 64 features. At the end of each tile it sends the voxel list, the features and
 the slot-to-voxel map to the sparse convolution engine on a 128-bit
 AXI4-Stream. It is one flat ASAP7 block with nine SRAMs, closed at 1.0667 GHz
-(0.9375 ns) at SS (0.63 V, 100 C), and in a 1.2 GHz speed grade (0.8333 ns)
-in the same footprint, and it carries the camera ISP's 288-bit stream across
-the die in two flop stages.
+(0.9375 ns) at SS (0.63 V, 100 C), in a 1.2 GHz speed grade (0.8333 ns)
+in the same footprint, and in a smaller footprint of 192.78 x 128.52 um at
+1.0667 GHz, and it carries the camera ISP's 288-bit stream across the die in
+two flop stages.
 
-![Routed layout of the 1.2 GHz grade of release 1.2, run signoff-13](runs/layout_1_2.png)
+![Routed layout of release 1.3 in the smaller slot, run signoff-16](runs/layout_1_3.png)
 
-**Release 1.2: commit 0f51a95, SIGNOFF PASS.** Release 1.2 is the 1.2 GHz
+**Release 1.3: commit 1e8a829, SIGNOFF PASS.** Release 1.3 is release 1.1
+in the smaller slot of the next SoC: release 1.1's patched RTL, function,
+clocks and port budgets, laid out again from the netlist that release 1.1's
+equivalence reads, in a die of 192.78 x 128.52 um (24,776.1 um2, 18% less)
+with all nine SRAMs, 65.06% utilization at the floorplan, and release 1.1's
+pin order and layers at new positions. `make signoff SIGNOFF_FLAGS=--record`
+on a clean checkout of commit 633fa53 (run signoff-16, 46.2 min) built
+release 1.0, the 1.2 GHz grade and the compact layout side by side, ran the
+release 1.1 ECO, and ended SIGNOFF PASS for all four configurations,
+`signoff/vfe.toml`, `vfe_eco.toml`, `vfe_1200.toml` and `vfe_compact.toml`,
+and every own check passed on the four layouts. The sign-off command's
+release run on the compact configuration (`signoff run
+signoff/vfe_compact.toml --release`, run release-4, same clone, after the
+recorded figures had been committed as 1e8a829) then passed all 30 checks
+that apply, record included. The compact layout has more setup slack than
+release 1.1 at every corner (+42.1 ps at SS against +32.6), the same hold
+slack at FF (+5.0 ps, +18.3 ps at SS against +18.9), less IR drop, wire
+length and cells; its power (66.49 mW) is 0.13 mW above release 1.1's,
+within the 67 mW goal, and it carries 900 hold cells against 799. The plan is the
+specification's section Compact outline of release 1.3
+([doc/plan.rst](doc/plan.rst)), reviewed before the first placement (rows R1
+to R9 of [doc/design_review.rst](doc/design_review.rst)), and the attempts and
+figures are in [runs/release_1_3.rst](runs/release_1_3.rst). Nothing is open
+in the sign-off, so there is no `signoff/pending`.
+
+**Release 1.2: commit 0f51a95, SIGNOFF PASS.** Release 1.2 is still signed
+off by every `make signoff`, and its layout picture is
+[runs/layout_1_2.png](runs/layout_1_2.png). It is the 1.2 GHz
 speed grade of release 1.1 for an SoC whose fabric clock runs at 1.2 GHz with
 an LPDDR5X-9600 memory: release 1.1's RTL, function and cycle behaviour, laid
 out again at 0.8333 ns (`clk`) and 1.6666 ns (`lite_clk`) in release 1.1's
@@ -66,10 +94,11 @@ survive the bench were proved equivalent to the design
 assertions changed (commit 956b7cf), to wait for the reset of their domain,
 and the synthesized netlist is the same byte for byte. Release 1.1 leaves
 the frozen RTL as it is and changes the hash by a patch in `eco/`, which
-`make` applies to a copy, and release 1.2 lays that patched copy out again. The die is 213.03 x
-142.02 um (core 209.79 x 139.86 um), 53.15% starting utilization of 37,453
-synthesized cells (5,764 um2) and 9,831 um2 of SRAMs, and the locked limits
-hold it fixed.
+`make` applies to a copy, and releases 1.2 and 1.3 lay that patched copy out
+again. The die is 213.03 x 142.02 um (core 209.79 x 139.86 um), 53.15%
+starting utilization of 37,453 synthesized cells (5,764 um2) and 9,831 um2 of
+SRAMs, and the locked limits hold it fixed; those of release 1.3 hold its
+die of 192.78 x 128.52 um.
 
 The block is handed to chip integration with the views of `make signoff` and
 the notes in [doc/integration.rst](doc/integration.rst). The tools that the
@@ -83,32 +112,33 @@ eb47815), its release run release-1 and the project's own checks on that
 layout; signoff-7 and the release 1.0 half of signoff-8 gave the same.
 Release 1.1's come from the ECO half of run signoff-8, which signoff-10 and
 release-2 repeated, and release 1.2's from the grade's part of run signoff-13,
-which release-3 and signoff-14 repeated, with the own checks and the clock report of the same
-layout. SRAM paths, power and IR drop rest on typical-only SRAM views and the
+which release-3 and signoff-14 repeated, and release 1.3's from the compact
+part of run signoff-16 and release-4, with the own checks and the clock
+report of the same layout. SRAM paths, power and IR drop rest on typical-only SRAM views and the
 assumed macro powers, so they are estimates.
 
-| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 (1.2 GHz) |
-|---|---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 0.9375 ns (release 1.2: 0.8333 ns), setup slack >= 0 | +32.6 ps (func), +5,574 ps (shift) | +32.6 ps (func), +5,574 ps (shift) | 0.8333 ns: +27.7 ps (func), +5,617 ps (shift) |
-| hold at SS and FF | slack >= 0, 8 ps uncertainty | +18.7 ps at SS, +5.0 ps at FF | +18.9 ps at SS, +5.0 ps at FF | +21.2 ps at SS, +3.9 ps at FF |
-| port budgets, 5% OCV, uncertainty | as the limits | sdc and clocks checks passed, port-register skew 32.4 ps of 46.9 | the same checks passed, port-register skew 32.4 ps | the grade's budgets (373, 418, 458, 666 ps outside), the same checks passed, port-register skew 30.5 ps of 41.7 |
-| cycles per point at 32 lanes | 80 (13.3 M points/s) | 80 on the RTL, the synthesized and the routed netlist | 80 on all three | 80 on all three, at 0.8333 ns (15.0 M points/s) |
-| point latency | at most 110, identical for every point | 106 for every point, on all three | 106 for every point, on all three | 106 for every point (88.3 ns), on all three |
-| crossing-bus latency | exactly 2 cycles | 2, on all three | 2, on all three | 2, on all three |
-| compact patches (release 1.1) | no probe-cap drop for 16 x 16 patches in the three axis planes and 8 x 8 x 4 boxes at any offset | up to 36 of 256 voxels lost (model's count) | none lost (model's count, `planes` and `boxes` runs) | none lost (`planes` and `boxes` runs at 0.8333 ns) |
-| random tiles (release 1.1) | mean loss within two standard errors of release 1.0's | 1.123 voxels of 256 | 1.160 (+0.036, standard error 0.040) | as release 1.1, whose RTL it is |
-| SLVT share | at most 32% of cells | 4.5% (own check) | 4.6% (own check) | 8.5%, every flop and clock gate LVT (own check) |
-| broadcast and lane-control loads | at most 16 after routing | 16 at most, 117 drivers (own check) | 16 at most (own check) | 16 at most, 116 drivers (own check) |
-| outline | 3:2, long side east-west, 53% at start, fixed at RTL freeze | 213.03 x 142.02 um die (30,254.5 um2), 53.15% at floorplan, 57.4% routed | the same outline, 57.4% routed | release 1.1's die, macro places and pins, 57.8% routed |
-| signal routing | M1 to M7, M8 and M9 for power | M2 to M7, nothing above M7 | the same | the same |
-| static IR drop | 2% per rail | 1.24% VDD, 1.20% VSS | 1.24% VDD, 1.20% VSS | 1.36% VDD, 1.30% VSS |
-| size | about 48,000 cells planned | 37,453 synthesized, 42,223 placed, 799 of them hold cells | 42,274 placed (32 removed, 83 added) | 38,050 synthesized, 42,886 placed, 805 of them hold cells |
-| DRC, LVS | no marker beyond a stock block's | 0 markers on the deck's 66 windows, none on M8, LVS passed | 0 markers, none on M8, LVS passed | 0 markers, none on M8, LVS passed |
-| coverage | 90% of lines and branches | 99.8% and 98.9% | 99.8% and 98.9% | 99.8% and 98.9% |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20; the three survivors proved equivalent (own proofs) | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
-| scan | full scan, 16 chains on clk, one on lite_clk | 17 chains, 9,750 flops, shift simulation clean (own check) | 17 chains, shift simulation clean | 17 chains, shift simulation clean |
-| reset | no control output unknown after reset | none on the RTL, the synthesized and the final netlist (own check) | none on the RTL and both netlists | none on the RTL and both netlists |
-| power, TT, sustained workload | none (release 1.2: 80 mW) | 66.4 mW, 48.3 mW of it in the SRAMs | 66.4 mW | 72.4 mW (budget 80 mW), 75.0 mW with the assumed SRAM power scaled to the clock |
+| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 (1.2 GHz) | Release 1.3 (compact) |
+|---|---|---|---|---|---|
+| clock at SS, 0.63 V, 100 C | 0.9375 ns (release 1.2: 0.8333 ns), setup slack >= 0 | +32.6 ps (func), +5,574 ps (shift) | +32.6 ps (func), +5,574 ps (shift) | 0.8333 ns: +27.7 ps (func), +5,617 ps (shift) | +42.1 ps (func), +5,577 ps (shift) |
+| hold at SS and FF | slack >= 0, 8 ps uncertainty | +18.7 ps at SS, +5.0 ps at FF | +18.9 ps at SS, +5.0 ps at FF | +21.2 ps at SS, +3.9 ps at FF | +18.3 ps at SS, +5.0 ps at FF |
+| port budgets, 5% OCV, uncertainty | as the limits | sdc and clocks checks passed, port-register skew 32.4 ps of 46.9 | the same checks passed, port-register skew 32.4 ps | the grade's budgets (373, 418, 458, 666 ps outside), the same checks passed, port-register skew 30.5 ps of 41.7 | the same checks passed, port-register skew 32.8 ps of 46.9 |
+| cycles per point at 32 lanes | 80 (13.3 M points/s) | 80 on the RTL, the synthesized and the routed netlist | 80 on all three | 80 on all three, at 0.8333 ns (15.0 M points/s) | 80 on all three |
+| point latency | at most 110, identical for every point | 106 for every point, on all three | 106 for every point, on all three | 106 for every point (88.3 ns), on all three | 106 for every point, on all three |
+| crossing-bus latency | exactly 2 cycles | 2, on all three | 2, on all three | 2, on all three | 2, on all three |
+| compact patches (release 1.1) | no probe-cap drop for 16 x 16 patches in the three axis planes and 8 x 8 x 4 boxes at any offset | up to 36 of 256 voxels lost (model's count) | none lost (model's count, `planes` and `boxes` runs) | none lost (`planes` and `boxes` runs at 0.8333 ns) | none lost (`planes` and `boxes` runs) |
+| random tiles (release 1.1) | mean loss within two standard errors of release 1.0's | 1.123 voxels of 256 | 1.160 (+0.036, standard error 0.040) | as release 1.1, whose RTL it is | as release 1.1, whose RTL it is |
+| SLVT share | at most 32% of cells | 4.5% (own check) | 4.6% (own check) | 8.5%, every flop and clock gate LVT (own check) | 4.3%, every flop and clock gate LVT (own check) |
+| broadcast and lane-control loads | at most 16 after routing | 16 at most, 117 drivers (own check) | 16 at most (own check) | 16 at most, 116 drivers (own check) | 15 at most, 116 drivers (own check) |
+| outline | 3:2, long side east-west, 53% at start, fixed at RTL freeze (release 1.3: the smaller slot) | 213.03 x 142.02 um die (30,254.5 um2), 53.15% at floorplan, 57.4% routed | the same outline, 57.4% routed | release 1.1's die, macro places and pins, 57.8% routed | 192.78 x 128.52 um die (24,776.1 um2, the slot's goal 24,770 to 24,780), 65.06% at floorplan, 70.3% routed; release 1.1's pin order and layers (own check) |
+| signal routing | M1 to M7, M8 and M9 for power | M2 to M7, nothing above M7 | the same | the same | the same |
+| static IR drop | 2% per rail | 1.24% VDD, 1.20% VSS | 1.24% VDD, 1.20% VSS | 1.36% VDD, 1.30% VSS | 1.11% VDD, 0.93% VSS |
+| size | about 48,000 cells planned | 37,453 synthesized, 42,223 placed, 799 of them hold cells | 42,274 placed (32 removed, 83 added) | 38,050 synthesized, 42,886 placed, 805 of them hold cells | 36,848 synthesized (release 1.1's netlist), 41,633 placed, 900 of them hold cells |
+| DRC, LVS | no marker beyond a stock block's | 0 markers on the deck's 66 windows, none on M8, LVS passed | 0 markers, none on M8, LVS passed | 0 markers, none on M8, LVS passed | 0 markers, none on M8, LVS passed |
+| coverage | 90% of lines and branches | 99.8% and 98.9% | 99.8% and 98.9% | 99.8% and 98.9% | 99.8% and 98.9% |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20; the three survivors proved equivalent (own proofs) | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| scan | full scan, 16 chains on clk, one on lite_clk | 17 chains, 9,750 flops, shift simulation clean (own check) | 17 chains, shift simulation clean | 17 chains, shift simulation clean | 17 chains, shift simulation clean |
+| reset | no control output unknown after reset | none on the RTL, the synthesized and the final netlist (own check) | none on the RTL and both netlists | none on the RTL and both netlists | none on the RTL and both netlists |
+| power, TT, sustained workload | none (release 1.2: 80 mW, release 1.3: 67 mW) | 66.4 mW, 48.3 mW of it in the SRAMs | 66.4 mW | 72.4 mW (budget 80 mW), 75.0 mW with the assumed SRAM power scaled to the clock | 66.5 mW (66.49, goal at most 67) |
 
 The clock report of the same layout (`make clock-report`) gives a mean
 insertion of 246.3 ps for `clk` and 254.3 ps for `lite_clk` at SS (149.0 and
@@ -119,6 +149,12 @@ beside the measured ones in the specification's clock tree section
 ([doc/plan.rst](doc/plan.rst)). For the grade's layout it gives 266.4 and
 283.8 ps at SS (166.0 and 161.5 ps at FF), 24.9 ps of skew across the lane
 array, SRAM clock pins 46.0 to 61.8 ps ahead at FF and 4.3 mW of clock power.
+For release 1.3's layout it gives 248.7 and 247.0 ps at SS (149.6 and
+143.2 ps at FF), so `lite_clk` arrives 1.7 ps before `clk` at SS, 15.3 ps
+of skew across the lane array, SRAM clock pins 32.3 to 53.7 ps ahead at FF
+and 3.7 mW of clock power, and at SS the clocks of its ten worst setup
+paths (launch 38.6 to 50.4 ps after capture, 8.7 to 31.9 ps of it given back
+as common path).
 
 The planned size of 48,000 cells was 22% high: the first synthesis counted
 37,453, and the outline was sized from that count. The first signed-off layout
@@ -129,14 +165,15 @@ are in [runs/closure.rst](runs/closure.rst).
 ## What is closed and what is open
 
 Every check of the sign-off command passed for release 1.0 in signoff-5 and
-release-1, for release 1.1 in signoff-8 and release-2 and for release 1.2 in
-signoff-13, release-3 and signoff-14, and every own check passed on all three
-layouts:
+release-1, for release 1.1 in signoff-8 and release-2, for release 1.2 in
+signoff-13, release-3 and signoff-14 and for release 1.3 in signoff-16 and
+release-4, and every own check passed on all four layouts:
 the floorplan and chain check, the scan shift simulation through all 17
 chains, the four-state reset simulation on the RTL and on both netlists, the
 SLVT share with every flop and clock gate LVT and the broadcast loads, and for
 release 1.1 the home register over all 2^25 keys and the model's count of
-lost voxels. Nothing is open in the sign-off. The following limits stand, and are
+lost voxels, and for release 1.3 the pin order and layers against release
+1.1's. Nothing is open in the sign-off. The following limits stand, and are
 listed with their cause in [doc/verification.rst](doc/verification.rst) and
 in the run records:
 
@@ -188,6 +225,17 @@ in the run records:
   The grade's worst path (+27.7 ps, in the requantizer) loses 59 ps to the
   skew between two gated branches and 31 ps to a hold cell, room that was not
   taken back.
+- Release 1.3 carries 900 hold cells against release 1.1's 799, 317 of the
+  ends in the requantizer, whose gated branches arrive late; the
+  requantizer's worst setup paths pay 16 to 29 ps to that skew after the
+  common-path credit, which the ECO stage's setup repair covers, and the
+  three ways tried of balancing those branches gave no better layout. Its
+  power is 66.49 mW, 0.13 mW above release 1.1's, within the 67 mW goal.
+  WB's clock pin leads its registers by 32.3 ps at FF, under the 36 ps that
+  the specification asks; its inputs meet hold at sign-off. Hold slack at
+  SS is 0.6 ps under release 1.1's. Floorplans B and C of the plan were not
+  tried, since the first routed clean with timing met
+  ([runs/release_1_3.rst](runs/release_1_3.rst)).
 - The mutant proofs of `make prove-mutants` read release 1.0's RTL. Releases
   1.1 and 1.2 change only the hash, outside the three mutants' modules, and
   were not proved apart.
@@ -198,7 +246,7 @@ The test command, which CI runs on every landing through `.ci/run`, is
 
     make ci
 
-It runs six independent groups side by side: the sign-off command's lock,
+It runs seven independent groups side by side: the sign-off command's lock,
 design, bench, coverage and mutant checks; synthesis and the flow through
 global placement with its clones and chains, the floorplan check and its
 negative test, the early sign-off of the placed design, the equivalence proofs
@@ -211,10 +259,16 @@ hash, the home-register check over all keys with its negative case and the
 model's count of lost voxels with its negative case; the 1.2 GHz grade's
 synthesis, its flow through placement with the floorplan check, its early
 sign-off and the equivalence proofs of its synthesized and placed netlists;
-and a parse of the documents. It took 7.0 minutes on a clean checkout of
-commit cee6132, with an empty HOME and only the system directories on the
-PATH (10.4 minutes with five groups on commit 7dbe924, 23.5 minutes on commit
-9d3929e, when the groups ran one after another).
+the compact layout's flow through placement from the shared netlist, with
+the floorplan and pin order checks, its early sign-off and the equivalence
+proofs of the shared netlist and of its placed netlist, and the pin order
+check's negative test; and a parse of the documents. It took 5.7 minutes on a clean checkout of
+commit 9a43e48, with an empty HOME and only the system directories on the
+PATH (7.0 minutes with six groups on commit cee6132, 10.4 minutes with five
+on commit 7dbe924, 23.5 minutes on commit 9d3929e, when the groups ran one
+after another). Its first run on commit 1e8a829 failed in the compact group,
+whose placed netlist had no synthesis hints in its build folder, as
+tools/README.rst describes.
 
     make signoff
 
@@ -232,15 +286,21 @@ It then applies the patches of `eco/` to a copy of the sources in
 the model's count of lost voxels, and the ECO's whole sign-off run. Last it
 runs the own checks on the grade's layout (`build/g1200/late/`), its whole
 sign-off run with `signoff/vfe_1200.toml`, its clock report and its bench
-figures at 0.8333 ns. `make grade-TARGET` makes any target of the flow for
-the grade in `build/g1200` (`make grade-synth`, `grade-place`,
-`grade-finish`). The pin order, the LEF abstract, the Liberty views and the
+figures at 0.8333 ns. Last it runs the floorplan, pin order and own checks
+on the compact layout (`build/compact/late/`), its whole sign-off run with
+`signoff/vfe_compact.toml`, its clock report and its bench figures. `make
+grade-TARGET` makes any target of the flow for the grade in `build/g1200`
+(`make grade-synth`, `grade-place`, `grade-finish`), and `make
+compact-TARGET` the same for the compact layout in `build/compact`, from
+the ECO's synthesized netlist (`make compact-place`, `compact-finish`,
+`compact-congestion-map`). The pin order, the LEF abstract, the Liberty views and the
 SDC of each release are also committed, release 1.0's in `views/`, release
-1.1's in `views/release_1_1/` and release 1.2's in `views/release_1_2/`
-(whose pin order is release 1.1's), and each sign-off run holds them equal to
-the built ones. After a layout that changes them,
+1.1's in `views/release_1_1/`, release 1.2's in `views/release_1_2/`
+(whose pin order is release 1.1's) and release 1.3's in `views/release_1_3/`,
+and each sign-off run holds them equal to the built ones. After a layout
+that changes them,
 
-    make committed-views eco-committed-views grade-committed-views
+    make committed-views eco-committed-views grade-committed-views compact-committed-views
 
 copies the built ones there to be committed.
 
@@ -260,16 +320,16 @@ committed.
 ## Repository
 
 | Folder | Contents |
-|---|---|
+|---|---|---|
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `sim/` | the project's models of the four SRAM types and of the clock gate |
 | `model/`, `tb/` | the reference model and the self-checking testbench |
 | `constraints/` | SDC for the functional and scan-shift modes, with the clocks and port budgets of both speed grades |
-| `flow/` | the layout stages from floorplan to hand-off, with settings by stage and the 1.2 GHz grade's in `flow/settings/g1200/` |
+| `flow/` | the layout stages from floorplan to hand-off, with settings by stage, the 1.2 GHz grade's in `flow/settings/g1200/` and the compact layout's in `flow/settings/compact/` |
 | `tools/` | everything that names the four tools: make includes and the synthesis script |
 | `scripts/`, `tests/` | the project's own checks and their benches, and the hash analysis of release 1.1 |
-| `signoff/` | the sign-off configurations of release 1.0, of the release 1.1 ECO and of the 1.2 GHz grade, and the locked limits |
-| `views/` | the committed hand-off views: pin order, LEF abstract, Liberty at SS and FF, SDC; release 1.1's in `views/release_1_1/`, release 1.2's in `views/release_1_2/` |
+| `signoff/` | the sign-off configurations of release 1.0, of the release 1.1 ECO, of the 1.2 GHz grade and of the compact layout, the bumps of each die, and the locked limits |
+| `views/` | the committed hand-off views: pin order, LEF abstract, Liberty at SS and FF, SDC; release 1.1's in `views/release_1_1/`, release 1.2's in `views/release_1_2/`, release 1.3's in `views/release_1_3/` |
 | `eco/` | the release 1.1 patches to the RTL, the model, the testbench and the documents |
 | `doc/` | specification, interface, point schedule, design review, verification, integration notes and the release 1.1 ECO |
 | `runs/` | the table of runs, a record of each run that decided something, pictures |
