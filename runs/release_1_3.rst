@@ -41,6 +41,9 @@ Runs
        at 1e8a829
      - release-4
      - 10.1 min
+   * - ``make signoff`` at 1ba948b
+     - signoff-17
+     - 45.7 min
 
 Each ran in a new clone with an empty build folder, inside the working area
 so that the lock was compared too. signoff-15 signed off all four
@@ -75,6 +78,18 @@ clone. It ended::
 
 Its report marks the run as a release, with no check left out. Release 1.3
 is commit 1e8a829, which holds the compact layout's recorded figures.
+
+signoff-17 ran ``make signoff`` on a new clone of 1ba948b, which differs from
+633fa53 in documents, the recorded figures and the equivalence jobs of CI,
+and compared every configuration's figures with ``runs/signoff.csv``::
+
+    SIGNOFF PASS vfe: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS vfe_eco: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS vfe_1200: 30 passed; not applicable: frozen, antenna, levels, faults
+    SIGNOFF PASS vfe_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its compact layout was that of signoff-16 byte for byte, and every own check
+passed again on the four layouts.
 
 Attempts
 --------

@@ -56,6 +56,7 @@ compact-22  633fa53  sign-off slack  +42.1   0      +5.0    0         n/a    n/a
 signoff-15  bf943ff  sign-off        +42.3   0      +5.3    0         0      7,018  *Release 1.3*
 signoff-16  633fa53  sign-off        +42.1   0      +5.0    0         0      6,941  *Release 1.3*
 release-4   1e8a829  sign-off        +42.1   0      +5.0    0         0      6,941  *Release 1.3*
+signoff-17  1ba948b  sign-off        +42.1   0      +5.0    0         0      6,941  *Release 1.3*
 ==========  =======  ==============  ======  =====  ======  ========  =====  =====  ===========================================
 
 The synthesis estimate of syn-1 met the clock with no margin; place-1's hold

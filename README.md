@@ -28,7 +28,9 @@ and every own check passed on the four layouts. The sign-off command's
 release run on the compact configuration (`signoff run
 signoff/vfe_compact.toml --release`, run release-4, same clone, after the
 recorded figures had been committed as 1e8a829) then passed all 30 checks
-that apply, record included. The compact layout has more setup slack than
+that apply, record included, and `make signoff` on a clean checkout of
+commit 1ba948b (run signoff-17, 45.7 min) repeated SIGNOFF PASS for all four
+with their record checks (30, 31, 30 and 30 passed). The compact layout has more setup slack than
 release 1.1 at every corner (+42.1 ps at SS against +32.6), the same hold
 slack at FF (+5.0 ps, +18.3 ps at SS against +18.9), less IR drop, wire
 length and cells; its power (66.49 mW) is 0.13 mW above release 1.1's,
