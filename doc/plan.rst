@@ -2046,3 +2046,70 @@ set in the ECO stage left a gap of -1.7 ps at SS, within the 10 ps aimed at.
 
 Each attempt, its figures and the comparison with release 1.1 are in the run
 record *Release 1.3*.
+
+
+Spare cells of release 1.4
+==========================
+
+Status: draft. Release 1.4 (release 1.3's layout with spare cells) and its
+metal-only ECO, release 1.4.1 (STATUS bit 4, ``drops``), are open. Nothing of
+this section has been placed, reviewed or signed off yet; the figures below
+are read from release 1.3's routed database, rebuilt from commit e72113a
+with its hand-off views equal to the committed ones. The change's RTL and
+specification patches are written (``eco/release_1_4_1``: the flag in the
+core, the port to the control registers and STATUS bit 4, the Status
+table); no target applies them yet, and its model and testbench patches are
+not written.
+
+Classes of fix
+--------------
+
+A metal change must be able to make these fixes with cells already in the
+base layers:
+
+- a control or status bit: a new flop with a synchronous clear, its
+  next-state gates and a term in the read-data select of the control
+  registers;
+- a counter's enable or clear term, or a wrong count condition;
+- a term of the hash's digit sum, the requantizer's rounding or the lane
+  control (XOR/XNOR for a sum bit, AOI/OAI for a select);
+- a missing inversion or gating term anywhere (inverters, NAND/NOR);
+- a hold buffer in front of a register or an SRAM input, and a setup buffer
+  on a long net (buffers of two strengths).
+
+The change of release 1.4.1 as a sizing case
+--------------------------------------------
+
+The read data of STATUS is the register ``csr_rdata``, whose next state is a
+product of terms (value or not-selected) for each register, ending in a NOR
+with the clear of the read slice. Bit 3's term for STATUS takes
+``status_drain`` and an inverted select of STATUS that bits 0 to 3 share; bit
+4 has no STATUS term. The drop events are the hash's ``probe_drop`` and
+``voxel_drop`` registers and the quantizer's ``valid5_q`` and ``in_range``
+(``range_drop`` is their AND, formed only inside the counters' clock-gate
+enables), and the clear ``~rst_n | ~rst_q`` and the tally clear
+``~rst_q | tile_open`` exist as nets. The change then needs, by this reading:
+
+- one scan flop (the flag) with its next state
+  ``~(clear | tally_clear | (~drops & no_drop))``: AOI211 for ``no_drop``
+  from the four event nets, NOR2 and INV for the clear, AOI21 for the next
+  state;
+- for ``csr_rdata[4]``: INV of the old product and AOI21 with the flag's
+  inverted output and the shared select.
+
+That is one flop and six gates of four types, all within the mix below.
+Whether the ECO stage finds these nets by query on release 1.4's database,
+which is placed and repaired anew, is open.
+
+Draft mix
+---------
+
+About 1.5% of release 1.3's 41,633 placed cells, 620 spares, in islands of
+the same mix: inverters (INVx1, INVx2), buffers (BUFx2, BUFx4, HB1xp67),
+NAND2/NAND3, NOR2/NOR3, AOI21/AOI22/AOI211, OAI21/OAI22/OAI211, XOR2/XNOR2,
+TIEHI/TIELO, and SDFHx1 LVT scan flops, the type of every register of the
+design (no scan flop of the kit has an asynchronous reset; the design's
+resets are synchronous). The counts by type, the islands by region, the
+power and utilization against the 0.51 mW left under the 67 mW goal, and
+the places of the spare flops in the chains and the tree are still to be
+derived and reviewed before the first placement.

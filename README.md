@@ -238,6 +238,14 @@ in the run records:
   SS is 0.6 ps under release 1.1's. Floorplans B and C of the plan were not
   tried, since the first routed clean with timing met
   ([runs/release_1_3.rst](runs/release_1_3.rst)).
+- Release 1.4 (spare cells in release 1.3's layout) and release 1.4.1 (a
+  metal-only ECO that adds STATUS bit 4, `drops`) are open. Written so far:
+  the RTL and specification patches of the change in `eco/release_1_4_1/`
+  (applied by no target yet) and a draft of the spare plan in
+  [doc/plan.rst](doc/plan.rst), section Spare cells of release 1.4. Not
+  done: the model and testbench patches, the spare plan's counts, places and
+  review, the spare placement, the own spare check, the ECO stage, their
+  configurations, sign-off runs, views, records and CI group.
 - The mutant proofs of `make prove-mutants` read release 1.0's RTL. Releases
   1.1 and 1.2 change only the hash, outside the three mutants' modules, and
   were not proved apart.
