@@ -23,7 +23,12 @@ include tools/tools.mk
 include tools/late.mk
 include tools/checks.mk
 
-PNR_STAGES := floorplan tapcell power_grid scan_swap global_place clone scan_stitch repair_place
+PNR_STAGES := floorplan tapcell power_grid scan_swap global_place clone spare scan_stitch repair_place
+
+# the stage that scan stitching reads: the spare cells of release 1.4 come
+# between the clones and the chains in its build alone
+STITCH_FROM ?= clone
+export STITCH_FROM
 
 .PHONY: all synth place report image check check-test equivalence eq-synth eq-flow early ci-flow clean $(PNR_STAGES)
 all: report image check
@@ -37,7 +42,7 @@ $(SYN_DIR)/vfe_top.v: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
 # each stage reads the one before it and writes NAME.odb, NAME.def and NAME.v
 define pnr_stage
 $(1): $(PNR_DIR)/$(1).odb
-$(PNR_DIR)/$(1).odb: flow/$(1).tcl flow/common.tcl $(filter-out flow/settings/hash_eco.tcl,$(wildcard flow/settings/*.tcl)) $(GRADE_SETTINGS) $(2)
+$(PNR_DIR)/$(1).odb: flow/$(1).tcl flow/common.tcl $(filter-out flow/settings/hash_eco.tcl flow/settings/spare.tcl,$(wildcard flow/settings/*.tcl)) $(GRADE_SETTINGS) $(2)
 	mkdir -p $(PNR_DIR)
 	$(PNR_RUN) flow/$(1).tcl > $(PNR_DIR)/$(1).log 2>&1 || (tail -30 $(PNR_DIR)/$(1).log; exit 1)
 endef
@@ -47,7 +52,8 @@ $(eval $(call pnr_stage,power_grid,$(PNR_DIR)/tapcell.odb))
 $(eval $(call pnr_stage,scan_swap,$(PNR_DIR)/power_grid.odb))
 $(eval $(call pnr_stage,global_place,$(PNR_DIR)/scan_swap.odb))
 $(eval $(call pnr_stage,clone,$(PNR_DIR)/global_place.odb))
-$(eval $(call pnr_stage,scan_stitch,$(PNR_DIR)/clone.odb flow/scan.tcl))
+$(eval $(call pnr_stage,spare,$(PNR_DIR)/clone.odb flow/spare_plan.txt flow/settings/spare.tcl))
+$(eval $(call pnr_stage,scan_stitch,$(PNR_DIR)/$(STITCH_FROM).odb flow/scan.tcl))
 $(eval $(call pnr_stage,repair_place,$(PNR_DIR)/scan_stitch.odb))
 
 place: repair_place
@@ -508,3 +514,59 @@ test-pin-order:
 congestion-map:
 	python3 scripts/congestion_map.py $(LATE_DIR)/global_route.guide $(LATE_DIR)/global_route.def \
 	  $(LATE_DIR)/congestion.png --lef $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) | tee $(LATE_DIR)/congestion.txt
+
+# release 1.4.1: release 1.1's patched source with the patches of
+# eco/release_1_4_1 on top (STATUS bit 4, drops), in build/metal/src; the
+# descriptions take the whole copy, or its testbench and model with release
+# 1.4's RTL (release 1.1's patched RTL), which the patched testbench must fail
+METAL := metal
+METAL_BUILD := $(BUILD)/$(METAL)
+METAL_SRC := $(METAL_BUILD)/src
+METAL_PATCHES := $(sort $(wildcard eco/release_1_4_1/*.patch))
+METAL_RTL_FILES := $(patsubst rtl/%,$(METAL_SRC)/rtl/%,$(RTL_FILES))
+.PHONY: metal-source
+metal-source: $(METAL_SRC)/applied
+$(METAL_SRC)/applied: $(ECO_SRC)/applied $(METAL_PATCHES) scripts/eco_design.py
+	rm -rf $(METAL_BUILD)/patched
+	mkdir -p $(METAL_BUILD)/patched $(METAL_SRC)
+	cd $(ECO_SRC) && cp -r rtl model tb doc design.json $(abspath $(METAL_BUILD))/patched/
+	for patch in $(METAL_PATCHES); do patch -p1 -s -d $(METAL_BUILD)/patched --no-backup-if-mismatch < $$patch || exit 1; done
+	cd $(METAL_BUILD)/patched && find . -type f | while read file; do \
+	  cmp -s $$file ../src/$$file || { mkdir -p ../src/$$(dirname $$file) && cp $$file ../src/$$file; }; \
+	done
+	python3 scripts/eco_design.py $(METAL_SRC)/design.json $(METAL_SRC) $(METAL_BUILD)/design.json
+	python3 scripts/eco_design.py --rtl-from $(ECO_SRC) $(METAL_SRC)/design.json $(METAL_SRC) $(METAL_BUILD)/design_release_1_4.json
+	touch $@
+
+$(METAL_RTL_FILES): | $(METAL_SRC)/applied ;
+
+# release 1.4: release 1.3's implementation with the spare cells of
+# flow/spare_plan.txt placed between the clones and the chains, in a build
+# folder of its own; make spare-TARGET makes TARGET there
+SPARE := spare
+SPARE_BUILD := $(BUILD)/$(SPARE)
+SPARE_LATE := $(SPARE_BUILD)/late
+SPARE_SIGNOFF := $(BUILD)/signoff/vfe_spare
+SPARE_MAKE = $(MAKE) BUILD=$(SPARE_BUILD) RTL_FILES="$(ECO_RTL_FILES)" FLOW_GRADE=$(COMPACT) STITCH_FROM=spare \
+  SYN_DIR=$(ECO_BUILD)/syn XSTATE_SYNTH_NETLIST=$(ECO_BUILD)/syn/vfe_top.v
+spare-%: eco-source
+	$(SPARE_MAKE) $*
+
+# the plan's islands from release 1.3's routed layout
+.PHONY: spare-plan
+spare-plan:
+	python3 scripts/spare_islands.py $(COMPACT_LATE)/final.def flow/spare_plan.txt \
+	  $(foreach macro,$(MACROS),--sram-lef $(PLATFORM_DIR)/lef/$(macro).lef)
+
+# the spares of a layout against the plan; SPARE_USED names the ECO's report
+# once a metal fix has connected some of them
+SPARE_DEF ?= $(SPARE_LATE)/final.def
+SPARE_USED ?=
+SPARE_CHECK = python3 scripts/check_spares.py $(1) flow/spare_plan.txt \
+  $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(if $(2),--used $(2))
+.PHONY: spare-check test-spare-check
+spare-check:
+	$(call SPARE_CHECK,$(SPARE_DEF),$(SPARE_USED))
+
+test-spare-check:
+	bash scripts/test_check_spares.sh $(SPARE_DEF) $(BUILD)/checks/spares

@@ -2051,15 +2051,12 @@ record *Release 1.3*.
 Spare cells of release 1.4
 ==========================
 
-Status: draft. Release 1.4 (release 1.3's layout with spare cells) and its
-metal-only ECO, release 1.4.1 (STATUS bit 4, ``drops``), are open. Nothing of
-this section has been placed, reviewed or signed off yet; the figures below
-are read from release 1.3's routed database, rebuilt from commit e72113a
-with its hand-off views equal to the committed ones. The change's RTL and
-specification patches are written (``eco/release_1_4_1``: the flag in the
-core, the port to the control registers and STATUS bit 4, the Status
-table); no target applies them yet, and its model and testbench patches are
-not written.
+Release 1.4 is release 1.3's implementation with spare cells, so that a later
+fix can be made in the metal layers alone. Release 1.4.1 is the first such
+fix: STATUS bit 4, ``drops`` (*Euphrates-VFE interface*, section Status). This
+section was written from release 1.3's routed database, rebuilt from commit
+e72113a with its hand-off views equal to the committed ones, before the first
+placement with spares.
 
 Classes of fix
 --------------
@@ -2088,7 +2085,8 @@ with the clear of the read slice. Bit 3's term for STATUS takes
 ``voxel_drop`` registers and the quantizer's ``valid5_q`` and ``in_range``
 (``range_drop`` is their AND, formed only inside the counters' clock-gate
 enables), and the clear ``~rst_n | ~rst_q`` and the tally clear
-``~rst_q | tile_open`` exist as nets. The change then needs, by this reading:
+``~rst_q | tile_open`` exist as nets. The change then needs, by this reading
+of release 1.3's netlist:
 
 - one scan flop (the flag) with its next state
   ``~(clear | tally_clear | (~drops & no_drop))``: AOI211 for ``no_drop``
@@ -2097,19 +2095,176 @@ enables), and the clear ``~rst_n | ~rst_q`` and the tally clear
 - for ``csr_rdata[4]``: INV of the old product and AOI21 with the flag's
   inverted output and the shared select.
 
-That is one flop and six gates of four types, all within the mix below.
-Whether the ECO stage finds these nets by query on release 1.4's database,
-which is placed and repaired anew, is open.
+That is one flop and six gates of four types. Release 1.4 is placed and
+repaired anew, so the ECO stage finds these nets by their function, not by
+the names that release 1.3 gave them.
 
-Draft mix
----------
+Cells
+-----
 
-About 1.5% of release 1.3's 41,633 placed cells, 620 spares, in islands of
-the same mix: inverters (INVx1, INVx2), buffers (BUFx2, BUFx4, HB1xp67),
-NAND2/NAND3, NOR2/NOR3, AOI21/AOI22/AOI211, OAI21/OAI22/OAI211, XOR2/XNOR2,
-TIEHI/TIELO, and SDFHx1 LVT scan flops, the type of every register of the
-design (no scan flop of the kit has an asynchronous reset; the design's
-resets are synchronous). The counts by type, the islands by region, the
-power and utilization against the 0.51 mW left under the 67 mW goal, and
-the places of the spare flops in the chains and the tree are still to be
-derived and reviewed before the first placement.
+Every island holds the same 24 cells, so that each class of fix finds every
+type it needs within one or two islands. The gates are RVT, as most of the
+base logic is, and take the x1 size (OAI211 exists at xp5 only). The flops
+are SDFHx1 LVT, the type of every register of the design. The kit has no
+scan flop with an asynchronous reset, and the design's resets are
+synchronous, so a spare flop takes its clear as a gate term like the base
+registers do.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 42
+
+   * - Cell
+     - Island
+     - Total
+     - Used for
+   * - INVx1, INVx2
+     - 2, 1
+     - 56, 28
+     - inversions, a select's complement
+   * - BUFx2, BUFx4
+     - 1, 1
+     - 28, 28
+     - a setup buffer on a long net
+   * - HB1xp67
+     - 1
+     - 28
+     - a hold buffer, the type that hold repair inserts
+   * - NAND2x1, NOR2x1, NAND3x1, NOR3x1
+     - 1 each
+     - 28 each
+     - gating, enable and clear terms
+   * - AOI21x1, OAI21x1, AOI22x1, OAI22x1, AOI211x1, OAI211xp5
+     - 1 each
+     - 28 each
+     - next-state and select terms
+   * - XOR2x1, XNOR2x1
+     - 1 each
+     - 28 each
+     - a sum or parity bit of the hash or the requantizer
+   * - SDFHx1 (LVT)
+     - 2
+     - 56
+     - a status bit or a short counter
+   * - TIELOx1
+     - 3
+     - 84
+     - ties of the spare inputs, 16 at most each
+   * - TIEHIx1
+     - 1
+     - 28
+     - a spare tie for a fix that needs a constant 1
+
+The 28 islands hold 672 cells, 1.6% of release 1.3's 41,633 placed cells.
+A status bit such as release 1.4.1's takes 2 of 56 flops' worth of islands,
+and a 4-bit counter with its increment (4 flops, about 4 XOR and 4 AND
+terms) takes two to four islands.
+
+Islands
+-------
+
+Islands are spread by region in proportion to the logic that a fix may touch,
+which is every cell of release 1.3's base except taps, fill, decaps, ties and
+the clock buffers (36,544 cells). The regions follow the floorplan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 20 20
+
+   * - Region
+     - Extent (um)
+     - Logic cells
+     - Islands
+   * - band_west
+     - crossing band, x below 100
+     - 8,440
+     - 6
+   * - band_east
+     - crossing band, x from 100
+     - 4,797
+     - 4
+   * - lanes
+     - 44.87 to 101.3 by 21.76 to 82.24
+     - 15,281
+     - 12
+   * - north_west
+     - 44.87 to 53.03, north of 82.24
+     - 1,137
+     - 1
+   * - north
+     - from 53.03, north of 82.24
+     - 6,889
+     - 5
+
+The islands of a region are placed at the centres of a k-means split of its
+logic cells, each centre moved to the nearest cell outside the forbidden
+boxes. These are the SRAMs with their 2 um halos, the weight keep-out
+(10 um east of WA and WB), the pin front of each SRAM (6 um in front of the
+edge that holds its signal pins, over the pins' extent, which covers the
+hash channels and the feature channels) and the crossing band's hot spot in
+release 1.3's global route, its middle from 60 to 145 um and its east end
+from 174 um, where the router's demand stayed above the adjusted capacity
+over the band's height. No island lies in the band between 60 and 145 um, so
+the logic there is served from the band's ends and the south edge of the lane
+array. Every logic cell of release 1.3 lies within 43.1 um (Manhattan) of an
+island centre.
+
+``scripts/spare_islands.py`` writes the mix, the regions, the forbidden boxes
+and the island centres to ``flow/spare_plan.txt`` (``make spare-plan`` from
+release 1.3's build), which the placement and the spare check both read. The
+file is committed with its generator.
+
+Placement and connections
+-------------------------
+
+The stage ``spare`` (``flow/spare.tcl``) runs in release 1.4's build alone,
+between the clones and scan stitching. It creates each island's cells in
+rows of 36 sites around the centre, and the detailed placement of the next
+stage legalizes them among the base cells. Every spare cell is named
+``spare_NN_TYPE_K`` (island, cell type without the library suffix, count).
+
+- Gate inputs and the flops' D inputs are tied to the island's TIELO cells,
+  16 inputs at most on each. The TIEHI output is left open.
+- Gate outputs are left open.
+- Each spare flop's CLK is connected to the root net of ``clk`` before the
+  tree is built, so the tree takes it as a sink and clocks it from a leaf
+  beside its island. SE is on ``scan_en``. The flops are stitched into the
+  ``clk`` chains by location and stitched again in the order of the leaves
+  once the tree is built, like every base flop, so a metal change alters
+  neither the chains nor the tree. Their places in the chains are in the
+  chain report of the tree stage (``scan_chains.rpt``).
+
+A fix rewires a spare flop's D and QN (QN drives the next flop's SI in shift,
+which stays), and leaves CLK, SE and SI as they are.
+
+Power and area
+--------------
+
+The 672 cells take 81.7 um2, 1.2% of release 1.3's 6,948.7 um2 of cells and
+0.8 points of the 9,647 um2 of rows. Tied gates do not switch. The 56 flops
+are clocked, and the SDFHx1 Liberty view at TT gives about 1 fJ of internal
+energy on CLK per cycle. With their pin and wire load of about 1.5 fF,
+they take about 1.5 uW each at 1.0667 GHz, about 0.09 mW in all, and the tree
+grows by a few leaf buffers. The estimate is about 0.1 to 0.15 mW against the
+0.51 mW left under the 67 mW goal. Leakage of the RVT gates at TT is small
+beside this.
+
+The spare check
+---------------
+
+``scripts/check_spares.py`` reads a placed or routed DEF and the plan and
+fails unless:
+
+- the cells named with the prefix are, by type, the plan's counts, and by
+  region the plan's islands times the mix;
+- every spare lies within 10 um of its island's centre and outside every
+  forbidden box;
+- every input of an unused spare gate or flop (but CLK, SE and SI) is driven
+  by a spare tie, no tie drives anything but spare inputs, and no unused
+  spare output reaches a load (a spare flop's QN drives only the next SI);
+- every spare flop has CLK on a clock net and SE on the scan enable.
+
+After a metal fix, the check takes the ECO's list of the spares it used,
+requires the same cells at the same places, and reports the spares left by
+type. ``make spare-check`` runs it, and ``make test-spare-check`` feeds it a
+damaged copy of the DEF that it must fail.

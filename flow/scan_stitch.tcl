@@ -1,6 +1,6 @@
 source [file dirname [info script]]/common.tcl
 stage_settings scan_stitch
-load_stage clone
+load_stage $::env(STITCH_FROM)
 
 set block [ord::get_db_block]
 

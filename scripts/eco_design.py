@@ -20,12 +20,18 @@ parser.add_argument("--bench-only", action="store_true",
                     help="take only the testbench from the copy, and the RTL and model of the checkout")
 parser.add_argument("--clock", action="append", default=[], metavar="PORT=NS",
                     help="a speed grade's period for a clock port, as period and target")
+parser.add_argument("--rtl-from", metavar="FOLDER",
+                    help="take the RTL from this folder and the rest from the copy")
 args = parser.parse_args()
 folders = ("tb/",) if args.bench_only else PATCHED
 
 with open(args.design) as file:
     design = json.load(file)
 design["files"] = [moved(path, args.source, folders) for path in design["files"]]
+if args.rtl_from:
+    design["files"] = [os.path.join(args.rtl_from, os.path.relpath(path, args.source))
+                       if path.startswith(os.path.join(args.source, "rtl/")) else path
+                       for path in design["files"]]
 design["bench"]["files"] = [moved(path, args.source, folders) for path in design["bench"]["files"]]
 for clock in args.clock:
     port, _, period = clock.partition("=")
