@@ -117,9 +117,10 @@ docs:
 # its checks and proofs, the reset checks on RTL and gates, the own checks'
 # negative tests, the release 1.1 bench and hash checks, the 1.2 GHz grade's
 # synthesis, placement, early sign-off and equivalence, the same for the
-# compact outline of release 1.3 with its pin order, and the documents; the
-# seven groups are independent and run side by side
-CI_GROUPS := ci-signoff ci-layout ci-proofs ci-eco ci-grade ci-compact docs
+# compact outline of release 1.3 with its pin order, the same for release
+# 1.4 with its spare check and the bench of release 1.4.1, and the
+# documents; the eight groups are independent and run side by side
+CI_GROUPS := ci-signoff ci-layout ci-proofs ci-eco ci-grade ci-compact ci-spare docs
 .PHONY: $(CI_GROUPS) ci-eco-bench
 ci:
 	$(MAKE) eco-source
@@ -513,7 +514,8 @@ test-pin-order:
 .PHONY: congestion-map
 congestion-map:
 	python3 scripts/congestion_map.py $(LATE_DIR)/global_route.guide $(LATE_DIR)/global_route.def \
-	  $(LATE_DIR)/congestion.png --lef $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) | tee $(LATE_DIR)/congestion.txt
+	  $(LATE_DIR)/congestion.png --lef $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+	  --grid $(LATE_DIR)/congestion_grid.txt | tee $(LATE_DIR)/congestion.txt
 
 # release 1.4.1: release 1.1's patched source with the patches of
 # eco/release_1_4_1 on top (STATUS bit 4, drops), in build/metal/src; the
@@ -538,7 +540,9 @@ $(METAL_SRC)/applied: $(ECO_SRC)/applied $(METAL_PATCHES) scripts/eco_design.py
 	python3 scripts/eco_design.py --rtl-from $(ECO_SRC) $(METAL_SRC)/design.json $(METAL_SRC) $(METAL_BUILD)/design_release_1_4.json
 	touch $@
 
+ifeq ($(FLOW_GRADE),)
 $(METAL_RTL_FILES): | $(METAL_SRC)/applied ;
+endif
 
 # release 1.4: release 1.3's implementation with the spare cells of
 # flow/spare_plan.txt placed between the clones and the chains, in a build
@@ -556,17 +560,148 @@ spare-%: eco-source
 .PHONY: spare-plan
 spare-plan:
 	python3 scripts/spare_islands.py $(COMPACT_LATE)/final.def flow/spare_plan.txt \
-	  $(foreach macro,$(MACROS),--sram-lef $(PLATFORM_DIR)/lef/$(macro).lef)
+	  --congestion $(COMPACT_LATE)/congestion_grid.txt $(foreach macro,$(MACROS),--sram-lef $(PLATFORM_DIR)/lef/$(macro).lef)
 
 # the spares of a layout against the plan; SPARE_USED names the ECO's report
 # once a metal fix has connected some of them
 SPARE_DEF ?= $(SPARE_LATE)/final.def
 SPARE_USED ?=
+SPARE_BASE ?=
 SPARE_CHECK = python3 scripts/check_spares.py $(1) flow/spare_plan.txt \
-  $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(if $(2),--used $(2))
+  $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(if $(2),--used $(2) --base $(3))
 .PHONY: spare-check test-spare-check
 spare-check:
-	$(call SPARE_CHECK,$(SPARE_DEF),$(SPARE_USED))
+	$(call SPARE_CHECK,$(SPARE_DEF),$(SPARE_USED),$(SPARE_BASE))
 
 test-spare-check:
 	bash scripts/test_check_spares.sh $(SPARE_DEF) $(BUILD)/checks/spares
+
+# release 1.4.1: the patched RTL synthesized, the cone query on release 1.4's
+# routed netlist, the metal-only ECO on its database, and the final views
+METAL_LATE := $(METAL_BUILD)/late
+METAL_VIEW_DIR := $(METAL_LATE)/views
+METAL_SIGNOFF := $(BUILD)/signoff/vfe_metal
+METAL_RUN = PNR_DIR=$(METAL_LATE) FLOW_GRADE=$(COMPACT) $(PNR_RUN)
+.PHONY: metal-synth metal-finish metal-views metal-layout-image metal-signoff metal-committed-views
+
+metal-synth: $(METAL_BUILD)/syn/vfe_top.v
+$(METAL_BUILD)/syn/vfe_top.v: $(METAL_RTL_FILES) $(SDC_FUNC) tools/synth.tcl | $(METAL_SRC)/applied
+	mkdir -p $(METAL_BUILD)/syn
+	$(SYNTH_RUN) $(METAL_BUILD)/syn $(SDC_FUNC) $(METAL_RTL_FILES) > $(METAL_BUILD)/syn/synth.log 2>&1 || (tail -20 $(METAL_BUILD)/syn/synth.log; exit 1)
+	tail -12 $(METAL_BUILD)/syn/synth.log
+
+$(METAL_LATE)/start.odb: $(SPARE_LATE)/final.odb
+	mkdir -p $(METAL_LATE)
+	cp $(SPARE_LATE)/final.odb $@
+
+$(METAL_LATE)/drops_cone.txt: $(SPARE_LATE)/final.odb scripts/drops_cone.py
+	mkdir -p $(METAL_LATE)
+	python3 scripts/drops_cone.py $(SPARE_LATE)/final.v $@ --liberty "$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*"
+
+$(METAL_LATE)/drops_eco.odb: $(METAL_LATE)/start.odb $(METAL_LATE)/drops_cone.txt flow/drops_eco.tcl flow/spare_plan.txt \
+  flow/settings/drops_eco.tcl flow/settings/spare.tcl flow/settings/cts.tcl flow/settings/route.tcl $(LATE_COMMON)
+	DROPS_CONE=$(METAL_LATE)/drops_cone.txt $(METAL_RUN) flow/drops_eco.tcl > $(METAL_LATE)/drops_eco.log 2>&1 || (tail -30 $(METAL_LATE)/drops_eco.log; exit 1)
+	grep -E '^drops eco:|^drops_eco (ss|ff):' $(METAL_LATE)/drops_eco.log
+
+metal-finish: $(METAL_LATE)/final.odb
+$(METAL_LATE)/final.odb: $(METAL_LATE)/drops_eco.odb flow/finish.tcl flow/merge_gds.py flow/settings/finish.tcl $(LATE_COMMON)
+	FINAL_STAGE=drops_eco $(METAL_RUN) flow/finish.tcl > $(METAL_LATE)/finish.log 2>&1 || (tail -30 $(METAL_LATE)/finish.log; exit 1)
+	$(call drop_stamp,$(METAL_VIEW_DIR)/vfe_top.lef $(METAL_VIEW_DIR)/vfe_top.sdc)
+	grep -E '^final (ss|ff):' $(METAL_LATE)/finish.log
+
+metal-views: $(METAL_VIEW_DIR)/vfe_top_ss.lib $(METAL_VIEW_DIR)/vfe_top_ff.lib
+$(METAL_VIEW_DIR)/vfe_top_%.lib: flow/views.tcl $(METAL_LATE)/final.odb $(SDC_FUNC)
+	VIEW_CORNER=$* $(METAL_RUN) flow/views.tcl > $(METAL_LATE)/views_$*.log 2>&1 || (tail -30 $(METAL_LATE)/views_$*.log; exit 1)
+	$(call drop_stamp,$@)
+
+# the patched testbench on release 1.4's RTL: the drops run must fail on the
+# flag's first check
+.PHONY: test-metal-bench
+test-metal-bench: $(METAL_SRC)/applied
+	signoff run signoff/vfe_metal.toml -j 4 --only bench -D metal_design=$(METAL_BUILD)/design_release_1_4.json \
+	  --out $(BUILD)/signoff/metal-bench-release-1-4 > $(METAL_BUILD)/bench_release_1_4.log 2>&1 || true
+	python3 scripts/expect_failed.py --says "STATUS.drops reads 0, expected 1" \
+	  $(BUILD)/signoff/metal-bench-release-1-4/report.json bench run/test=drops,seed=12
+
+# release 1.4's views; its pins are release 1.3's, held by that file
+.PHONY: spare-committed-views
+spare-committed-views:
+	@for file in $(COMMITTED_VIEWS); do \
+	  test -s $(SPARE_LATE)/views/$$file || { echo "FAIL views: $(SPARE_LATE)/views/$$file is missing or empty"; exit 1; }; \
+	done
+	mkdir -p views/release_1_4
+	cp $(addprefix $(SPARE_LATE)/views/,$(filter-out vfe_top.pins,$(COMMITTED_VIEWS))) views/release_1_4/
+
+# release 1.4's layout, views and picture, its own checks and sign-off run
+.PHONY: spare-build spare-signoff
+spare-build: eco-source
+	$(SPARE_MAKE) finish views layout-image
+
+spare-signoff: spare-build
+	status=0; \
+	$(SPARE_MAKE) check CHECK_STAGE=placed CHECK_DEF=$(SPARE_LATE)/final.def || status=1; \
+	$(SPARE_MAKE) check-pin-order || status=1; \
+	$(SPARE_MAKE) checks CHECKS_BASE=$(SPARE_LATE)/final || status=1; \
+	$(MAKE) spare-check SPARE_DEF=$(SPARE_LATE)/final.def || status=1; \
+	signoff run signoff/vfe_spare.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(SPARE_MAKE) clock-report CLOCK_POWER=$(SPARE_SIGNOFF)/power/instances.tsv || status=1; \
+	python3 scripts/bench_figures.py $(SPARE_SIGNOFF) || status=1; \
+	exit $$status
+
+# release 1.4.1's picture: every spare in white, the ones the fix wired in
+# magenta
+metal-layout-image: $(METAL_LATE)/layout.png
+$(METAL_LATE)/layout.png: flow/layout_image.tcl scripts/mark_cells.py scripts/shrink_png.py $(METAL_LATE)/final.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(METAL_LATE)/final.def IMAGE_FILE=$(METAL_LATE)/layout_full.png IMAGE_DIE_ONLY=1 \
+	  openroad -no_splash -exit flow/layout_image.tcl > $(METAL_LATE)/layout_image.log 2>&1 || (tail -20 $(METAL_LATE)/layout_image.log; exit 1)
+	$(PYTHON_EXE) scripts/mark_cells.py --def $(METAL_LATE)/final.def --cells 'spare_*' --colour 255,255,255 --half 2 \
+	  $(METAL_LATE)/layout_full.png $(METAL_LATE)/layout_spares.png
+	$(PYTHON_EXE) scripts/mark_cells.py --def $(METAL_LATE)/final.def --cells 'spare_*' --used $(METAL_LATE)/reports/drops_eco.txt \
+	  --half 5 $(METAL_LATE)/layout_spares.png $@
+	test $$(stat -c %s $@) -lt 307200
+
+metal-committed-views:
+	@for file in $(COMMITTED_VIEWS); do \
+	  test -s $(METAL_VIEW_DIR)/$$file || { echo "FAIL views: $(METAL_VIEW_DIR)/$$file is missing or empty"; exit 1; }; \
+	done
+	mkdir -p views/release_1_4_1
+	cp $(addprefix $(METAL_VIEW_DIR)/,$(filter-out vfe_top.pins,$(COMMITTED_VIEWS))) views/release_1_4_1/
+
+# release 1.4.1's layout, the own checks on it, the spares left, its
+# sign-off run, clock report and bench figures
+metal-signoff: metal-source
+	$(MAKE) metal-synth metal-finish metal-views metal-layout-image
+	status=0; \
+	$(SPARE_MAKE) check CHECK_STAGE=placed CHECK_DEF=$(METAL_LATE)/final.def || status=1; \
+	$(SPARE_MAKE) check-pin-order PIN_ORDER_FILE=$(METAL_VIEW_DIR)/vfe_top.pins || status=1; \
+	$(SPARE_MAKE) checks CHECKS_BASE=$(METAL_LATE)/final CHECKS_DIR=$(METAL_BUILD)/checks \
+	  XSTATE_RTL="$(METAL_RTL_FILES)" XSTATE_SYNTH_NETLIST=$(METAL_BUILD)/syn/vfe_top.v || status=1; \
+	$(MAKE) spare-check SPARE_DEF=$(METAL_LATE)/final.def SPARE_USED=$(METAL_LATE)/reports/drops_eco.txt \
+	  SPARE_BASE=$(SPARE_LATE)/final.def || status=1; \
+	signoff run signoff/vfe_metal.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(SPARE_MAKE) clock-report LATE_DIR=$(METAL_LATE) CLOCK_REPORT_DIR=$(METAL_BUILD)/clock_report \
+	  CLOCK_POWER=$(METAL_SIGNOFF)/power/instances.tsv || status=1; \
+	python3 scripts/bench_figures.py $(METAL_SIGNOFF) || status=1; \
+	exit $$status
+
+# the netlist with the spares in place, before the chains
+eq-spare: $(BUILD)/eq/ref.v $(PNR_DIR)/spare.odb
+	$(call eq_netlist,$(PNR_DIR)/spare.v,$(BUILD)/eq/spare.v)
+	$(call eq_job,spare)
+
+# CI: release 1.4's flow through placement with the spare check and its
+# negative test, the floorplan and pin order checks, the early sign-off and
+# equivalence of the placed netlist; release 1.4.1's bench and its negative
+# test
+.PHONY: ci-spare eq-spare
+ci-spare:
+	$(SPARE_MAKE) repair_place
+	$(MAKE) spare-check SPARE_DEF=$(SPARE_BUILD)/pnr/repair_place.def
+	$(MAKE) test-spare-check SPARE_DEF=$(SPARE_BUILD)/pnr/repair_place.def
+	$(SPARE_MAKE) check CHECK_STAGE=placed CHECK_DEF=$(SPARE_BUILD)/pnr/repair_place.def
+	$(SPARE_MAKE) check-pin-order PIN_ORDER_FILE=$(SPARE_BUILD)/pnr/floorplan.pins
+	$(SPARE_MAKE) early EARLY_CONFIG=signoff/vfe_spare.toml
+	$(SPARE_MAKE) eq-spare
+	$(MAKE) metal-source
+	signoff run signoff/vfe_metal.toml -j 2 --only design,bench --out $(BUILD)/signoff/ci-metal
+	$(MAKE) test-metal-bench

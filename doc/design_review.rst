@@ -576,3 +576,140 @@ SRAM clock lead or the ``lite_clk`` root delay, which it did not analyse.
      - Minor
      - As for R3, with a negative case.
      - ``make check-test``
+
+Release 1.4 review
+==================
+
+The spare plan of release 1.4 (*Euphrates-VFE specification*, section Spare
+cells of release 1.4) was reviewed from the plan section, the spare stage,
+the island generator and the spare check, the scan and clock tree stages,
+release 1.3's routed database, global-route guides and logs, and the
+sign-off command's description of the frozen check. The release asked for the
+review before the first placement. It started after the trial placements
+spare-1 and spare-2 had been made, and it read spare-2's placement outputs;
+no finding was known to those trials. The review ran no layout stage and no
+sign-off. It did not review the interface patch, the integration notes, the
+clone and floorplan settings, timing, or Liberty power beyond the flops'
+clock pins, and its WB tap analysis was not finished.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 28 21
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Release 1.4 had no sign-off configuration, and release 1.4.1's had no
+       ``[frozen]`` section, so nothing held the pins, placement, tree and
+       base layers of the metal fix.
+     - Serious
+     - ``signoff/vfe_spare.toml`` with release 1.3's pins under
+       ``[[rebuilt]]``, and ``[frozen]`` in ``signoff/vfe_metal.toml``
+       keeping ports, pins, pin order, outline, clock tree, placement and
+       base layers, V0 and below.
+     - Sign-off runs of both configurations; the frozen probe of the first
+       ECO (figures all zero, 19 nets rerouted)
+   * - S2
+     - The ECO stages of the flow remove and re-place fill, resize, insert
+       hold cells and legalize, which the base layers forbid, and no
+       metal-only stage was named.
+     - Serious
+     - ``flow/drops_eco.tcl`` connects spares alone, routes only the nets
+       whose pins changed, and stops if any cell was added, removed, moved
+       or resized.
+     - The stage's own count and the frozen check of ``vfe_metal``
+   * - S3
+     - The band's hot spot was two hand-set stretches; release 1.3's guides
+       put 10% or more of the gcells over capacity elsewhere in the band, and
+       four islands sat on hot spots of their own.
+     - Minor
+     - The generator takes the hot spot from release 1.3's usage grid (every
+       10 um stretch with more than 10% of its gcells over capacity) and keeps
+       each island's centre where at most 10% within 3 um are.
+     - ``make spare-plan`` (hot stretches 1.6 to 11.6, 51.6 to 111.6, 121.6
+       to 151.6 and from 171.6 um)
+   * - S4
+     - 297 registers lay more than 30 um from an island, most in the band's
+       middle (requantizer and crossing), and SRAM input pins up to 55 um.
+     - Serious
+     - 16 small islands (hold and setup buffers, inverters, NAND2, NOR2,
+       AOI21) where the main islands leave logic beyond 25 um; reach over
+       all logic cells and SRAM signal pins reported.
+     - ``make spare-plan``: 99% of 40,921 cells within 23.3 um, farthest
+       32.8 um, SRAM pins within 51.7 um; the spare check
+   * - S5
+     - Every spare flop was on ``clk``, so a control bit of the
+       ``lite_clk`` registers could not be added in metal.
+     - Serious
+     - One ``lite_clk`` flop in each main island of the north (6), on the
+       ``lite_clk`` root before the tree and stitched into chain 16.
+     - The spare check (clock of each spare flop traced to its port)
+   * - S6
+     - The power estimate took only the spares' own cost. Re-placement and a
+       new tree move sign-off power by more than the 0.51 mW left.
+     - Serious
+     - Power is judged by the spare build's sign-off run.
+     - Sign-off try spare-try1 (67.62 mW, over the goal: clock power
+       4.61 mW against release 1.3's 3.7 mW, 601 leaves against 475) and the
+       runs after it
+   * - S7
+     - The generator skipped every component written with ``+ SOURCE``
+       (5,088 cells, most hold and repair buffers).
+     - Minor
+     - The pattern takes the field.
+     - ``make spare-plan`` counts 40,921 logic cells
+   * - S8
+     - The plan took release 1.1's cell area, rows of 9,647 um2, and called
+       SDFHx1 the type of every register (19 are SDFHx2).
+     - Minor
+     - Corrected from release 1.3's DEF.
+     - The specification
+   * - S9
+     - The check failed a spare flop whose output reaches the next scan input
+       through a hold buffer, and accepted one that fed several scan inputs.
+     - Minor
+     - The check follows buffers on the shift path and requires exactly one
+       scan input.
+     - ``make test-spare-check`` (case ``chain``)
+   * - S10
+     - The check took any net named ``clk*`` as the flop's clock, did not
+       tell TIELO from TIEHI or count tie loads, and did not compare used
+       spares with the base.
+     - Minor
+     - The clock is traced to its port, inputs must be tied low by a tie of
+       the same island with at most 16 loads, and ``--base`` compares the
+       used spares' places.
+     - ``make test-spare-check`` (cases ``clock``, ``tie``, ``moved``)
+   * - S11
+     - Nothing held the spares through repair, tree and routing stages.
+     - Minor
+     - The spare gates, ties and tie nets are don't-touch from the spare
+       stage on; the flops stay free for the tree and the chains.
+     - The spare check on the final layout
+   * - S12
+     - A spare flop at the end of a chain shares its output with the scan
+       port, which needs a port buffer that a metal fix could not add.
+     - Minor
+     - Stitching never ends a chain with a spare flop.
+     - The spare check (a spare flop that drives a scan output fails)
+   * - S13
+     - The base has 192 registers named ``u_core.u_mlp.u_weights.spare_q``,
+       which a pattern ``*spare*`` would take.
+     - Minor
+     - Queries match the prefix ``spare_`` at the start of a name only.
+     - The spare check's counts
+   * - S14
+     - The equivalence check might take the spare flops, which have no
+       twin in the synthesized netlist, as undecided points.
+     - Minor
+     - None needed.
+     - ``equiv`` and ``rtl`` passed in spare-try1
+   * - S15
+     - WB's clock tap was not in the plan, and release 1.3's WB hung on a
+       leaf net shared with the requantizer's gates.
+     - Minor
+     - The plan gives WB's tap and lead in release 1.4.
+     - The clock report of release 1.4's sign-off run

@@ -2055,8 +2055,9 @@ Release 1.4 is release 1.3's implementation with spare cells, so that a later
 fix can be made in the metal layers alone. Release 1.4.1 is the first such
 fix: STATUS bit 4, ``drops`` (*Euphrates-VFE interface*, section Status). This
 section was written from release 1.3's routed database, rebuilt from commit
-e72113a with its hand-off views equal to the committed ones, before the first
-placement with spares.
+e72113a with its hand-off views equal to the committed ones, and revised
+after the review of the plan (section Release 1.4 review of the design
+review).
 
 Classes of fix
 --------------
@@ -2102,117 +2103,160 @@ the names that release 1.3 gave them.
 Cells
 -----
 
-Every island holds the same 24 cells, so that each class of fix finds every
-type it needs within one or two islands. The gates are RVT, as most of the
-base logic is, and take the x1 size (OAI211 exists at xp5 only). The flops
-are SDFHx1 LVT, the type of every register of the design. The kit has no
-scan flop with an asynchronous reset, and the design's resets are
-synchronous, so a spare flop takes its clear as a gate term like the base
-registers do.
+Every main island holds the same 24 cells, so that each class of fix finds
+every type it needs within one or two islands. The gates are RVT, as most of
+the base logic is, and take the x1 size (OAI211 exists at xp5 only). The
+flops are SDFHx1 LVT, the type of all but 19 of the design's registers (those
+are SDFHx2). The kit has no scan flop with an asynchronous reset, and the
+design's resets are synchronous, so a spare flop takes its clear as a gate
+term like the base registers do. The control registers run on ``lite_clk``,
+so each main island of the north also holds one flop on that clock. Small
+islands of 9 cells (two inverters, a BUFx2, two HB1xp67, NAND2, NOR2, AOI21
+and a tie) serve logic that the main islands leave beyond 25 um.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 12 12 42
+   :widths: 34 11 11 11 33
 
    * - Cell
-     - Island
+     - Main
+     - Small
      - Total
      - Used for
    * - INVx1, INVx2
      - 2, 1
-     - 56, 28
+     - 2, 0
+     - 88, 28
      - inversions, a select's complement
    * - BUFx2, BUFx4
      - 1, 1
-     - 28, 28
+     - 1, 0
+     - 44, 28
      - a setup buffer on a long net
    * - HB1xp67
      - 1
-     - 28
+     - 2
+     - 60
      - a hold buffer, the type that hold repair inserts
-   * - NAND2x1, NOR2x1, NAND3x1, NOR3x1
+   * - NAND2x1, NOR2x1
      - 1 each
-     - 28 each
+     - 1 each
+     - 44 each
      - gating, enable and clear terms
-   * - AOI21x1, OAI21x1, AOI22x1, OAI22x1, AOI211x1, OAI211xp5
+   * - NAND3x1, NOR3x1
      - 1 each
+     - 0
+     - 28 each
+     - wider gating terms
+   * - AOI21x1
+     - 1
+     - 1
+     - 44
+     - next-state and select terms
+   * - OAI21x1, AOI22x1, OAI22x1, AOI211x1, OAI211xp5
+     - 1 each
+     - 0
      - 28 each
      - next-state and select terms
    * - XOR2x1, XNOR2x1
      - 1 each
+     - 0
      - 28 each
      - a sum or parity bit of the hash or the requantizer
-   * - SDFHx1 (LVT)
+   * - SDFHx1 (LVT), ``clk``
      - 2
+     - 0
      - 56
      - a status bit or a short counter
+   * - SDFHx1 (LVT), ``lite_clk``
+     - 1 in the north
+     - 0
+     - 6
+     - a control bit
    * - TIELOx1
      - 3
-     - 84
+     - 1
+     - 100
      - ties of the spare inputs, 16 at most each
    * - TIEHIx1
      - 1
+     - 0
      - 28
      - a spare tie for a fix that needs a constant 1
 
-The 28 islands hold 672 cells, 1.6% of release 1.3's 41,633 placed cells.
-A status bit such as release 1.4.1's takes 2 of 56 flops' worth of islands,
-and a 4-bit counter with its increment (4 flops, about 4 XOR and 4 AND
-terms) takes two to four islands.
+The 28 main and 16 small islands hold 822 cells, 2.0% of release 1.3's
+41,633 placed cells. A status bit such as release 1.4.1's takes a flop and
+a few gates of one or two islands, and a 4-bit counter with its increment (4
+flops, about 4 XOR and 4 AND terms) takes two to four islands.
 
 Islands
 -------
 
-Islands are spread by region in proportion to the logic that a fix may touch,
-which is every cell of release 1.3's base except taps, fill, decaps, ties and
-the clock buffers (36,544 cells). The regions follow the floorplan:
+The main islands are spread by region in proportion to the logic that a fix
+may touch, which is every cell of release 1.3's base except taps, fill,
+decaps, ties and the clock buffers (40,921 cells). The regions follow the
+floorplan:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 20 20
+   :widths: 20 36 16 14 14
 
    * - Region
      - Extent (um)
      - Logic cells
-     - Islands
+     - Main
+     - Small
    * - band_west
      - crossing band, x below 100
-     - 8,440
-     - 6
+     - 9,366
+     - 7
+     - 1
    * - band_east
      - crossing band, x from 100
-     - 4,797
+     - 5,806
      - 4
+     - 6
    * - lanes
      - 44.87 to 101.3 by 21.76 to 82.24
-     - 15,281
-     - 12
+     - 16,568
+     - 11
+     - 6
    * - north_west
      - 44.87 to 53.03, north of 82.24
-     - 1,137
+     - 1,371
+     - 1
      - 1
    * - north
      - from 53.03, north of 82.24
-     - 6,889
+     - 7,808
      - 5
+     - 2
 
-The islands of a region are placed at the centres of a k-means split of its
-logic cells, each centre moved to the nearest cell outside the forbidden
-boxes. These are the SRAMs with their 2 um halos, the weight keep-out
-(10 um east of WA and WB), the pin front of each SRAM (6 um in front of the
-edge that holds its signal pins, over the pins' extent, which covers the
-hash channels and the feature channels) and the crossing band's hot spot in
-release 1.3's global route, its middle from 60 to 145 um and its east end
-from 174 um, where the router's demand stayed above the adjusted capacity
-over the band's height. No island lies in the band between 60 and 145 um, so
-the logic there is served from the band's ends and the south edge of the lane
-array. Every logic cell of release 1.3 lies within 43.1 um (Manhattan) of an
-island centre.
+The main islands of a region are placed at the centres of a k-means split of
+its logic cells, each centre moved to the nearest cell that lies at least
+2.5 um inside its region and clear of the forbidden boxes, and at most 10%
+of whose gcells within 3 um exceeded the adjusted capacity in release 1.3's
+global route. The forbidden boxes are the SRAMs with their 2 um halos, the
+weight keep-out (10 um east of WA and WB), the pin front of each SRAM (6 um in
+front of the edge that holds its signal pins, over the pins' extent, which
+covers the hash channels and the feature channels) and the crossing band's
+hot spot. The hot spot is every 10 um stretch of the band in which more than
+10% of the gcells exceeded the adjusted capacity: 1.6 to 11.6, 51.6 to
+111.6, 121.6 to 151.6 um and the east end from 171.6 um. The small islands
+are then added one at a time at the allowed cell nearest to the logic cell
+farthest from any island, until all logic lies within 25 um or 16 are
+placed.
 
-``scripts/spare_islands.py`` writes the mix, the regions, the forbidden boxes
-and the island centres to ``flow/spare_plan.txt`` (``make spare-plan`` from
-release 1.3's build), which the placement and the spare check both read. The
-file is committed with its generator.
+Every logic cell of release 1.3 but 1% lies within 23.3 um (Manhattan) of an
+island centre, and the farthest 32.8 um, in the band's east end. The SRAM
+signal pins lie within 51.7 um, the farthest at the middle of the feature
+channels, which have no rows, so a buffer in front of such a pin stands at
+the channel's end, as the base logic that drives it does.
+
+``scripts/spare_islands.py`` writes the mixes, the regions, the forbidden
+boxes and the island centres to ``flow/spare_plan.txt`` (``make spare-plan``
+from release 1.3's build and its congestion grid), which the placement, the
+ECO and the spare check all read. The file is committed with its generator.
 
 Placement and connections
 -------------------------
@@ -2221,33 +2265,39 @@ The stage ``spare`` (``flow/spare.tcl``) runs in release 1.4's build alone,
 between the clones and scan stitching. It creates each island's cells in
 rows of 36 sites around the centre, and the detailed placement of the next
 stage legalizes them among the base cells. Every spare cell is named
-``spare_NN_TYPE_K`` (island, cell type without the library suffix, count).
+``spare_NN_TYPE_K`` (island, cell type without the library suffix, count),
+and the ``lite_clk`` flops ``spare_NN_lite_SDFHx1_K``.
 
-- Gate inputs and the flops' D inputs are tied to the island's TIELO cells,
-  16 inputs at most on each. The TIEHI output is left open.
+- Gate inputs and the flops' D inputs are tied to TIELO cells of their own
+  island, 16 inputs at most on each. The TIEHI output is left open.
 - Gate outputs are left open.
-- Each spare flop's CLK is connected to the root net of ``clk`` before the
+- The spare gates, ties and tie nets are don't-touch from this stage on.
+  Without that, repair gave most tied inputs a tie cell of its own and
+  removed 28 of the islands' ties (placement spare-1).
+- Each spare flop's CLK is connected to the root net of its clock before the
   tree is built, so the tree takes it as a sink and clocks it from a leaf
   beside its island. SE is on ``scan_en``. The flops are stitched into the
-  ``clk`` chains by location and stitched again in the order of the leaves
-  once the tree is built, like every base flop, so a metal change alters
-  neither the chains nor the tree. Their places in the chains are in the
-  chain report of the tree stage (``scan_chains.rpt``).
+  chains of their clock by location, and stitched again in the order of the
+  leaves once the tree is built, like every base flop, so a metal change
+  alters neither the chains nor the tree. Stitching never ends a chain with
+  a spare flop, because a flop that drives a scan output shares it with the
+  port, which would then need a buffer of its own. The chain report of the
+  tree stage (``scan_chains.rpt``) gives each spare flop's chain.
 
-A fix rewires a spare flop's D and QN (QN drives the next flop's SI in shift,
-which stays), and leaves CLK, SE and SI as they are.
+A fix rewires a spare flop's D and QN (QN keeps its load on the next scan
+input), and leaves CLK, SE and SI as they are.
 
 Power and area
 --------------
 
-The 672 cells take 81.7 um2, 1.2% of release 1.3's 6,948.7 um2 of cells and
-0.8 points of the 9,647 um2 of rows. Tied gates do not switch. The 56 flops
-are clocked, and the SDFHx1 Liberty view at TT gives about 1 fJ of internal
-energy on CLK per cycle. With their pin and wire load of about 1.5 fF,
-they take about 1.5 uW each at 1.0667 GHz, about 0.09 mW in all, and the tree
-grows by a few leaf buffers. The estimate is about 0.1 to 0.15 mW against the
-0.51 mW left under the 67 mW goal. Leakage of the RVT gates at TT is small
-beside this.
+The 822 cells take 93.6 um2, 1.35% of release 1.3's 6,941.2 um2 of cells and
+1.0 points of the 9,644.7 um2 of rows. Tied gates do not switch. The 62 flops
+are clocked, at about 1.34 uW each in the sign-off power table (0.08 mW in
+all). That direct cost is small beside the 0.51 mW left under the 67 mW
+goal, but the base is placed again around the spares and gets a new tree and
+new hold repair, and release 1.3's trials moved power by 0.3 to 0.8 mW on
+such changes. Power is therefore judged by the spare build's sign-off run
+(section Release 1.4 review, case S6).
 
 The spare check
 ---------------
@@ -2255,16 +2305,41 @@ The spare check
 ``scripts/check_spares.py`` reads a placed or routed DEF and the plan and
 fails unless:
 
-- the cells named with the prefix are, by type, the plan's counts, and by
-  region the plan's islands times the mix;
-- every spare lies within 10 um of its island's centre and outside every
-  forbidden box;
-- every input of an unused spare gate or flop (but CLK, SE and SI) is driven
-  by a spare tie, no tie drives anything but spare inputs, and no unused
-  spare output reaches a load (a spare flop's QN drives only the next SI);
-- every spare flop has CLK on a clock net and SE on the scan enable.
+- the cells named with the prefix are, by type, by island and by region, the
+  plan's counts;
+- every spare lies within 10 um of its island's centre, inside its region and
+  outside every forbidden box;
+- every input of an unused spare gate or flop (but CLK, SE and SI) is tied
+  low by a tie of its island, with at most 16 inputs on a tie, no tie drives
+  anything but spare inputs, and no unused spare output reaches a load;
+- a spare flop's QN reaches exactly one scan input, through the shift
+  path's buffers at most, CLK is traced through buffers to its own clock
+  port, and SE to ``scan_en``.
 
-After a metal fix, the check takes the ECO's list of the spares it used,
-requires the same cells at the same places, and reports the spares left by
-type. ``make spare-check`` runs it, and ``make test-spare-check`` feeds it a
-damaged copy of the DEF that it must fail.
+After a metal fix, the check takes the ECO's list of the spares it used and
+the base layout, requires the used spares at their places in the base, and
+reports the spares left by type. ``make spare-check`` runs it, and ``make
+test-spare-check`` feeds it eight damaged copies of a layout, each of which
+it must fail.
+
+Release 1.4.1's fix
+-------------------
+
+``scripts/drops_cone.py`` finds the nets of the change in release 1.4's
+routed netlist by their function: it evaluates every net that a few levels of
+logic derive from the named registers' outputs over all values of those
+registers and matches the wanted truth table (the events' true values,
+``~rst_n | ~rst_q``, ``~rst_q | tile_open`` with the state code of IDLE
+found the same way, and the inverted STATUS select), and takes the read
+data's NOR2 and its value input from ``csr_rdata[4]``. The stage
+``flow/drops_eco.tcl`` then takes the nearest free spare of each type:
+
+- the flag: a spare SDFHx1 on ``clk``, D from AOI211(QN, no_drop, clear,
+  tally_clear);
+- no_drop: AOI211(valid5, ~in_range, probe, voxel);
+- bit 4 of the read data: OAI21(select_n, QN, value_n) and an inverter, whose
+  output replaces value_n on the NOR2.
+
+It frees the used spares' ties, routes only the nets whose pins changed, and
+stops if any cell was added, removed, moved or resized. Its report lists the
+spares used, the nets routed again and the spares left by type.

@@ -57,8 +57,16 @@ proc drop_idle {net} {
   }
 }
 
-# one chain from scan_in[index] through the flops in order to scan_out[index]
+# one chain from scan_in[index] through the flops in order to scan_out[index].
+# A flop that chain_end_avoid names never ends a chain: a spare flop there
+# would share its output with the scan output, which a metal fix could not
+# give the port buffer of its own that such an output needs.
 proc stitch_chain {block index flops} {
+  set last [llength $flops]
+  while {$last > 0 && [string match $::chain_end_avoid [[lindex $flops $last-1] getName]]} { incr last -1 }
+  if {$last > 0 && $last < [llength $flops]} {
+    set flops [concat [lreplace $flops $last-1 $last-1] [list [lindex $flops $last-1]]]
+  }
   set scan_in [$block findBTerm "scan_in\[$index\]"]
   set scan_out [$block findBTerm "scan_out\[$index\]"]
   if {$scan_in eq "NULL" || $scan_out eq "NULL"} { error "no scan port $index" }

@@ -10,28 +10,36 @@ set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
 # plan: prefix, mix of one island, island centres
 set prefix ""
-set mix {}
+set mix {full {} mini {}}
+set lite {}
 set islands {}
 set file [open $spare_plan]
 foreach line [split [read $file] \n] {
   switch -- [lindex $line 0] {
     prefix { set prefix [lindex $line 1] }
-    cell { lappend mix [lindex $line 1] [lindex $line 2] }
-    island { lappend islands [lrange $line 1 4] }
+    cell { dict lappend mix full [lindex $line 1] [lindex $line 2] }
+    mini { dict lappend mix mini [lindex $line 1] [lindex $line 2] }
+    lite { set lite [lrange $line 1 end] }
+    island { lappend islands [lrange $line 1 5] }
   }
 }
 close $file
-if {$prefix eq "" || ![llength $mix] || ![llength $islands]} { error "spare plan $spare_plan: no prefix, mix or islands" }
+if {$prefix eq "" || ![llength [dict get $mix full]] || ![llength $islands]} { error "spare plan $spare_plan: no prefix, mix or islands" }
 
 set clock [$block findNet clk]
+set lite_clock [$block findNet lite_clk]
 set scan_enable [$block findNet scan_en]
-if {$clock eq "NULL" || $scan_enable eq "NULL"} { error "no net clk or scan_en" }
+if {$clock eq "NULL" || $lite_clock eq "NULL" || $scan_enable eq "NULL"} { error "no net clk, lite_clk or scan_en" }
 
 # each island in rows of island_width sites around its centre; detailed
 # placement legalizes them among the base cells
 set created 0
 foreach island $islands {
-  lassign $island index region x y
+  lassign $island index region x y kind
+  set cells [dict get $mix $kind]
+  if {[llength $lite] && $kind eq "full" && $region in [lrange $lite 2 end]} {
+    lappend cells lite_[lindex $lite 0] [lindex $lite 1]
+  }
   set column 0
   set row 0
   set x0 [expr {round($x * $dbu) - $island_width * $site_width / 2}]
@@ -39,11 +47,12 @@ foreach island $islands {
   set ties {}
   set tie_loads 0
   set members {}
-  foreach {master_name count} $mix {
+  foreach {entry count} $cells {
+    set master_name [regsub {^lite_} $entry {}]
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} { error "no cell $master_name" }
     for {set n 0} {$n < $count} {incr n} {
-      set name "${prefix}${index}_[regsub {_ASAP7_75t_[A-Z]+$} $master_name {}]_$n"
+      set name "${prefix}${index}_[regsub {_ASAP7_75t_[A-Z]+$} $entry {}]_$n"
       set inst [odb::dbInst_create $block $master $name]
       set width [expr {[$master getWidth] / $site_width}]
       if {$column + $width > $island_width} {
@@ -81,7 +90,7 @@ foreach island $islands {
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal]} continue
       switch [[$iterm getMTerm] getName] {
-        CLK { $iterm connect $clock }
+        CLK { $iterm connect [expr {[string match ${prefix}*_lite_* [$inst getName]] ? $lite_clock : $clock}] }
         SE { $iterm connect $scan_enable }
         SI {
           # its own output until the chains are stitched, as scan_swap does

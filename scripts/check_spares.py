@@ -6,10 +6,11 @@ import sys
 
 FREE_PINS = {"CLK", "SE", "SI"}
 BUFFERS = re.compile(r"^(BUF|HB)")
+MAX_TIE_LOADS = 16
 
 
 def read_plan(path):
-    plan = {"mix": [], "regions": {}, "forbidden": [], "islands": {}}
+    plan = {"mix": {"full": [], "mini": []}, "lite": None, "regions": {}, "forbidden": [], "islands": {}}
     for line in open(path):
         words = line.split()
         if not words or words[0].startswith("#"):
@@ -17,16 +18,29 @@ def read_plan(path):
         if words[0] == "prefix":
             plan["prefix"] = words[1]
         elif words[0] == "cell":
-            plan["mix"].append((words[1], int(words[2])))
+            plan["mix"]["full"].append((words[1], int(words[2])))
+        elif words[0] == "mini":
+            plan["mix"]["mini"].append((words[1], int(words[2])))
+        elif words[0] == "lite":
+            plan["lite"] = (words[1], int(words[2]), words[3:])
         elif words[0] == "region":
             plan["regions"][words[1]] = [float(word) for word in words[2:6]]
         elif words[0] == "forbidden":
             plan["forbidden"].append((words[1], [float(word) for word in words[2:6]]))
         elif words[0] == "island":
-            plan["islands"][words[1]] = (words[2], float(words[3]), float(words[4]))
-    if "prefix" not in plan or not plan["mix"] or not plan["islands"]:
+            plan["islands"][words[1]] = (words[2], float(words[3]), float(words[4]), words[5])
+    if "prefix" not in plan or not plan["mix"]["full"] or not plan["islands"]:
         raise SystemExit(f"FAIL spares: plan {path} has no prefix, mix or islands")
     return plan
+
+
+def island_cells(plan, island):
+    region, _, _, kind = plan["islands"][island]
+    cells = [(master, count, False) for master, count in plan["mix"][kind]]
+    lite = plan["lite"]
+    if lite and kind == "full" and region in lite[2]:
+        cells.append((lite[0], lite[1], True))
+    return cells
 
 
 def read_lef(paths):
@@ -62,7 +76,6 @@ def read_def(path):
         location = (int(place.group(1)) / units, int(place.group(2)) / units) if place else None
         components[name.replace("\\", "")] = (master, location)
     nets = {}
-    uses = {}
     section = text[text.index("\nNETS"):text.index("END NETS")]
     for statement in section.split(";")[:-1]:
         match = re.match(r"\s*-\s+(\S+)(.*)", statement, re.S)
@@ -72,9 +85,7 @@ def read_def(path):
         head = rest.split(" + ")[0]
         pins = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
         nets[name.replace("\\", "")] = pins
-        use = re.search(r"\+\s+USE\s+(\w+)", rest)
-        uses[name.replace("\\", "")] = use.group(1) if use else "SIGNAL"
-    return components, nets, uses
+    return components, nets
 
 
 def overlaps(box, other):
@@ -87,12 +98,13 @@ def main():
     parser.add_argument("plan")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--used", help="the ECO's report, whose 'used' lines name the spares it connected")
+    parser.add_argument("--base", help="the layout before the ECO, in which the used spares stood at the same places")
     parser.add_argument("--reach", type=float, default=10.0, help="um from the island's centre")
     args = parser.parse_args()
 
     plan = read_plan(args.plan)
     sizes, directions = read_lef(args.lef)
-    components, nets, uses = read_def(args.def_file)
+    components, nets = read_def(args.def_file)
     prefix = plan["prefix"]
     failures = []
 
@@ -104,32 +116,46 @@ def main():
                 used.add(words[1])
         if not used:
             failures.append(f"report {args.used} names no used spare")
-
+        if not args.base:
+            failures.append("the used spares need the base layout (--base)")
     spares = {name: value for name, value in components.items() if name.startswith(prefix)}
-    for name in used - set(spares):
+    for name in sorted(used - set(spares)):
         failures.append(f"{name}: used by the ECO and missing")
+    if args.base:
+        base, _ = read_def(args.base)
+        for name in sorted(used):
+            if name in spares and base.get(name) != spares[name]:
+                failures.append(f"{name}: {spares[name]} after the ECO, {base.get(name)} before")
 
-    # counts by type and by region
+    # counts by type, island and region
     wanted = collections.Counter()
     wanted_region = collections.Counter()
-    for island, (region, _, _) in plan["islands"].items():
-        for master, count in plan["mix"]:
+    wanted_island = collections.Counter()
+    lite_names = set()
+    for island, (region, _, _, _) in plan["islands"].items():
+        for master, count, lite in island_cells(plan, island):
             wanted[master] += count
             wanted_region[region] += count
+            wanted_island[(island, master)] += count
     found = collections.Counter(master for master, _ in spares.values())
     for master in sorted(set(wanted) | set(found)):
         if found[master] != wanted[master]:
             failures.append(f"{master}: {found[master]} spares, {wanted[master]} planned")
 
     found_region = collections.Counter()
+    found_island = collections.Counter()
     island_of = {}
     for name, (master, location) in sorted(spares.items()):
-        match = re.match(re.escape(prefix) + r"(\d+)_", name)
+        match = re.match(re.escape(prefix) + r"(\d+)_(lite_)?", name)
         if not match or match.group(1) not in plan["islands"]:
             failures.append(f"{name}: no island of the plan")
             continue
-        island_of[name] = match.group(1)
-        region, x, y = plan["islands"][match.group(1)]
+        island = match.group(1)
+        island_of[name] = island
+        found_island[(island, master)] += 1
+        if match.group(2):
+            lite_names.add(name)
+        region, x, y, _ = plan["islands"][island]
         if location is None:
             failures.append(f"{name}: not placed")
             continue
@@ -140,49 +166,68 @@ def main():
         box = (location[0], location[1], location[0] + width, location[1] + height)
         centre = (location[0] + width / 2, location[1] + height / 2)
         if max(abs(centre[0] - x), abs(centre[1] - y)) > args.reach:
-            failures.append(f"{name}: at ({centre[0]:.2f}, {centre[1]:.2f}), more than {args.reach} um from island {match.group(1)}")
+            failures.append(f"{name}: at ({centre[0]:.2f}, {centre[1]:.2f}), more than {args.reach} um from island {island}")
         bounds = plan["regions"][region]
-        if not (bounds[0] <= centre[0] <= bounds[2] and bounds[1] <= centre[1] <= bounds[3]):
-            failures.append(f"{name}: at ({centre[0]:.2f}, {centre[1]:.2f}), outside region {region}")
-        else:
+        if bounds[0] <= centre[0] <= bounds[2] and bounds[1] <= centre[1] <= bounds[3]:
             found_region[region] += 1
+        else:
+            failures.append(f"{name}: at ({centre[0]:.2f}, {centre[1]:.2f}), outside region {region}")
         for label, forbidden in plan["forbidden"]:
             if overlaps(box, forbidden):
                 failures.append(f"{name}: overlaps {label}")
     for region in plan["regions"]:
         if found_region[region] != wanted_region[region]:
             failures.append(f"region {region}: {found_region[region]} spares, {wanted_region[region]} planned")
+    for key in sorted(set(wanted_island) | set(found_island)):
+        if found_island[key] != wanted_island[key]:
+            failures.append(f"island {key[0]}: {found_island[key]} {key[1]}, {wanted_island[key]} planned")
 
-    # connections of every unused spare
+    # every pin of every instance, and each net's driver
     pins_of = collections.defaultdict(dict)
-    for net, pins in nets.items():
-        for inst, pin in pins:
-            if inst in spares:
-                pins_of[inst][pin] = net
     drivers = {}
     for net, pins in nets.items():
         for inst, pin in pins:
+            pins_of[inst][pin] = net
             if inst == "PIN":
                 continue
-            master = components.get(inst, (None,))[0]
-            if directions.get((master, pin)) == "OUTPUT":
+            if directions.get((components.get(inst, (None,))[0], pin)) == "OUTPUT":
                 drivers[net] = (inst, pin)
-        if any(inst == "PIN" for inst, _ in pins) and net not in drivers:
-            drivers[net] = ("PIN", [pin for inst, pin in pins if inst == "PIN"][0])
+        if net not in drivers and any(inst == "PIN" for inst, _ in pins):
+            drivers[net] = ("PIN", next(pin for inst, pin in pins if inst == "PIN"))
 
-    def from_port(net, port):
-        for _ in range(32):
-            if drivers.get(net) == ("PIN", port) or net == port:
-                return True
+    # the input port that reaches a net through buffers alone
+    def port_behind(net):
+        for _ in range(64):
             driver = drivers.get(net)
-            if not driver or driver[0] == "PIN" or not BUFFERS.match(components[driver[0]][0]):
-                return False
-            net = next((other for other, pins in nets.items() if (driver[0], "A") in pins), None)
-            if net is None:
-                return False
-        return False
+            if not driver:
+                return None
+            if driver[0] == "PIN":
+                return driver[1]
+            if not BUFFERS.match(components[driver[0]][0]) or "A" not in pins_of[driver[0]]:
+                return None
+            net = pins_of[driver[0]]["A"]
+        return None
 
-    ties = {name for name, (master, _) in spares.items() if master.startswith("TIE")}
+    # scan inputs reached from a flop's output through the shift path's
+    # buffers, and every other load
+    def scan_loads(net, source, depth=0):
+        inputs, others = [], []
+        for inst, pin in nets[net]:
+            if (inst, pin) == source:
+                continue
+            master = components.get(inst, ("",))[0]
+            if pin == "SI":
+                inputs.append(inst)
+            elif depth < 8 and BUFFERS.match(master) and pin == "A" and "Y" in pins_of[inst]:
+                more_inputs, more_others = scan_loads(pins_of[inst]["Y"], (inst, "Y"), depth + 1)
+                inputs += more_inputs
+                others += more_others
+            else:
+                others.append(f"{inst}/{pin}")
+        return inputs, others
+
+    # connections of every unused spare
+    tie_loads = collections.Counter()
     for name, (master, _) in sorted(spares.items()):
         if name in used:
             continue
@@ -195,36 +240,45 @@ def main():
             net = pins_of[name].get(pin)
             if direction == "INPUT":
                 if pin == "CLK":
-                    if net is None or (net != "clk" and uses.get(net) != "CLOCK" and not net.startswith("clk")):
-                        failures.append(f"{name}/CLK: on {net}, not a clock net")
+                    wanted_clock = "lite_clk" if name in lite_names else "clk"
+                    port = port_behind(net) if net else None
+                    if port != wanted_clock:
+                        failures.append(f"{name}/CLK: on {net}, not a tree net of {wanted_clock}")
                 elif pin == "SE":
-                    if net is None or not from_port(net, "scan_en"):
+                    if net is None or port_behind(net) != "scan_en":
                         failures.append(f"{name}/SE: on {net}, not the scan enable")
                 elif pin == "SI":
                     if net is None:
                         failures.append(f"{name}/SI: open")
                 else:
                     driver = drivers.get(net)
-                    if driver is None or driver[0] not in ties:
-                        failures.append(f"{name}/{pin}: on {net}, not tied by a spare tie")
+                    if (driver is None or driver[0] not in spares or not components[driver[0]][0].startswith("TIELO")
+                            or island_of.get(driver[0]) != island_of.get(name)):
+                        failures.append(f"{name}/{pin}: on {net}, not tied low by a tie of its island")
+                    else:
+                        tie_loads[driver[0]] += 1
             elif direction == "OUTPUT" and net is not None:
                 loads = [(inst, other) for inst, other in nets[net] if (inst, other) != (name, pin)]
                 if master.startswith("TIE"):
                     bad = [f"{inst}/{other}" for inst, other in loads
                            if inst not in spares or inst in used or other in FREE_PINS]
                 elif master.startswith("SDF"):
-                    bad = [f"{inst}/{other}" for inst, other in loads
-                           if not (inst == "PIN" and other.startswith("scan_out")) and other != "SI"]
+                    inputs, bad = scan_loads(net, (name, pin))
+                    if len(inputs) != 1:
+                        failures.append(f"{name}/{pin}: reaches {len(inputs)} scan inputs, not one")
                 else:
                     bad = [f"{inst}/{other}" for inst, other in loads]
                 if bad:
                     failures.append(f"{name}/{pin}: drives {', '.join(bad[:3])}")
+    for tie, count in sorted(tie_loads.items()):
+        if count > MAX_TIE_LOADS:
+            failures.append(f"{tie}: ties {count} inputs, more than {MAX_TIE_LOADS}")
 
     left = collections.Counter(master for name, (master, _) in spares.items() if name not in used)
-    for master, _ in plan["mix"]:
+    for master in sorted(found):
         print(f"spares {master}: {left[master]} left of {found[master]}")
     print(f"spares: {len(spares)} cells, {len(used)} used, {len(spares) - len(used)} left, "
-          f"{len(set(island_of.values()))} islands")
+          f"{len(set(island_of.values()))} islands, {len(lite_names)} lite_clk flops")
     for failure in failures:
         print(f"FAIL spares: {failure}")
     if failures:

@@ -21,6 +21,7 @@ parser.add_argument("picture")
 parser.add_argument("--lef", nargs="+", default=[], help="LEFs that give the SRAMs' sizes")
 parser.add_argument("--adjustment", type=float, default=0.25, help="share of each layer's tracks that the router keeps free")
 parser.add_argument("--scale", type=int, default=4, help="pixels a gcell")
+parser.add_argument("--grid", help="writes the worst layer's usage of each gcell, south row first")
 args = parser.parse_args()
 
 
@@ -112,6 +113,12 @@ for index in hot:
     layer = max(DIRECTIONS, key=lambda name: usage[name][row, column])
     print(f"congestion_map hot: ({(column + 0.5) * gcell / dbu:.1f}, {(row + 0.5) * gcell / dbu:.1f}) um, "
           f"{100 * worst[row, column]:.0f}% on {layer}")
+
+if args.grid:
+    with open(args.grid, "w") as out:
+        out.write(f"gcell {gcell / dbu:.4f} {columns} {rows}\n")
+        for row in range(rows):
+            out.write(" ".join(f"{value:.2f}" for value in worst[row]) + "\n")
 
 # blue under 50%, green to 70, yellow to 85, orange to 100, red beyond
 colours = np.array([[40, 60, 160], [40, 160, 70], [230, 210, 40], [240, 140, 30], [210, 30, 30]], dtype=np.uint8)

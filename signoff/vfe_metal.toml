@@ -16,6 +16,15 @@ synth = "build/metal/syn/vfe_top.v"
 def = "build/metal/late/final.def"
 gds = "build/metal/late/final.gds"
 
+# release 1.4's routed layout is the start; the fix wires spares in the
+# metal layers alone. Cell pins are on M1, so a new connection lands a V1
+# via on M1: the base is the cells and V0 below M1
+[frozen]
+start = "build/spare/late/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+layers = ["V0"]
+reason = "release 1.4.1 connects spare cells of release 1.4 in the routing layers; no cell is added, removed, moved or resized"
+
 # probe-cap drops over the patch and box runs of the patched testbench
 [[goal]]
 figure = "bench_max_shape_drops"
@@ -35,3 +44,8 @@ max = 110
 figure = "metal_latency_spread"
 value = "bench_max_latency_max - bench_min_latency_min"
 max = 0
+
+# reads of STATUS whose bit 4 the patched testbench checked
+[[goal]]
+figure = "bench_drops_reads"
+min = 1

@@ -1,0 +1,2 @@
+# names of the new nets
+set eco_prefix eco_drops
