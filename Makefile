@@ -151,14 +151,15 @@ ci-eco-bench:
 # the whole block from a clean checkout to GDS, the sign-off run and the own
 # scripts on the final layout (SIGNOFF_FLAGS=--record renews runs/signoff.csv);
 # the clock report and the bench figures read the sign-off run's power table
-# and netlist simulations, so they come last. The layouts of release 1.0,
-# the 1.2 GHz grade and the compact outline are built side by side; the ECO
-# of release 1.1 starts from release 1.0's, and the sign-off runs go one at
-# a time
+# and netlist simulations, so they come last. The layouts of release 1.0
+# and the 1.2 GHz grade are built side by side, then those of the compact
+# outline and its spares; the ECOs of releases 1.1 and 1.4.1 start from
+# releases 1.0 and 1.4, and the sign-off runs go one at a time
 .PHONY: release-layout
 signoff:
-	$(MAKE) eco-source
-	$(MAKE) -j 3 release-layout grade-build compact-build
+	$(MAKE) eco-source metal-source
+	$(MAKE) -j 2 release-layout grade-build
+	$(MAKE) -j 2 compact-build spare-build
 	status=0; \
 	$(MAKE) check CHECK_STAGE=placed CHECK_DEF=$(LATE_DIR)/final.def || status=1; \
 	$(MAKE) checks CHECKS_BASE=$(LATE_DIR)/final || status=1; \
@@ -168,6 +169,8 @@ signoff:
 	$(MAKE) eco-signoff || status=1; \
 	$(MAKE) grade-signoff || status=1; \
 	$(MAKE) compact-signoff || status=1; \
+	$(MAKE) spare-signoff || status=1; \
+	$(MAKE) metal-signoff || status=1; \
 	exit $$status
 
 # release 1.0's layout, built beside the grade's
@@ -654,10 +657,8 @@ metal-layout-image: $(METAL_LATE)/layout.png
 $(METAL_LATE)/layout.png: flow/layout_image.tcl scripts/mark_cells.py scripts/shrink_png.py $(METAL_LATE)/final.odb
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(METAL_LATE)/final.def IMAGE_FILE=$(METAL_LATE)/layout_full.png IMAGE_DIE_ONLY=1 \
 	  openroad -no_splash -exit flow/layout_image.tcl > $(METAL_LATE)/layout_image.log 2>&1 || (tail -20 $(METAL_LATE)/layout_image.log; exit 1)
-	$(PYTHON_EXE) scripts/mark_cells.py --def $(METAL_LATE)/final.def --cells 'spare_*' --colour 255,255,255 --half 2 \
-	  $(METAL_LATE)/layout_full.png $(METAL_LATE)/layout_spares.png
-	$(PYTHON_EXE) scripts/mark_cells.py --def $(METAL_LATE)/final.def --cells 'spare_*' --used $(METAL_LATE)/reports/drops_eco.txt \
-	  --half 5 $(METAL_LATE)/layout_spares.png $@
+	$(PYTHON_EXE) scripts/mark_cells.py --def $(METAL_LATE)/final.def --first 'spare_*' 255,255,255 2 \
+	  --cells 'spare_*' --used $(METAL_LATE)/reports/drops_eco.txt --half 5 $(METAL_LATE)/layout_full.png $@
 	test $$(stat -c %s $@) -lt 307200
 
 metal-committed-views:

@@ -49,3 +49,21 @@ max = 0
 [[goal]]
 figure = "bench_drops_reads"
 min = 1
+
+# release 1.3's pins, held by its committed pin file
+[[rebuilt]]
+committed = "views/release_1_3/*.pins"
+built = "build/metal/late/views/*.pins"
+
+# views of release 1.4.1, committed by make metal-committed-views
+[[rebuilt]]
+committed = "views/release_1_4_1/*.lef"
+built = "build/metal/late/views/*.lef"
+
+[[rebuilt]]
+committed = "views/release_1_4_1/*.lib"
+built = "build/metal/late/views/*.lib"
+
+[[rebuilt]]
+committed = "views/release_1_4_1/*.sdc"
+built = "build/metal/late/views/*.sdc"
