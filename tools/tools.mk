@@ -25,7 +25,8 @@ define eq_netlist
 	grep -q 'wire \[16:0\] scan_out;' $(2)
 endef
 
-# one job: name, netlist; the registers are free and compared after both resets.
+# one job: name of the netlist, and of the golden one if not the reference;
+# the registers are free and compared after both resets.
 # The hints are synthesis's stages, which eqcheck reads one folder below its
 # working folder: a build that places another build's netlist (SYN_DIR
 # outside BUILD) gets a copy of them, without which the placed netlist of
@@ -35,7 +36,7 @@ define eq_job
 	  { rm -rf $(BUILD)/syn/stages && mkdir -p $(BUILD)/syn && cp -r $(SYN_DIR)/stages $(BUILD)/syn/stages; }
 	printf '%s\n' \
 	  'input_paths:' \
-	  "  - ['eq/ref.v', 'eq/ref.v.boxes']" \
+	  "  - ['eq/$(if $(2),$(2),ref).v', 'eq/ref.v.boxes']" \
 	  "  - ['eq/$(1).v', 'eq/ref.v.boxes']" \
 	  'verilog_design1_top: vfe_top' \
 	  'verilog_design2_top: vfe_top' \
