@@ -685,10 +685,13 @@ metal-signoff: metal-source
 	python3 scripts/bench_figures.py $(METAL_SIGNOFF) || status=1; \
 	exit $$status
 
-# the netlist with the spares in place, before the chains
-eq-spare: $(BUILD)/eq/ref.v $(PNR_DIR)/spare.odb
-	$(call eq_netlist,$(PNR_DIR)/spare.v,$(BUILD)/eq/spare.v)
-	$(call eq_job,spare)
+# the placed netlist with the spares against the cloned one that the spare
+# stage read: the clones have no partner in the reference, and a comparison
+# with it stayed undecided after 600 s
+eq-spare: $(BUILD)/eq/ref.v $(PNR_DIR)/repair_place.odb
+	$(call eq_netlist,$(PNR_DIR)/clone.v,$(BUILD)/eq/clone.v)
+	$(call eq_netlist,$(PNR_DIR)/repair_place.v,$(BUILD)/eq/placed.v)
+	$(call eq_job,placed,clone)
 
 # CI: release 1.4's flow through placement with the spare check and its
 # negative test, the floorplan and pin order checks, the early sign-off and
