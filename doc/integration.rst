@@ -940,6 +940,251 @@ Test patterns must be made on release 1.3's own netlist, whose scan chains
 are stitched anew.
 
 
+Releases 1.4 and 1.4.1
+======================
+
+Release 1.4 is release 1.3 with 822 spare cells placed in the base layers,
+and release 1.4.1 adds STATUS bit 4 (``drops``) to it in metal alone. Both
+keep release 1.3's footprint, pins, pin order, bumps, clocks, port budgets
+and function, so what integration reads of release 1.3 holds for both,
+except the views and the figures below. Release 1.4's views are built into
+``build/spare/late/views/`` and committed in ``views/release_1_4/``, release
+1.4.1's into ``build/metal/late/views/`` and ``views/release_1_4_1/``; the
+pin file of both is release 1.3's, which their sign-off runs hold equal to
+the built one. Release 1.4.1 reads STATUS bit 4 as the patched interface
+specification gives it; every other register, port and cycle is release
+1.3's. The figures below come from the sign-off tries spare-try2 and
+metal-try1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+     - Release 1.4.1
+   * - ``clk`` insertion, mean at SS and FF
+     - 248.7 ps, 149.6 ps
+     - 264.5 ps, 165.5 ps
+     - 264.5 ps, 165.5 ps
+   * - ``lite_clk`` insertion, mean at SS and FF
+     - 247.0 ps, 143.2 ps
+     - 266.7 ps, 153.2 ps
+     - 266.7 ps, 153.2 ps
+   * - Port-register skew (sign-off)
+     - 32.8 ps of 46.9
+     - 26.3 ps of 46.9
+     - 26.3 ps of 46.9
+   * - Power at TT, sustained workload
+     - 66.5 mW
+     - 66.7 mW
+     - 66.7 mW
+   * - Static IR drop, worst rail
+     - 1.11%
+     - 1.05%
+     - 1.05%
+
+Test patterns must be made on each release's own netlist. The spare flops
+are on the chains (``clk`` chains 0 to 15 hold 9,632 flops, the
+``lite_clk`` chain 179), and release 1.4.1's flag flop shifts like any other.
+
+Spare inventory
+---------------
+
+The spares are named ``spare_NN_TYPE_K`` (island, cell type, count) and the
+``lite_clk`` flops ``spare_NN_lite_SDFHx1_K``. Their places and the regions
+are those of ``flow/spare_plan.txt``. After release 1.4.1 these are left, by
+region (the gates RVT, the flops LVT):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 13 13 13 13 11 12
+
+   * - Cell
+     - band_west
+     - band_east
+     - lanes
+     - north_west
+     - north
+     - Total
+   * - INVx1
+     - 16
+     - 20
+     - 34
+     - 4
+     - 13
+     - 87
+   * - INVx2
+     - 7
+     - 4
+     - 11
+     - 1
+     - 5
+     - 28
+   * - BUFx2
+     - 8
+     - 10
+     - 17
+     - 2
+     - 7
+     - 44
+   * - BUFx4
+     - 7
+     - 4
+     - 11
+     - 1
+     - 5
+     - 28
+   * - HB1xp67
+     - 9
+     - 16
+     - 23
+     - 3
+     - 9
+     - 60
+   * - NAND2x1
+     - 8
+     - 10
+     - 17
+     - 2
+     - 7
+     - 44
+   * - NOR2x1
+     - 8
+     - 10
+     - 17
+     - 2
+     - 7
+     - 44
+   * - NAND3x1
+     - 7
+     - 4
+     - 11
+     - 1
+     - 5
+     - 28
+   * - NOR3x1
+     - 7
+     - 4
+     - 11
+     - 1
+     - 5
+     - 28
+   * - AOI21x1
+     - 8
+     - 10
+     - 17
+     - 2
+     - 7
+     - 44
+   * - OAI21x1
+     - 7
+     - 4
+     - 11
+     - 1
+     - 4
+     - 27
+   * - AOI22x1
+     - 7
+     - 4
+     - 11
+     - 1
+     - 5
+     - 28
+   * - OAI22x1
+     - 7
+     - 4
+     - 11
+     - 1
+     - 5
+     - 28
+   * - AOI211x1
+     - 7
+     - 4
+     - 11
+     - 1
+     - 3
+     - 26
+   * - OAI211xp5
+     - 7
+     - 4
+     - 11
+     - 1
+     - 5
+     - 28
+   * - XOR2x1
+     - 7
+     - 4
+     - 11
+     - 1
+     - 5
+     - 28
+   * - XNOR2x1
+     - 7
+     - 4
+     - 11
+     - 1
+     - 5
+     - 28
+   * - SDFHx1, ``clk``
+     - 14
+     - 8
+     - 22
+     - 2
+     - 9
+     - 55
+   * - SDFHx1, ``lite_clk``
+     - 0
+     - 0
+     - 0
+     - 1
+     - 5
+     - 6
+   * - TIELOx1
+     - 22
+     - 18
+     - 39
+     - 4
+     - 17
+     - 100
+   * - TIEHIx1
+     - 7
+     - 4
+     - 11
+     - 1
+     - 5
+     - 28
+
+Release 1.4.1 used one SDFHx1 on ``clk``, two AOI211x1, one OAI21x1 and one
+INVx1 in the north, 817 spares are left. Every unused spare has its inputs
+tied low by a TIELO of its island and its outputs open, and each spare flop's
+CLK is on a leaf of its clock's tree, SE on ``scan_en`` and QN on the next
+flop's scan input.
+
+Ordering a metal fix
+--------------------
+
+A fix on release 1.4 or a later metal release is made in this order:
+
+1. Patch the RTL, the specification, the model and the testbench in a new
+   folder under ``eco/``, and show the patched testbench failing on the
+   release's RTL.
+2. Synthesize the patched RTL, which the fix's sign-off compares the final
+   netlist with.
+3. Find the nets of the change in the release's routed netlist by function,
+   as ``scripts/drops_cone.py`` does, not by name.
+4. Wire the nearest free spares of each type, free their ties and route only
+   the changed nets, as ``flow/drops_eco.tcl`` does. Setup and hold fixes use
+   spare buffers (BUFx2, BUFx4, HB1xp67). No cell is added, removed, moved or
+   resized.
+5. Sign off with ``[frozen]`` started at the release's routed DEF, keeping
+   ports, pins, pin order, outline, clock tree, placement and the base
+   layers (the cells and V0; every metal layer from M1 may change, because
+   the cell pins are on M1), and run the spare check with the fix's report.
+
+A fix that needs a flop on ``lite_clk`` can use only the north's six.
+
 Known limits
 ============
 

@@ -492,6 +492,44 @@ checks, the early sign-off of the placed layout with the compact
 configuration, and the equivalence of the shared synthesized netlist and of
 the compact netlist after global placement with the patched RTL.
 
+Releases 1.4 and 1.4.1
+======================
+
+Release 1.4 has release 1.3's netlist with spare cells, so it is verified
+like release 1.3, and its sign-off run compares the final netlist, spares
+included, with release 1.1's synthesized netlist. ``scripts/check_spares.py``
+holds the placed and routed spares to the plan (counts by type, island and
+region, places, ties, open outputs, clocks and chains). ``make spare-check``
+runs it in ``make signoff`` and CI, and ``make test-spare-check`` sees it
+fail on a missing spare, a spare in the weight keep-out, a spare 15 um from
+its island, a spare output and a tie given a load of the base, an input taken
+off its tie, a flop clocked from a tie and a flop output reaching a second
+scan input. CI proves the placed netlist with the spares equal to the cloned
+netlist that the spare stage read (``make spare-eq-spare``).
+
+Release 1.4.1's patches in ``eco/release_1_4_1`` add STATUS bit 4 to the RTL,
+the interface specification, the model and the testbench. The model sets
+the flag on a range, probe-cap or voxel-cap drop and clears it at a header's
+handshake and a core reset. Every STATUS read of every run now checks bit 4
+where the expected value holds from the read's address handshake to its
+response, and a read inside the 24 cycles after a drop may see either value
+but never a 1 followed by a 0 without a header or reset between. The run
+``drops`` (seed 12) drops each kind alone in its own tile, reads through the
+24 cycles and after them, through a slowed drain and idle, across the next
+header, around ``rst_n`` in idle and within a tile and a one-cycle ``rst_n``
+just after a drop, keeps the flag over ``lite_rst_n``, discarded beats and an
+empty tile's header, and reads back to back while headers arrive. It prints
+``FIGURE drops_reads`` (3,217 checked reads of bit 4), which the
+configuration's goal requires to be at least 1. ``make test-metal-bench``
+(CI) sees the patched testbench fail on release 1.4's RTL with ``STATUS.drops
+reads 0, expected 1`` in the ``drops`` run; the ``lite_reset`` and ``enable``
+runs fail there too.
+
+The sign-off run of release 1.4.1 compares the final netlist, in which the
+flag is the spare flop ``spare_23_SDFHx1_0``, with the patched RTL
+synthesized, and its frozen check holds every cell, the clock tree and V0
+equal to release 1.4's layout.
+
 Weaknesses
 ==========
 
@@ -551,3 +589,18 @@ Weaknesses
   congestion map counts the router's guides against the tracks, which
   approximates the router's own demand and leaves out the guides of one
   gcell.
+- Release 1.4: the spare check reads the plan that the placement stage reads,
+  so a fault shared by both (a wrong island centre, say) is not caught; the
+  plan's reach figures are release 1.3's cells. The metal fix's stage stops
+  on any cell that it added, moved or resized, and sign-off's frozen check
+  repeats the comparison.
+- Release 1.4.1: a read's place in time is known only between its address
+  handshake and its response, and the slave takes a read address every other
+  ``lite_clk`` cycle, so the 24-cycle bound is checked only to within a few
+  cycles. In scratch copies of the RTL a setting delay 12 cycles longer and a
+  clear 2 cycles later were caught, and 5 to 8 extra cycles of setting or a
+  clear one cycle later were not. The check across a header takes the idle
+  bit as exact. The patched testbench does not reach the counters'
+  saturation, and whether a drop in flight at a core reset may set the flag
+  afterwards is not specified; the bench expects it not to.
+

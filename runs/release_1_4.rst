@@ -140,21 +140,22 @@ left: 87 INVx1, 26 AOI211x1, 27 OAI21x1, 55 SDFHx1 on ``clk`` and 6 on
 ``lite_clk``, and every other type at its full count.
 
 The frozen check of ``signoff/vfe_metal.toml`` compares the final layout with
-release 1.4's::
+release 1.4's (sign-off try metal-try1)::
 
-    pass ports: 0 changes
-    pass pins: 0 changes
-    pass pin_order: 0 changes
-    pass outline: 0 changes
-    pass clock_tree: 0 changes
-    pass placement: 0 changes
-    pass base_layers: 0 changes
-    pass layer/V0: 0 changes
-    figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=19
+    PASS  frozen       8 of 8 items passed
+        pass ports: 0 changes
+        pass pins: 0 changes
+        pass pin_order: 0 changes
+        pass outline: 0 changes
+        pass clock_tree: 0 changes
+        pass placement: 0 changes
+        pass base_layers: 0 changes
+        pass layer/V0: 0 changes
+    cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=18
 
-The check counts 19 rerouted nets. The stage routed 18, and the two DEFs
-differ in the wires of those 18 alone; which net the check counts beside them
-was not found. The base layers are the
-cells and V0. The first probe also froze M1 and V1 and failed on 16 new VIA12
-cuts with their M1 landings, because every cell pin is on M1 and a new
-connection lands there.
+The two DEFs differ in the wires of the stage's 18 nets alone. The base
+layers are the cells and V0. A first probe of the check (on the ECO of
+spare-2's layout) also froze M1 and V1 and failed on 16 new VIA12 cuts with
+their M1 landings, because every cell pin is on M1 and a new connection lands
+there; that probe counted 19 rerouted nets where the stage had routed 18, and
+the 19th was not identified.
