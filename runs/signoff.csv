@@ -89,3 +89,50 @@ vfe_eco,setup_slack_ns,0.032628
 vfe_eco,synth_cells,36848
 vfe_eco,timed_endpoints,42473
 vfe_eco,wire_length_um,451257
+vfe_metal,bench_crossing_latency,2
+vfe_metal,bench_cycles_per_point,80
+vfe_metal,bench_drain_cycles,1792
+vfe_metal,bench_drops_reads,3217
+vfe_metal,bench_lanes,32
+vfe_metal,bench_latency_max,106
+vfe_metal,bench_latency_min,106
+vfe_metal,bench_shape_drops,0
+vfe_metal,cell_area_um2,7085.24
+vfe_metal,core_area_um2,23950.3
+vfe_metal,die_area_um2,24776.1
+vfe_metal,excepted_endpoints,0
+vfe_metal,exceptions,2
+vfe_metal,hold_slack_ns,0.004019
+vfe_metal,latency_over_rate,26
+vfe_metal,latency_spread,0
+vfe_metal,metal_latency_spread,0
+vfe_metal,period_ns,0.9375
+vfe_metal,point_rate,2560
+vfe_metal,power_mw,66.7414
+vfe_metal,setup_slack_ns,0.03199
+vfe_metal,synth_cells,36913
+vfe_metal,timed_endpoints,42595
+vfe_metal,wire_length_um,416643
+vfe_spare,bench_crossing_latency,2
+vfe_spare,bench_cycles_per_point,80
+vfe_spare,bench_drain_cycles,1792
+vfe_spare,bench_lanes,32
+vfe_spare,bench_latency_max,106
+vfe_spare,bench_latency_min,106
+vfe_spare,bench_shape_drops,0
+vfe_spare,cell_area_um2,7085.24
+vfe_spare,core_area_um2,23950.3
+vfe_spare,die_area_um2,24776.1
+vfe_spare,excepted_endpoints,0
+vfe_spare,exceptions,2
+vfe_spare,hold_slack_ns,0.003949
+vfe_spare,latency_over_rate,26
+vfe_spare,latency_spread,0
+vfe_spare,period_ns,0.9375
+vfe_spare,point_rate,2560
+vfe_spare,power_mw,66.7413
+vfe_spare,setup_slack_ns,0.031863
+vfe_spare,spare_latency_spread,0
+vfe_spare,synth_cells,36848
+vfe_spare,timed_endpoints,42593
+vfe_spare,wire_length_um,416493
