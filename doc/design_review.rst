@@ -652,9 +652,9 @@ clock pins, and its WB tap analysis was not finished.
        new tree move sign-off power by more than the 0.51 mW left.
      - Serious
      - Power is judged by the spare build's sign-off run.
-     - Sign-off try spare-try1 (67.62 mW, over the goal: clock power
-       4.61 mW against release 1.3's 3.7 mW, 601 leaves against 475) and the
-       runs after it
+     - Sign-off try spare-try1 failed power (67.62 mW: clock power 4.61 mW
+       against release 1.3's 3.7 mW, 601 leaves against 475); spare-try2 on
+       the revised plan's layout passed (66.74 mW, clock power 3.68 mW)
    * - S7
      - The generator skipped every component written with ``+ SOURCE``
        (5,088 cells, most hold and repair buffers).
@@ -706,10 +706,13 @@ clock pins, and its WB tap analysis was not finished.
        twin in the synthesized netlist, as undecided points.
      - Minor
      - None needed.
-     - ``equiv`` and ``rtl`` passed in spare-try1
+     - ``equiv`` and ``rtl`` passed in spare-try1, spare-try2 and
+       metal-try1
    * - S15
      - WB's clock tap was not in the plan, and release 1.3's WB hung on a
        leaf net shared with the requantizer's gates.
      - Minor
-     - The plan gives WB's tap and lead in release 1.4.
-     - The clock report of release 1.4's sign-off run
+     - None in the flow: the tree stage put WB's clock buffer on the root
+       net in release 1.4.
+     - The clock report on spare-try2's layout: WB leads its registers by
+       55.6 ps at FF (F2, at 32.8 ps, is now the shortest)

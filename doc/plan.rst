@@ -2297,7 +2297,9 @@ all). That direct cost is small beside the 0.51 mW left under the 67 mW
 goal, but the base is placed again around the spares and gets a new tree and
 new hold repair, and release 1.3's trials moved power by 0.3 to 0.8 mW on
 such changes. Power is therefore judged by the spare build's sign-off run
-(section Release 1.4 review, case S6).
+(section Release 1.4 review, case S6). The layout taken in gave 66.74 mW
+(sign-off try spare-try2), 0.25 mW above release 1.3 with the same clock
+power, 3.68 mW; an earlier trial's tree with 126 more leaves gave 67.62 mW.
 
 The spare check
 ---------------

@@ -57,6 +57,14 @@ signoff-15  bf943ff  sign-off        +42.3   0      +5.3    0         0      7,0
 signoff-16  633fa53  sign-off        +42.1   0      +5.0    0         0      6,941  *Release 1.3*
 release-4   1e8a829  sign-off        +42.1   0      +5.0    0         0      6,941  *Release 1.3*
 signoff-17  1ba948b  sign-off        +42.1   0      +5.0    0         0      6,941  *Release 1.3*
+spare-1     trial    placement       n/a     n/a    n/a     n/a       n/a    n/a    *Release 1.4 and 1.4.1*
+spare-2     trial    sign-off        +40.8   0      +0.4    0         0      7,056  *Release 1.4 and 1.4.1*
+spare-3     trial    placement       n/a     n/a    n/a     n/a       n/a    n/a    *Release 1.4 and 1.4.1*
+spare-4     trial    sign-off        +31.9   0      +3.9    0         0      7,085  *Release 1.4 and 1.4.1*
+metal-1     trial    sign-off        +32.0   0      +4.0    0         0      7,085  *Release 1.4 and 1.4.1*
+signoff-18  847c972  sign-off        +31.9   0      +3.9    0         0      7,085  *Release 1.4 and 1.4.1*
+release-5   e8da294  sign-off        +31.9   0      +3.9    0         0      7,085  *Release 1.4 and 1.4.1*
+release-6   e8da294  sign-off        +32.0   0      +4.0    0         0      7,085  *Release 1.4 and 1.4.1*
 ==========  =======  ==============  ======  =====  ======  ========  =====  =====  ===========================================
 
 The synthesis estimate of syn-1 met the clock with no margin; place-1's hold
@@ -105,3 +113,16 @@ tracks on every edge over the adjusted capacity. The other trials of release
 1.3 are listed in its record. From signoff-16 on, releases 1.0, 1.1 and 1.2
 in the same run gave the figures of signoff-5, signoff-8 and signoff-13
 again.
+
+The spare rows are release 1.4's layout with spare cells, and metal-1 is
+release 1.4.1's fix on spare-4's layout, made in the working tree from
+commit dc3474f on, before the files of each change were committed. spare-1
+and spare-3 stopped at the spare check after placement. spare-2's row is its
+whole sign-off try spare-try1 (all passed but power and record), spare-4's
+the try spare-try2 and metal-1's the try metal-try1 (each all passed but
+record, which had no rows yet). signoff-18's row gives release 1.4's layout,
+and its release 1.4.1 layout gave +32.0 ps and +4.0 ps; release-5 and
+release-6 are the release runs of the two configurations on that build. From signoff-18 on,
+releases 1.0 to 1.3 in the same run gave the figures of signoff-5, signoff-8,
+signoff-13 and signoff-16 again.
+
