@@ -9,12 +9,44 @@ the slot-to-voxel map to the sparse convolution engine on a 128-bit
 AXI4-Stream. It is one flat ASAP7 block with nine SRAMs, closed at 1.0667 GHz
 (0.9375 ns) at SS (0.63 V, 100 C), in a 1.2 GHz speed grade (0.8333 ns)
 in the same footprint, and in a smaller footprint of 192.78 x 128.52 um at
-1.0667 GHz, and it carries the camera ISP's 288-bit stream across the die in
-two flop stages.
+1.0667 GHz, which also carries 822 spare cells for fixes in the metal layers
+and one such fix, and it carries the camera ISP's 288-bit stream across the
+die in two flop stages.
 
-![Routed layout of release 1.3 in the smaller slot, run signoff-16](runs/layout_1_3.png)
+![Routed layout of release 1.4.1, its spare cells in white and the five that its metal fix wired in magenta, run signoff-18](runs/layout_1_4.png)
 
-**Release 1.3: commit 1e8a829, SIGNOFF PASS.** Release 1.3 is release 1.1
+**Releases 1.4 and 1.4.1: commit e8da294, SIGNOFF PASS.** Release 1.4 is
+release 1.3's implementation with 822 spare cells (2.0% of the placed cells:
+inverters, buffers, hold buffers, NAND/NOR, AOI/OAI, XOR/XNOR, ties and 62
+scan flops, 6 of them on `lite_clk`) in 28 islands and 16 small ones, placed
+before the clock tree by region outside the SRAM halos, the weight keep-out,
+the SRAM pin fronts and the crossing band's hot spot, their inputs tied and
+outputs open, the flops in the scan chains and on leaves of the tree. It keeps
+release 1.3's die, SRAM places, pins (held by release 1.3's committed pin
+file) and bumps, and meets every target of release 1.3 (power 66.74 mW of
+the 67 mW goal), with 1,701 hold cells against release 1.3's 900. Release 1.4.1 adds STATUS bit 4, `drops`, by a change of the
+metal layers alone: a scripted ECO stage found the nets of the change by
+their function in release 1.4's routed netlist, wired one spare flop and four
+spare gates and routed 18 nets, with no cell added, removed, moved or
+resized, which the sign-off's frozen check confirmed against release 1.4's
+layout. `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
+847c972 (run signoff-18, 82.8 min) built all six layouts, ran both ECOs, and
+ended SIGNOFF PASS for all six configurations (`vfe`, `vfe_eco`,
+`vfe_1200`, `vfe_compact`, `vfe_spare` and `vfe_metal`), and every own check
+passed on the six layouts. The sign-off command's release runs on
+`signoff/vfe_spare.toml` and `signoff/vfe_metal.toml` (runs release-5 and
+release-6, same clone, after the recorded figures had been committed as
+e8da294) passed every check that applies, record included. Nothing is open
+in the sign-off, so there is no `signoff/pending`. The plan is the specification's section Spare cells
+of release 1.4 ([doc/plan.rst](doc/plan.rst)), reviewed in rows S1 to S15 of
+[doc/design_review.rst](doc/design_review.rst); the attempts, the fix's
+report and the figures are in [runs/release_1_4.rst](runs/release_1_4.rst),
+and the spare inventory and the order of a metal fix in
+[doc/integration.rst](doc/integration.rst).
+
+**Release 1.3: commit 1e8a829, SIGNOFF PASS.** Release 1.3 is still signed
+off by every `make signoff`, and its layout picture is
+[runs/layout_1_3.png](runs/layout_1_3.png). It is release 1.1
 in the smaller slot of the next SoC: release 1.1's patched RTL, function,
 clocks and port budgets, laid out again from the netlist that release 1.1's
 equivalence reads, in a die of 192.78 x 128.52 um (24,776.1 um2, 18% less)
@@ -114,33 +146,37 @@ eb47815), its release run release-1 and the project's own checks on that
 layout; signoff-7 and the release 1.0 half of signoff-8 gave the same.
 Release 1.1's come from the ECO half of run signoff-8, which signoff-10 and
 release-2 repeated, and release 1.2's from the grade's part of run signoff-13,
-which release-3 and signoff-14 repeated, and release 1.3's from the compact
-part of run signoff-16 and release-4, with the own checks and the clock
-report of the same layout. SRAM paths, power and IR drop rest on typical-only SRAM views and the
+which release-3 and signoff-14 repeated, release 1.3's from the compact
+part of run signoff-16 and release-4, and releases 1.4 and 1.4.1's from the
+sign-off tries spare-try2 and metal-try1, which the spare and metal parts of
+run signoff-18 repeated, with the own checks and the clock report of the
+same layouts. SRAM paths, power and IR drop rest on typical-only SRAM views and the
 assumed macro powers, so they are estimates.
 
-| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 (1.2 GHz) | Release 1.3 (compact) |
-|---|---|---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 0.9375 ns (release 1.2: 0.8333 ns), setup slack >= 0 | +32.6 ps (func), +5,574 ps (shift) | +32.6 ps (func), +5,574 ps (shift) | 0.8333 ns: +27.7 ps (func), +5,617 ps (shift) | +42.1 ps (func), +5,577 ps (shift) |
-| hold at SS and FF | slack >= 0, 8 ps uncertainty | +18.7 ps at SS, +5.0 ps at FF | +18.9 ps at SS, +5.0 ps at FF | +21.2 ps at SS, +3.9 ps at FF | +18.3 ps at SS, +5.0 ps at FF |
-| port budgets, 5% OCV, uncertainty | as the limits | sdc and clocks checks passed, port-register skew 32.4 ps of 46.9 | the same checks passed, port-register skew 32.4 ps | the grade's budgets (373, 418, 458, 666 ps outside), the same checks passed, port-register skew 30.5 ps of 41.7 | the same checks passed, port-register skew 32.8 ps of 46.9 |
-| cycles per point at 32 lanes | 80 (13.3 M points/s) | 80 on the RTL, the synthesized and the routed netlist | 80 on all three | 80 on all three, at 0.8333 ns (15.0 M points/s) | 80 on all three |
-| point latency | at most 110, identical for every point | 106 for every point, on all three | 106 for every point, on all three | 106 for every point (88.3 ns), on all three | 106 for every point, on all three |
-| crossing-bus latency | exactly 2 cycles | 2, on all three | 2, on all three | 2, on all three | 2, on all three |
-| compact patches (release 1.1) | no probe-cap drop for 16 x 16 patches in the three axis planes and 8 x 8 x 4 boxes at any offset | up to 36 of 256 voxels lost (model's count) | none lost (model's count, `planes` and `boxes` runs) | none lost (`planes` and `boxes` runs at 0.8333 ns) | none lost (`planes` and `boxes` runs) |
-| random tiles (release 1.1) | mean loss within two standard errors of release 1.0's | 1.123 voxels of 256 | 1.160 (+0.036, standard error 0.040) | as release 1.1, whose RTL it is | as release 1.1, whose RTL it is |
-| SLVT share | at most 32% of cells | 4.5% (own check) | 4.6% (own check) | 8.5%, every flop and clock gate LVT (own check) | 4.3%, every flop and clock gate LVT (own check) |
-| broadcast and lane-control loads | at most 16 after routing | 16 at most, 117 drivers (own check) | 16 at most (own check) | 16 at most, 116 drivers (own check) | 15 at most, 116 drivers (own check) |
-| outline | 3:2, long side east-west, 53% at start, fixed at RTL freeze (release 1.3: the smaller slot) | 213.03 x 142.02 um die (30,254.5 um2), 53.15% at floorplan, 57.4% routed | the same outline, 57.4% routed | release 1.1's die, macro places and pins, 57.8% routed | 192.78 x 128.52 um die (24,776.1 um2, the slot's goal 24,770 to 24,780), 65.06% at floorplan, 70.3% routed; release 1.1's pin order and layers (own check) |
-| signal routing | M1 to M7, M8 and M9 for power | M2 to M7, nothing above M7 | the same | the same | the same |
-| static IR drop | 2% per rail | 1.24% VDD, 1.20% VSS | 1.24% VDD, 1.20% VSS | 1.36% VDD, 1.30% VSS | 1.11% VDD, 0.93% VSS |
-| size | about 48,000 cells planned | 37,453 synthesized, 42,223 placed, 799 of them hold cells | 42,274 placed (32 removed, 83 added) | 38,050 synthesized, 42,886 placed, 805 of them hold cells | 36,848 synthesized (release 1.1's netlist), 41,633 placed, 900 of them hold cells |
-| DRC, LVS | no marker beyond a stock block's | 0 markers on the deck's 66 windows, none on M8, LVS passed | 0 markers, none on M8, LVS passed | 0 markers, none on M8, LVS passed | 0 markers, none on M8, LVS passed |
-| coverage | 90% of lines and branches | 99.8% and 98.9% | 99.8% and 98.9% | 99.8% and 98.9% | 99.8% and 98.9% |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20; the three survivors proved equivalent (own proofs) | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
-| scan | full scan, 16 chains on clk, one on lite_clk | 17 chains, 9,750 flops, shift simulation clean (own check) | 17 chains, shift simulation clean | 17 chains, shift simulation clean | 17 chains, shift simulation clean |
-| reset | no control output unknown after reset | none on the RTL, the synthesized and the final netlist (own check) | none on the RTL and both netlists | none on the RTL and both netlists | none on the RTL and both netlists |
-| power, TT, sustained workload | none (release 1.2: 80 mW, release 1.3: 67 mW) | 66.4 mW, 48.3 mW of it in the SRAMs | 66.4 mW | 72.4 mW (budget 80 mW), 75.0 mW with the assumed SRAM power scaled to the clock | 66.5 mW (66.49, goal at most 67) |
+| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 (1.2 GHz) | Release 1.3 (compact) | Release 1.4 (spares) | Release 1.4.1 (metal fix) |
+|---|---|---|---|---|---|---|---|
+| clock at SS, 0.63 V, 100 C | 0.9375 ns (release 1.2: 0.8333 ns), setup slack >= 0 | +32.6 ps (func), +5,574 ps (shift) | +32.6 ps (func), +5,574 ps (shift) | 0.8333 ns: +27.7 ps (func), +5,617 ps (shift) | +42.1 ps (func), +5,577 ps (shift) | +31.9 ps (func), +5,564 ps (shift) | +32.0 ps (func), +5,564 ps (shift) |
+| hold at SS and FF | slack >= 0, 8 ps uncertainty | +18.7 ps at SS, +5.0 ps at FF | +18.9 ps at SS, +5.0 ps at FF | +21.2 ps at SS, +3.9 ps at FF | +18.3 ps at SS, +5.0 ps at FF | +22.2 ps at SS, +3.9 ps at FF | +22.2 ps at SS, +4.0 ps at FF |
+| port budgets, 5% OCV, uncertainty | as the limits | sdc and clocks checks passed, port-register skew 32.4 ps of 46.9 | the same checks passed, port-register skew 32.4 ps | the grade's budgets (373, 418, 458, 666 ps outside), the same checks passed, port-register skew 30.5 ps of 41.7 | the same checks passed, port-register skew 32.8 ps of 46.9 | the same checks passed, port-register skew 26.3 ps of 46.9 | the same, 26.3 ps |
+| cycles per point at 32 lanes | 80 (13.3 M points/s) | 80 on the RTL, the synthesized and the routed netlist | 80 on all three | 80 on all three, at 0.8333 ns (15.0 M points/s) | 80 on all three | 80 on all three | 80 on all three |
+| point latency | at most 110, identical for every point | 106 for every point, on all three | 106 for every point, on all three | 106 for every point (88.3 ns), on all three | 106 for every point, on all three | 106 for every point, on all three | 106 for every point, on all three |
+| crossing-bus latency | exactly 2 cycles | 2, on all three | 2, on all three | 2, on all three | 2, on all three | 2, on all three | 2, on all three |
+| compact patches (release 1.1) | no probe-cap drop for 16 x 16 patches in the three axis planes and 8 x 8 x 4 boxes at any offset | up to 36 of 256 voxels lost (model's count) | none lost (model's count, `planes` and `boxes` runs) | none lost (`planes` and `boxes` runs at 0.8333 ns) | none lost (`planes` and `boxes` runs) | none lost (`planes` and `boxes` runs) | none lost |
+| random tiles (release 1.1) | mean loss within two standard errors of release 1.0's | 1.123 voxels of 256 | 1.160 (+0.036, standard error 0.040) | as release 1.1, whose RTL it is | as release 1.1, whose RTL it is | as release 1.1, whose RTL it is | as release 1.1 |
+| SLVT share | at most 32% of cells | 4.5% (own check) | 4.6% (own check) | 8.5%, every flop and clock gate LVT (own check) | 4.3%, every flop and clock gate LVT (own check) | 5.9%, every flop and clock gate LVT (own check) | the same (own check) |
+| broadcast and lane-control loads | at most 16 after routing | 16 at most, 117 drivers (own check) | 16 at most (own check) | 16 at most, 116 drivers (own check) | 15 at most, 116 drivers (own check) | 15 at most, 116 drivers (own check) | the same (own check) |
+| outline | 3:2, long side east-west, 53% at start, fixed at RTL freeze (release 1.3: the smaller slot) | 213.03 x 142.02 um die (30,254.5 um2), 53.15% at floorplan, 57.4% routed | the same outline, 57.4% routed | release 1.1's die, macro places and pins, 57.8% routed | 192.78 x 128.52 um die (24,776.1 um2, the slot's goal 24,770 to 24,780), 65.06% at floorplan, 70.3% routed; release 1.1's pin order and layers (own check) | release 1.3's die, SRAM places, pins (held by its pin file) and bumps, 65.06% at floorplan and 0.39 points of spares, 70.9% routed | release 1.4's layout: no cell added, removed, moved or resized, the tree and V0 kept, 18 nets rerouted (frozen check) |
+| signal routing | M1 to M7, M8 and M9 for power | M2 to M7, nothing above M7 | the same | the same | the same | the same | the same |
+| static IR drop | 2% per rail | 1.24% VDD, 1.20% VSS | 1.24% VDD, 1.20% VSS | 1.36% VDD, 1.30% VSS | 1.11% VDD, 0.93% VSS | 1.05% VDD, 0.99% VSS | 1.05% VDD, 0.99% VSS |
+| size | about 48,000 cells planned | 37,453 synthesized, 42,223 placed, 799 of them hold cells | 42,274 placed (32 removed, 83 added) | 38,050 synthesized, 42,886 placed, 805 of them hold cells | 36,848 synthesized (release 1.1's netlist), 41,633 placed, 900 of them hold cells | 36,848 synthesized (release 1.1's netlist), 43,046 placed with 822 spares, 1,701 hold cells | 36,913 synthesized (patched RTL), 43,046 placed, 5 spares used, 817 left |
+| DRC, LVS | no marker beyond a stock block's | 0 markers on the deck's 66 windows, none on M8, LVS passed | 0 markers, none on M8, LVS passed | 0 markers, none on M8, LVS passed | 0 markers, none on M8, LVS passed | 0 markers, none of an M8 rule, LVS passed | the same |
+| coverage | 90% of lines and branches | 99.8% and 98.9% | 99.8% and 98.9% | 99.8% and 98.9% | 99.8% and 98.9% | 99.8% and 98.9% | 99.8% and 98.9% |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20; the three survivors proved equivalent (own proofs) | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| scan | full scan, 16 chains on clk, one on lite_clk | 17 chains, 9,750 flops, shift simulation clean (own check) | 17 chains, shift simulation clean | 17 chains, shift simulation clean | 17 chains, shift simulation clean | 17 chains, 9,811 flops with the 62 spare flops, shift simulation clean | the same |
+| reset | no control output unknown after reset | none on the RTL, the synthesized and the final netlist (own check) | none on the RTL and both netlists | none on the RTL and both netlists | none on the RTL and both netlists | none on the RTL and both netlists | none on the patched RTL and both netlists |
+| power, TT, sustained workload | none (release 1.2: 80 mW, release 1.3: 67 mW) | 66.4 mW, 48.3 mW of it in the SRAMs | 66.4 mW | 72.4 mW (budget 80 mW), 75.0 mW with the assumed SRAM power scaled to the clock | 66.5 mW (66.49, goal at most 67) | 66.7 mW (66.74, goal at most 67) | 66.7 mW (66.74) |
+| spare cells (release 1.4) | about 1.5 to 2% of the placed cells, tied, open, out of the keep-outs, pin fronts and the band's hot spot | none | none | none | none | 822 (2.0%), plan met (own spare check) | 817 left, the 5 used at their places (own spare check) |
+| STATUS bit 4, `drops` (release 1.4.1) | set within 24 cycles of a dropped point, cleared by the next header and `rst_n` | none | none | none | none | none (the patched testbench fails on it) | checked on 3,217 reads by the patched testbench, on the RTL and both netlists |
 
 The clock report of the same layout (`make clock-report`) gives a mean
 insertion of 246.3 ps for `clk` and 254.3 ps for `lite_clk` at SS (149.0 and
@@ -168,14 +204,16 @@ are in [runs/closure.rst](runs/closure.rst).
 
 Every check of the sign-off command passed for release 1.0 in signoff-5 and
 release-1, for release 1.1 in signoff-8 and release-2, for release 1.2 in
-signoff-13, release-3 and signoff-14 and for release 1.3 in signoff-16 and
-release-4, and every own check passed on all four layouts:
+signoff-13, release-3 and signoff-14, for release 1.3 in signoff-16 and
+release-4 and for releases 1.4 and 1.4.1 in signoff-18, release-5 and release-6, and
+every own check passed on all six layouts:
 the floorplan and chain check, the scan shift simulation through all 17
 chains, the four-state reset simulation on the RTL and on both netlists, the
 SLVT share with every flop and clock gate LVT and the broadcast loads, and for
 release 1.1 the home register over all 2^25 keys and the model's count of
-lost voxels, and for release 1.3 the pin order and layers against release
-1.1's. Nothing is open in the sign-off. The following limits stand, and are
+lost voxels, for releases 1.3, 1.4 and 1.4.1 the pin order and layers
+against release 1.1's, and for releases 1.4 and 1.4.1 the spare check
+against the plan. Nothing is open in the sign-off. The following limits stand, and are
 listed with their cause in [doc/verification.rst](doc/verification.rst) and
 in the run records:
 
@@ -238,14 +276,25 @@ in the run records:
   SS is 0.6 ps under release 1.1's. Floorplans B and C of the plan were not
   tried, since the first routed clean with timing met
   ([runs/release_1_3.rst](runs/release_1_3.rst)).
-- Release 1.4 (spare cells in release 1.3's layout) and release 1.4.1 (a
-  metal-only ECO that adds STATUS bit 4, `drops`) are open. Written so far:
-  the RTL and specification patches of the change in `eco/release_1_4_1/`
-  (applied by no target yet) and a draft of the spare plan in
-  [doc/plan.rst](doc/plan.rst), section Spare cells of release 1.4. Not
-  done: the model and testbench patches, the spare plan's counts, places and
-  review, the spare placement, the own spare check, the ECO stage, their
-  configurations, sign-off runs, views, records and CI group.
+- Release 1.4 carries 1,701 hold cells against release 1.3's 900, 1,382 of
+  the ends in the requantizer: the tree taken in clocks its banks about 50 ps
+  after the lane accumulators at FF. The tree of an earlier trial with more
+  leaves had 649 hold cells but 0.9 mW more clock power and missed the power
+  goal. Hold slack at FF is +3.9 ps (release 1.3: +5.0), on a shift path
+  from a spare flop, and setup slack at SS +31.9 ps (release 1.3: +42.1), on
+  the `vox_tready` port path. WB's clock pin now leads its registers by
+  55.6 ps at FF, on the root of the tree, and F2's by 32.8 ps, under the
+  36 ps that the specification asks; its inputs meet hold with 83 hold
+  cells.
+- The spare plan's review started after two trial placements had been made,
+  not before the first. The spares' reach rests on release 1.3's cells: 1%
+  of them lie beyond 23.3 um of an island, the farthest 32.8 um, and the
+  middle pins of the feature channels, which have no rows, 51.7 um away.
+  Only six spare flops are on `lite_clk`.
+- Release 1.4.1's testbench places a read only between its address handshake
+  and its response, so the flag's 24-cycle bound is checked to within a few
+  cycles (doc/verification.rst). The metal fix changes every layer from M1
+  up, since the cell pins are on M1; the frozen check keeps the cells and V0.
 - The mutant proofs of `make prove-mutants` read release 1.0's RTL. Releases
   1.1 and 1.2 change only the hash, outside the three mutants' modules, and
   were not proved apart.
@@ -256,7 +305,7 @@ The test command, which CI runs on every landing through `.ci/run`, is
 
     make ci
 
-It runs seven independent groups side by side: the sign-off command's lock,
+It runs eight independent groups side by side: the sign-off command's lock,
 design, bench, coverage and mutant checks; synthesis and the flow through
 global placement with its clones and chains, the floorplan check and its
 negative test, the early sign-off of the placed design, the equivalence proofs
@@ -272,9 +321,14 @@ sign-off and the equivalence proofs of its synthesized and placed netlists;
 the compact layout's flow through placement from the shared netlist, with
 the floorplan and pin order checks, its early sign-off and the equivalence
 proofs of the shared netlist and of its placed netlist, and the pin order
-check's negative test; and a parse of the documents. It took 5.7 minutes on a clean checkout of
-commit 9a43e48, with an empty HOME and only the system directories on the
-PATH (7.0 minutes with six groups on commit cee6132, 10.4 minutes with five
+check's negative test; release 1.4's flow through placement with the spare
+check and its negative test, the floorplan and pin order checks, its early
+sign-off and the proof that the placed netlist with the spares equals the
+cloned one, and release 1.4.1's testbench on its patched copy and failing on
+release 1.4's RTL; and a parse of the documents. It took 8.0 minutes on a
+clean checkout of commit 365136e, with an empty HOME and only the system
+directories on the PATH (5.7 minutes with seven groups on commit 9a43e48,
+7.0 minutes with six groups on commit cee6132, 10.4 minutes with five
 on commit 7dbe924, 23.5 minutes on commit 9d3929e, when the groups ran one
 after another). Its first run on commit 1e8a829 failed in the compact group,
 whose placed netlist had no synthesis hints in its build folder, as
@@ -298,19 +352,30 @@ runs the own checks on the grade's layout (`build/g1200/late/`), its whole
 sign-off run with `signoff/vfe_1200.toml`, its clock report and its bench
 figures at 0.8333 ns. Last it runs the floorplan, pin order and own checks
 on the compact layout (`build/compact/late/`), its whole sign-off run with
-`signoff/vfe_compact.toml`, its clock report and its bench figures. `make
+`signoff/vfe_compact.toml`, its clock report and its bench figures. Then
+it does the same for release 1.4's layout (`build/spare/late/`, built beside
+the compact one, with `signoff/vfe_spare.toml` and the spare check), and
+last it applies the patches of `eco/release_1_4_1` to a copy of release
+1.1's patched sources in `build/metal/src`, synthesizes them, runs the metal
+fix on release 1.4's routed database (`build/metal/late/`), writes its views
+and picture, runs the own checks, the spare check with the fix's report and
+the whole sign-off run with `signoff/vfe_metal.toml`. `make
 grade-TARGET` makes any target of the flow for the grade in `build/g1200`
 (`make grade-synth`, `grade-place`, `grade-finish`), and `make
 compact-TARGET` the same for the compact layout in `build/compact`, from
 the ECO's synthesized netlist (`make compact-place`, `compact-finish`,
-`compact-congestion-map`). The pin order, the LEF abstract, the Liberty views and the
+`compact-congestion-map`), and `make spare-TARGET` the same for release 1.4
+in `build/spare` (`make spare-place`, `spare-finish`); `make spare-plan`
+writes the spare plan again from release 1.3's build. The pin order, the LEF abstract, the Liberty views and the
 SDC of each release are also committed, release 1.0's in `views/`, release
 1.1's in `views/release_1_1/`, release 1.2's in `views/release_1_2/`
-(whose pin order is release 1.1's) and release 1.3's in `views/release_1_3/`,
-and each sign-off run holds them equal to the built ones. After a layout
-that changes them,
+(whose pin order is release 1.1's), release 1.3's in `views/release_1_3/`,
+release 1.4's in `views/release_1_4/` and release 1.4.1's in
+`views/release_1_4_1/` (whose pin order is release 1.3's), and each sign-off
+run holds them equal to the built ones. After a layout that changes them,
 
     make committed-views eco-committed-views grade-committed-views compact-committed-views
+    make spare-committed-views metal-committed-views
 
 copies the built ones there to be committed.
 
@@ -335,11 +400,11 @@ committed.
 | `sim/` | the project's models of the four SRAM types and of the clock gate |
 | `model/`, `tb/` | the reference model and the self-checking testbench |
 | `constraints/` | SDC for the functional and scan-shift modes, with the clocks and port budgets of both speed grades |
-| `flow/` | the layout stages from floorplan to hand-off, with settings by stage, the 1.2 GHz grade's in `flow/settings/g1200/` and the compact layout's in `flow/settings/compact/` |
+| `flow/` | the layout stages from floorplan to hand-off, with settings by stage, the 1.2 GHz grade's in `flow/settings/g1200/` and the compact layout's in `flow/settings/compact/`; the spare stage with its plan `flow/spare_plan.txt` and the metal fix of release 1.4.1 |
 | `tools/` | everything that names the four tools: make includes and the synthesis script |
-| `scripts/`, `tests/` | the project's own checks and their benches, and the hash analysis of release 1.1 |
-| `signoff/` | the sign-off configurations of release 1.0, of the release 1.1 ECO, of the 1.2 GHz grade and of the compact layout, the bumps of each die, and the locked limits |
-| `views/` | the committed hand-off views: pin order, LEF abstract, Liberty at SS and FF, SDC; release 1.1's in `views/release_1_1/`, release 1.2's in `views/release_1_2/`, release 1.3's in `views/release_1_3/` |
-| `eco/` | the release 1.1 patches to the RTL, the model, the testbench and the documents |
+| `scripts/`, `tests/` | the project's own checks and their benches, the hash analysis of release 1.1, and the spare plan, spare check and cone query of releases 1.4 and 1.4.1 |
+| `signoff/` | the sign-off configurations of release 1.0, of the release 1.1 ECO, of the 1.2 GHz grade, of the compact layout and of releases 1.4 and 1.4.1, the bumps of each die, and the locked limits |
+| `views/` | the committed hand-off views: pin order, LEF abstract, Liberty at SS and FF, SDC; release 1.1's in `views/release_1_1/`, release 1.2's in `views/release_1_2/`, release 1.3's in `views/release_1_3/`, releases 1.4 and 1.4.1's in `views/release_1_4/` and `views/release_1_4_1/` |
+| `eco/` | the release 1.1 patches to the RTL, the model, the testbench and the documents, and release 1.4.1's in `eco/release_1_4_1/` |
 | `doc/` | specification, interface, point schedule, design review, verification, integration notes and the release 1.1 ECO |
 | `runs/` | the table of runs, a record of each run that decided something, pictures |
