@@ -10,7 +10,7 @@ MACROS := fakeram7_256x34 fakeram7_256x32 fakeram7_64x256 fakeram_256x128
 # grade's make sets VFE_GRADE (constraints) and FLOW_GRADE (flow settings)
 VFE_GRADE ?=
 FLOW_GRADE ?=
-GRADE_SETTINGS := $(if $(FLOW_GRADE),$(wildcard flow/settings/$(FLOW_GRADE)/*.tcl))
+GRADE_SETTINGS := $(foreach grade,$(FLOW_GRADE),$(wildcard flow/settings/$(grade)/*.tcl))
 
 export PLATFORM_DIR
 export PNR_DIR
@@ -709,3 +709,37 @@ ci-spare:
 	$(MAKE) metal-source
 	signoff run signoff/vfe_metal.toml -j 2 --only design,bench --out $(BUILD)/signoff/ci-metal
 	$(MAKE) test-metal-bench
+
+# release 1.5: release 1.4.1's patched source with the patches of
+# eco/release_1_5 on top (each SRAM clock behind a gate of its own), in
+# build/lp/src; the low-power layout of the compact block is built from its
+# own synthesis in build/lp, with the compact settings and those of
+# flow/settings/lp over them; make lp-TARGET makes TARGET there
+LP := lp
+LP_BUILD := $(BUILD)/$(LP)
+LP_SRC := $(LP_BUILD)/src
+LP_LATE := $(LP_BUILD)/late
+LP_SIGNOFF := $(BUILD)/signoff/vfe_lp
+LP_PATCHES := $(sort $(wildcard eco/release_1_5/*.patch))
+LP_RTL_FILES := $(patsubst rtl/%,$(LP_SRC)/rtl/%,$(RTL_FILES))
+LP_MAKE = $(MAKE) BUILD=$(LP_BUILD) RTL_FILES="$(LP_RTL_FILES)" FLOW_GRADE="$(COMPACT) $(LP)" STITCH_FROM=spare \
+  XSTATE_SYNTH_NETLIST=$(LP_BUILD)/syn/vfe_top.v
+.PHONY: lp-source
+lp-source: $(LP_SRC)/applied
+$(LP_SRC)/applied: $(METAL_SRC)/applied $(LP_PATCHES) scripts/eco_design.py
+	rm -rf $(LP_BUILD)/patched
+	mkdir -p $(LP_BUILD)/patched $(LP_SRC)
+	cd $(METAL_SRC) && cp -r rtl model tb doc design.json $(abspath $(LP_BUILD))/patched/
+	for patch in $(LP_PATCHES); do patch -p1 -s -d $(LP_BUILD)/patched --no-backup-if-mismatch < $$patch || exit 1; done
+	cd $(LP_BUILD)/patched && find . -type f | while read file; do \
+	  cmp -s $$file ../src/$$file || { mkdir -p ../src/$$(dirname $$file) && cp $$file ../src/$$file; }; \
+	done
+	python3 scripts/eco_design.py $(LP_SRC)/design.json $(LP_SRC) $(LP_BUILD)/design.json
+	touch $@
+
+ifeq ($(FLOW_GRADE),)
+$(LP_RTL_FILES): | $(LP_SRC)/applied ;
+endif
+
+lp-%: lp-source
+	$(LP_MAKE) $*

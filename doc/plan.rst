@@ -2345,3 +2345,269 @@ data's NOR2 and its value input from ``csr_rdata[4]``. The stage
 It frees the used spares' ties, routes only the nets whose pins changed, and
 stops if any cell was added, removed, moved or resized. Its report lists the
 spares used, the nets routed again and the spares left by type.
+
+Low-power revision of release 1.5
+=================================
+
+Release 1.5 is the next full-layer revision of the compact block: release
+1.4.1's function, with its metal fix taken into the RTL, each SRAM clock
+behind a clock gate of its own, the clock tree rebuilt where release 1.4's
+hold cells came from, and the spare cells of release 1.4 again. Die, core,
+SRAM places, pins, layers and bumps are release 1.3's. This section was
+written from release 1.4's sign-off run (signoff-18) and routed database
+before the first synthesis of the change.
+
+Source
+------
+
+The RTL of release 1.5 is the patch chain of ``eco/``: release 1.1's patches,
+then release 1.4.1's (``eco/release_1_4_1``, which carry STATUS bit 4 into
+the RTL, testbench and model), then ``eco/release_1_5``. The committed
+``rtl/`` and the builds of releases 1.0 to 1.4.1 stay as they are. The locked
+testbench and model of release 1.4.1 run unchanged on the new RTL.
+
+SRAM clocks
+-----------
+
+The kit's Liberty charges an SRAM's clock pin on every edge, whatever
+``ce_in`` is: 2.869 mW of internal power per macro at 1.0667 GHz and TT, the
+same on all nine in release 1.4's power table. Each wrapper
+(``vfe_sram_feature``, ``vfe_sram_hash``, ``vfe_sram_site``,
+``vfe_sram_weight``) now clocks its macro through ``u_clock_gate``, the
+design's clock-gate cell (ICGx1, LVT), whose enable is the wrapper's
+``enable`` (``ce & ~scan_en``), the same net as ``ce_in``. The gate passes
+the edge at which the macro samples an access and no other, so the macro
+sees exactly the edges of its reads and writes.
+
+The shares below are counted on the sustained workload (run
+``test=workload``, 34,614 cycles, 294 points), the run whose activity gives
+the sign-off power. The expected power of each macro is its share of the
+clock pin's internal power plus its leakage (0.129 mW) and the switching of
+its input nets in release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 16 16 14 14
+
+   * - SRAM
+     - Accesses
+     - Cycles enabled
+     - Per point
+     - Release 1.4
+     - Expected
+   * - H0, H1
+     - probes, inserts, table clear
+     - 1,978, 1,979 (5.7%)
+     - 6.7
+     - 3.00 mW each
+     - 0.30 mW each
+   * - AL (site)
+     - site write and read
+     - 588 (1.7%)
+     - 2
+     - 3.00 mW
+     - 0.18 mW
+   * - WA
+     - layer weights, window writes
+     - 19,840 (57.3%)
+     - 67.5
+     - 3.09 mW
+     - 1.87 mW
+   * - WB
+     - layer weights, window writes
+     - 9,628 (27.8%)
+     - 32.7
+     - 3.22 mW
+     - 1.02 mW
+   * - F0 to F3
+     - pool write and drain read
+     - 588 each (1.7%)
+     - 2
+     - 3.00 mW each
+     - 0.18 mW each
+   * - All nine
+     -
+     -
+     -
+     - 27.33 mW
+     - 4.52 mW
+
+The gates themselves cost a few microwatts each. The power goal of the
+specification is 50 mW at TT. By part, against release 1.4's 66.74 mW:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Part
+     - Release 1.4
+     - Expected
+   * - SRAMs, Liberty (nine instances)
+     - 27.33 mW
+     - 4.52 mW
+   * - SRAM term of the power table (fixed, per instance)
+     - 21.00 mW
+     - 21.00 mW
+   * - Clock network
+     - 3.68 mW
+     - 3.7 mW
+   * - Registers (sequential)
+     - 8.39 mW
+     - 8.4 mW
+   * - Logic (combinational)
+     - 6.34 mW
+     - 6.3 mW
+   * - Total
+     - 66.74 mW
+     - about 44 mW
+
+Leakage (1.22 mW) is spread over the parts above.
+
+Enable timing
+-------------
+
+The gate stands where release 1.4 had each SRAM's clock buffer, just outside
+the macro's pin edge, and its clock input is tapped from the tree so that the
+macro's pin leads the registers that drive it by 50 ps at FF (the lead that
+hold at the macro needs, section SRAM clock pins). The gate's clock is then
+earlier than the SRAM pin by the gate's own delay, about 15 ps at FF and
+30 ps at SS. The enable comes from registers at the mean insertion, so its
+path to the gate loses the lead and the gate's delay against a register to
+register path: at SS about 60 to 90 ps of lead and 30 ps of delay, that is
+up to 120 ps of the 937.5 ps period, less the gate's setup. The enables are
+shallow (``h0_ce_q``, ``h1_ce_q`` and the site's ``al_ce_q`` are registers,
+the weights' and features' selects are a few gates), and the same nets
+already reach ``ce_in`` with the lead alone. The sign-off timing checks the
+gate's enable as a setup and hold check on its clock pin, in both modes.
+
+Scan
+----
+
+The test enable of each SRAM gate is ``scan_en``, as at every other gate of
+the design. In scan shift the gate is open and the macro's clock runs at the
+shift clock, while ``ce_in`` is held low by ``~scan_en``, so the macro takes
+no access and keeps its contents. The shift-mode tree is then the same tree
+as in function. The macros' clocks cost about 2.4 mW during shift (nine
+macros at 100 MHz), which no limit covers. In capture the gate follows
+``ce`` as in function.
+
+Read data without an access
+---------------------------
+
+Behind the gate, a macro sees no edge in a cycle without an access and its
+``rd_out`` holds what its last access left (the project's model, like the
+ungated one, gives the old word on a write). The ungated model made
+``rd_out`` unknown after any edge without ``ce_in``, so that a use of read
+data in the wrong cycle reached the bench's checks as X; behind the gate it no
+longer does. Every point of use takes read data only in the cycle after a
+read of its macro. Assertions in the RTL (``eco/release_1_5``) check this at
+each use point in every bench run, and a copy whose use comes one cycle late
+must fail them.
+
+Equivalence
+-----------
+
+The gates are instantiated in the RTL, kept by synthesis, and matched by
+name on both sides, as the design's other 118 gates are. The macros are
+compared at their pins, so each macro's ``clk`` is the output of the same
+gate on both sides. With ``scan_en`` held at 0 the gate's enable is ``ce``.
+
+STATUS.drops
+------------
+
+The flag's bound is 24 cycles from each internal drop event (range, probe
+cap or voxel cap) to the set, and it is cleared at the next header's
+handshake and by ``rst_n`` (*Euphrates-VFE interface*, section Status). The
+testbench of release 1.4.1 reads STATUS over ``lite_clk`` and can time the set
+only to within a few cycles, so an assertion in the RTL checks the bound at
+each event and the clear, in every bench run. A copy whose flag is set one
+cycle after the bound must fail it.
+
+Clock tree
+----------
+
+Release 1.4's tree clocks the requantizer pool's two shadow banks
+(``u_bank_a_gate`` and ``u_bank_b_gate``, 1,024 registers each) late. The
+readings below are from release 1.4's routed database at FF with its own
+extraction:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Branch
+     - Registers
+     - Gate clock
+     - Mean
+     - Range
+   * - Bank A, bank B (each)
+     - 1,024
+     - 98.8 ps
+     - 175.3 ps
+     - 171 to 180 ps
+   * - Lane accumulators 0 to 21 (each)
+     - 32
+     - 114 to 119 ps
+     - 149 to 154 ps
+     -
+   * - Lane accumulators 22 to 31 (each)
+     - 32
+     - 138 to 141 ps
+     - 173 to 176 ps
+     -
+   * - Activation buffer
+     - 224
+     - 79.8 ps
+     - 151.1 ps
+     - 147 to 157 ps
+   * - Registers on no gate
+     - 2,020
+     -
+     - 160.7 ps
+     -
+
+Each bank gate sits two levels below the root, with three levels of tree
+below it; a lane's gate is four or five levels below the root, with one
+level below it. The builder balances a gated branch as a single sink against
+the rest of the tree, and the two large branches came out 15 ps late on the
+mean (16 ps at SS), so the accumulators of lanes 0 to 21 load the banks 20 to
+27 ps before the banks' clock. The hold repair then padded the banks' load
+and shift paths: 1,382 of release 1.4's hold ends are in the requantizer.
+
+Release 1.5 moves the clock input of each bank gate, after the tree is
+built, to the tap of the tree whose arrival brings the bank's mean arrival to
+that of the registers that load it (the lane accumulators) less 10 ps at FF.
+The taps are tried in order of arrival and distance, as for the SRAM clock
+pins. The banks' outputs then launch up to 10 ps earlier into the
+requantizer units, whose paths from the banks start at the adder of
+``sum_q``; their hold is read at the tree stage.
+
+The SRAM gates are taken off ``clk`` before the tree is built, as the SRAM
+clock pins were, and joined to a tap afterwards, so the builder does not build
+a tree to them. Every SRAM pin must lead its registers by at least 36 ps at FF
+(the hold of the fastest flop); the aim is 50 ps within 8 ps.
+
+The tree of release 1.4's trial spare-2 had 126 more leaves than the one
+taken in and 0.9 mW more clock power, from a small change of placement. The
+flow is deterministic at a fixed thread count, so the tree changes only with
+the placement. Release 1.5 reports the leaf count and clock power of every
+attempt against release 1.4's (475 leaves, 3.68 mW), and an attempt whose
+tree moves by more than 10% in leaves is read before it is taken.
+
+Hold cells
+----------
+
+Release 1.4 had 1,701 hold cells: port 428, scan 72, SRAM 86, lanes 17 and
+other 1,098. The bank fix removes most of the requantizer's share, and the
+SRAM leads of 42 ps or more remove most of the SRAM class (release 1.3: 25
+at 32 ps and more). The aim is release 1.1's 799, and the limit is 900.
+
+Spares
+------
+
+The spare plan of release 1.4 is carried over unchanged
+(``flow/spare_plan.txt``, section Spare cells of release 1.4): the same
+classes, mix and islands, out of the keep-outs, the SRAM pin fronts and the
+band's hot stretches, placed between the clones and the chains. ``lite_clk``
+has 179 of the 9,811 registers (1.8%) and 6 of the 62 spare flops, more than
+its share. The reach of the spares is measured again on this layout's cells.

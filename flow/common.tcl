@@ -4,14 +4,16 @@ set lib_dir $platform/lib/NLDM
 set macro_masters {fakeram7_256x34 fakeram7_256x32 fakeram7_64x256 fakeram_256x128}
 set flow_dir [file dirname [info script]]
 
-# settings of a stage, then those of the speed grade named by FLOW_GRADE where
-# they differ (flow/settings/GRADE/STAGE.tcl); without FLOW_GRADE the
+# settings of a stage, then those of each settings folder named by FLOW_GRADE,
+# in order, where they differ (flow/settings/GRADE/STAGE.tcl): a speed grade,
+# or an outline and a revision of it ("compact lp"); without FLOW_GRADE the
 # 1.0667 GHz grade of releases 1.0 and 1.1
 proc stage_settings {name} {
   uplevel #0 [list source $::flow_dir/settings/$name.tcl]
-  if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} {
-    set grade_dir $::flow_dir/settings/$::env(FLOW_GRADE)
-    if {![file isdirectory $grade_dir]} { error "no settings for the grade $::env(FLOW_GRADE)" }
+  if {![info exists ::env(FLOW_GRADE)]} return
+  foreach grade $::env(FLOW_GRADE) {
+    set grade_dir $::flow_dir/settings/$grade
+    if {![file isdirectory $grade_dir]} { error "no settings for the grade $grade" }
     if {[file exists $grade_dir/$name.tcl]} {
       uplevel #0 [list source $grade_dir/$name.tcl]
     }

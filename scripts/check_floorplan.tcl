@@ -4,9 +4,11 @@ set stage $::env(CHECK_STAGE)
 if {$stage ni {floorplan global placed}} { error "CHECK_STAGE is floorplan, global or placed" }
 foreach name {floorplan tapcell clone scan_stitch} {
   source $settings/$name.tcl
-  # a speed grade's settings where they differ
-  if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne "" && [file exists $settings/$::env(FLOW_GRADE)/$name.tcl]} {
-    source $settings/$::env(FLOW_GRADE)/$name.tcl
+  # each settings folder's where they differ, in the order of FLOW_GRADE
+  if {[info exists ::env(FLOW_GRADE)]} {
+    foreach grade $::env(FLOW_GRADE) {
+      if {[file exists $settings/$grade/$name.tcl]} { source $settings/$grade/$name.tcl }
+    }
   }
 }
 
