@@ -118,9 +118,10 @@ docs:
 # negative tests, the release 1.1 bench and hash checks, the 1.2 GHz grade's
 # synthesis, placement, early sign-off and equivalence, the same for the
 # compact outline of release 1.3 with its pin order, the same for release
-# 1.4 with its spare check and the bench of release 1.4.1, and the
-# documents; the eight groups are independent and run side by side
-CI_GROUPS := ci-signoff ci-layout ci-proofs ci-eco ci-grade ci-compact ci-spare docs
+# 1.4 with its spare check and the bench of release 1.4.1, release 1.5's
+# bench, flow and checks, and the documents; the nine groups are independent
+# and run side by side
+CI_GROUPS := ci-signoff ci-layout ci-proofs ci-eco ci-grade ci-compact ci-spare ci-lp docs
 .PHONY: $(CI_GROUPS) ci-eco-bench
 ci:
 	$(MAKE) eco-source
@@ -153,13 +154,15 @@ ci-eco-bench:
 # the clock report and the bench figures read the sign-off run's power table
 # and netlist simulations, so they come last. The layouts of release 1.0
 # and the 1.2 GHz grade are built side by side, then those of the compact
-# outline and its spares; the ECOs of releases 1.1 and 1.4.1 start from
-# releases 1.0 and 1.4, and the sign-off runs go one at a time
+# outline and its spares, then release 1.5's; the ECOs of releases 1.1 and
+# 1.4.1 start from releases 1.0 and 1.4, and the sign-off runs go one at a
+# time
 .PHONY: release-layout
 signoff:
-	$(MAKE) eco-source metal-source
+	$(MAKE) eco-source metal-source lp-source
 	$(MAKE) -j 2 release-layout grade-build
 	$(MAKE) -j 2 compact-build spare-build
+	$(MAKE) lp-build
 	status=0; \
 	$(MAKE) check CHECK_STAGE=placed CHECK_DEF=$(LATE_DIR)/final.def || status=1; \
 	$(MAKE) checks CHECKS_BASE=$(LATE_DIR)/final || status=1; \
@@ -171,6 +174,7 @@ signoff:
 	$(MAKE) compact-signoff || status=1; \
 	$(MAKE) spare-signoff || status=1; \
 	$(MAKE) metal-signoff || status=1; \
+	$(MAKE) lp-signoff || status=1; \
 	exit $$status
 
 # release 1.0's layout, built beside the grade's
@@ -743,3 +747,62 @@ endif
 
 lp-%: lp-source
 	$(LP_MAKE) $*
+
+# release 1.5's layout, views and picture: every spare in white, the nine
+# SRAM clock gates in magenta
+.PHONY: lp-build lp-signoff lp-layout-image lp-committed-views ci-lp eq-lp
+lp-build: lp-source
+	$(LP_MAKE) finish views
+	$(MAKE) lp-layout-image
+
+lp-layout-image: $(LP_LATE)/layout_marked.png
+$(LP_LATE)/layout_marked.png: flow/layout_image.tcl scripts/mark_cells.py scripts/shrink_png.py $(LP_LATE)/final.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(LP_LATE)/final.def IMAGE_FILE=$(LP_LATE)/layout_full.png IMAGE_DIE_ONLY=1 \
+	  openroad -no_splash -exit flow/layout_image.tcl > $(LP_LATE)/layout_image.log 2>&1 || (tail -20 $(LP_LATE)/layout_image.log; exit 1)
+	$(PYTHON_EXE) scripts/mark_cells.py --def $(LP_LATE)/final.def --first 'spare_*' 255,255,255 2 \
+	  --cells '*.u_clock_gate.u_icg' --half 6 $(LP_LATE)/layout_full.png $@
+	test $$(stat -c %s $@) -lt 307200
+
+lp-committed-views:
+	@for file in $(COMMITTED_VIEWS); do \
+	  test -s $(LP_LATE)/views/$$file || { echo "FAIL views: $(LP_LATE)/views/$$file is missing or empty"; exit 1; }; \
+	done
+	mkdir -p views/release_1_5
+	cp $(addprefix $(LP_LATE)/views/,$(filter-out vfe_top.pins,$(COMMITTED_VIEWS))) views/release_1_5/
+
+# the own scripts on release 1.5's layout, its spares, sign-off run, clock
+# report and bench figures
+lp-signoff: lp-build
+	status=0; \
+	$(LP_MAKE) check CHECK_STAGE=placed CHECK_DEF=$(LP_LATE)/final.def || status=1; \
+	$(LP_MAKE) check-pin-order || status=1; \
+	$(LP_MAKE) checks CHECKS_BASE=$(LP_LATE)/final XSTATE_RTL="$(LP_RTL_FILES)" || status=1; \
+	$(MAKE) spare-check SPARE_DEF=$(LP_LATE)/final.def || status=1; \
+	signoff run signoff/vfe_lp.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(LP_MAKE) clock-report CLOCK_POWER=$(LP_SIGNOFF)/power/instances.tsv || status=1; \
+	python3 scripts/bench_figures.py $(LP_SIGNOFF) || status=1; \
+	exit $$status
+
+# the assertions of release 1.5 must fail on their damaged copies: the drops
+# flag one cycle past its bound, the pool's load one cycle after its read
+.PHONY: test-lp-checks
+test-lp-checks: lp-source
+	bash scripts/test_lp_checks.sh $(LP_BUILD)/checks-test
+
+# the placed netlist with the spares against the cloned one, as for release 1.4
+eq-lp: lp-source
+	$(LP_MAKE) eq-spare
+
+# CI: release 1.5's bench runs with the RTL's assertions and their negative
+# cases, its synthesis, the flow through placement with the spare check,
+# the floorplan and pin order checks, the early sign-off, and equivalence of
+# the synthesized and placed netlists
+ci-lp: lp-source
+	signoff run signoff/vfe_lp.toml -j 2 --only design,bench --out $(BUILD)/signoff/ci-lp
+	$(MAKE) test-lp-checks
+	$(LP_MAKE) repair_place
+	$(MAKE) spare-check SPARE_DEF=$(LP_BUILD)/pnr/repair_place.def
+	$(LP_MAKE) check CHECK_STAGE=placed CHECK_DEF=$(LP_BUILD)/pnr/repair_place.def
+	$(LP_MAKE) check-pin-order PIN_ORDER_FILE=$(LP_BUILD)/pnr/floorplan.pins
+	$(LP_MAKE) early EARLY_CONFIG=signoff/vfe_lp.toml
+	$(LP_MAKE) eq-synth eq-spare

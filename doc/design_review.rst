@@ -716,3 +716,100 @@ clock pins, and its WB tap analysis was not finished.
        net in release 1.4.
      - The clock report on spare-try2's layout: WB leads its registers by
        55.6 ps at FF (F2, at 32.8 ps, is now the shortest)
+
+Release 1.5 review
+==================
+
+The low-power plan of release 1.5 (*Euphrates-VFE specification*, section
+Low-power revision of release 1.5) was reviewed at commit eb0b42e, from
+21:28 UTC on 2026-12-22, before the first synthesis and placement of the
+change. The review read the plan section and the sections it leans on, the
+gating patch and the patched RTL, the clock-gate and SRAM models, the tree
+stage and its settings (the committed ones and the working copy with the
+SRAM gates and bank taps), the configuration and limits, release 1.4's run
+record, and the kit's Liberty of the gate and the macros. It ran the
+workload testbench once on the patched RTL to count the enables. It ran no
+synthesis, layout, equivalence or sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 9 28 21
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The gate took the SRAM clock buffer's place and drove the macro's
+       25 fF clock pin alone: about 66 ps at FF and 145 ps at SS, with a
+       slew at SS over the macro's 227 ps limit on all nine SRAMs, and 220
+       to 235 ps of enable setup lost at SS.
+     - Serious
+     - The tree stage keeps the BUFx4 at the pin edge and puts the gate two
+       rows beside it, driving it alone.
+     - Run lp-1: electrical and slack passed; the clock report's SRAM leads
+   * - L2
+     - Nothing enforced the 36 ps SRAM lead or the limit of 900 hold cells.
+     - Serious
+     - The tree stage reports every lead under 36 ps; the run record gives
+       each lead and the hold cells by class against both figures.
+     - Run lp-1's tree stage and clock report
+   * - L3
+     - The hold classes of release 1.3 add to 900 only with the port class
+       back at 357, which the plan did not address.
+     - Serious
+     - Budget by class in the plan (section Hold cells).
+     - The hold cells by class of the release layout
+   * - L4
+     - Aimed at the loaders' mean less 10 ps, the banks move about 27 ps,
+       not "up to 10 ps"; setup from lanes 22 to 31 and hold from the banks
+       into ``sum_q`` lose that much, and means are not what hold repair
+       sees. The loaders' arrival was taken once before the tap loop.
+     - Serious
+     - The plan gives the move and its two costs, and the aim is set on the
+       tree stage's estimate, which put the banks level in release 1.4
+       while the extracted tree put them 15 ps late.
+     - Run lp-1: hold cells at the banks and the units, and the worst
+       setup and hold paths by class
+   * - L5
+     - The assertions that the plan cites were not in the reviewed commit,
+       and behind the gate a late use of read data passes the bench.
+     - Serious
+     - ``eco/release_1_5/checks_rtl.patch`` with the damaged copies in
+       ``tests/lp``, committed before the first layout.
+     - ``make test-lp-checks``: both copies fail at their assertion
+   * - L6
+     - The enables of WA and WB also come from ``lite_clk`` registers
+       (``win_we``, ``win_mem``), which the plan did not name.
+     - Minor
+     - Named in the plan; timed as paths of the related clocks.
+     - Run lp-1: slack passed in both modes
+   * - L7
+     - WB's expected power was 1.02 mW, where the plan's method gives
+       1.15 mW.
+     - Minor
+     - Corrected.
+     - None needed
+   * - L8
+     - The review counted 1,981 and 1,976 enables at H0 and H1 against the
+       plan's 1,978 and 1,979, and the access lists left out the drain's
+       slot-map and coordinate reads and the pool's read of old features.
+     - Minor
+     - The plan's counts are those of the project's simulator on the same
+       run; the shares are unchanged.
+     - None needed
+   * - L9
+     - The configuration allowed a latency up to 110, where the function is
+       106 for every point.
+     - Minor
+     - ``bench_max_latency_max`` at most 106 and ``bench_min_latency_min``
+       at least 106.
+     - The sign-off goals of ``vfe_lp``
+   * - L10
+     - The reason for open SRAM gates in scan shift was weak: ``ce_in`` is
+       low in shift, so the open gate gains nothing and costs about 2.4 mW.
+     - Minor
+     - The plan gives the reason and the cost; the gates stay on
+       ``scan_en``.
+     - The scan shift simulation through all 17 chains

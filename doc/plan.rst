@@ -2418,7 +2418,7 @@ its input nets in release 1.4.
      - 9,628 (27.8%)
      - 32.7
      - 3.22 mW
-     - 1.02 mW
+     - 1.15 mW
    * - F0 to F3
      - pool write and drain read
      - 588 each (1.7%)
@@ -2466,18 +2466,24 @@ Leakage (1.22 mW) is spread over the parts above.
 Enable timing
 -------------
 
-The gate stands where release 1.4 had each SRAM's clock buffer, just outside
-the macro's pin edge, and its clock input is tapped from the tree so that the
-macro's pin leads the registers that drive it by 50 ps at FF (the lead that
-hold at the macro needs, section SRAM clock pins). The gate's clock is then
-earlier than the SRAM pin by the gate's own delay, about 15 ps at FF and
-30 ps at SS. The enable comes from registers at the mean insertion, so its
-path to the gate loses the lead and the gate's delay against a register to
-register path: at SS about 60 to 90 ps of lead and 30 ps of delay, that is
-up to 120 ps of the 937.5 ps period, less the gate's setup. The enables are
+Each SRAM keeps release 1.4's clock buffer (BUFx4) just outside the macro's
+pin edge, and the gate stands two rows beside it and drives it alone. An
+ICGx1 on the macro's 25 fF clock pin would take about 66 ps at FF and 145 ps
+at SS, with a slew at SS over the macro's 227 ps limit. The gate's clock input
+is tapped from the tree so that the macro's pin leads the registers that drive
+it by 50 ps at FF (the lead that hold at the macro needs, section SRAM clock
+pins). The gate's clock is then earlier than the SRAM pin by the delays of
+the gate and the buffer. The enable comes from registers at the mean
+insertion, so its path to the gate loses the lead and those two delays
+against a register to register path: at SS about 60 to 90 ps of lead and
+60 to 80 ps of delay, up to 170 ps of the 937.5 ps period, less the gate's
+setup. The enables are
 shallow (``h0_ce_q``, ``h1_ce_q`` and the site's ``al_ce_q`` are registers,
 the weights' and features' selects are a few gates), and the same nets
-already reach ``ce_in`` with the lead alone. The sign-off timing checks the
+already reach ``ce_in`` with the lead alone. The weight window's writes
+also enable WA and WB from ``lite_clk`` registers (``win_we``, ``win_mem``),
+timed as ``lite_clk`` to ``clk`` paths of the related clocks. The sign-off
+timing checks the
 gate's enable as a setup and hold check on its clock pin, in both modes.
 
 Scan
@@ -2486,10 +2492,15 @@ Scan
 The test enable of each SRAM gate is ``scan_en``, as at every other gate of
 the design. In scan shift the gate is open and the macro's clock runs at the
 shift clock, while ``ce_in`` is held low by ``~scan_en``, so the macro takes
-no access and keeps its contents. The shift-mode tree is then the same tree
-as in function. The macros' clocks cost about 2.4 mW during shift (nine
-macros at 100 MHz), which no limit covers. In capture the gate follows
-``ce`` as in function.
+no access and keeps its contents. The open gate gains nothing for the macro
+itself. It keeps the one clock rule of the design's 127 gates, that every
+gated clock runs in shift, so the shift mode times the macros' clock pins
+and inputs on the functional tree and needs no case of its own. The cost is
+about 2.4 mW during shift (nine macros at 100 MHz), which no limit covers.
+With the test enable tied low the macros would stop in shift instead. In
+capture the gate follows ``ce`` as in function. In the project's
+simulations each shift edge makes ``rd_out`` unknown, which no use sees,
+because every use waits for a read.
 
 Read data without an access
 ---------------------------
@@ -2506,6 +2517,9 @@ must fail them.
 
 Equivalence
 -----------
+
+Release 1.5's netlists are proved equal to release 1.5's RTL. A comparison
+with release 1.4.1 would fail at each macro's clock pin.
 
 The gates are instantiated in the RTL, kept by synthesis, and matched by
 name on both sides, as the design's other 118 gates are. The macros are
@@ -2574,13 +2588,22 @@ mean (16 ps at SS), so the accumulators of lanes 0 to 21 load the banks 20 to
 27 ps before the banks' clock. The hold repair then padded the banks' load
 and shift paths: 1,382 of release 1.4's hold ends are in the requantizer.
 
-Release 1.5 moves the clock input of each bank gate, after the tree is
-built, to the tap of the tree whose arrival brings the bank's mean arrival to
-that of the registers that load it (the lane accumulators) less 10 ps at FF.
-The taps are tried in order of arrival and distance, as for the SRAM clock
-pins. The banks' outputs then launch up to 10 ps earlier into the
-requantizer units, whose paths from the banks start at the adder of
-``sum_q``; their hold is read at the tree stage.
+The tree stage's own estimate puts the two banks level with the
+accumulators that load them (-0.8 ps on release 1.4's placement), so the
+lateness comes from the routed clock wires of the large branches, which the
+estimate does not foresee. Release 1.5 moves the clock input of each bank
+gate, after the tree is built, to the tap of the tree whose arrival brings
+the bank's mean arrival, by that estimate, to that of the registers that load
+it (the lane accumulators) less 25 ps at FF, so that after extraction the
+banks sit about 10 ps ahead of the accumulators' mean. The taps are tried in
+order of arrival and distance, as for the SRAM clock pins. On release 1.4's
+placement the only tap near that aim is the root net, which gives 16 to
+20 ps. The banks then move about 25 ps earlier against release 1.4. Their
+outputs launch that much earlier into the requantizer units, whose paths
+from the banks start at the adder of ``sum_q``, so hold there loses the same
+amount. The accumulators of lanes 22 to 31 (173 to 176 ps) load the banks
+through a select alone, so their setup loss is far from critical. Both are
+read on the layout.
 
 The SRAM gates are taken off ``clk`` before the tree is built, as the SRAM
 clock pins were, and joined to a tap afterwards, so the builder does not build
@@ -2600,7 +2623,11 @@ Hold cells
 Release 1.4 had 1,701 hold cells: port 428, scan 72, SRAM 86, lanes 17 and
 other 1,098. The bank fix removes most of the requantizer's share, and the
 SRAM leads of 42 ps or more remove most of the SRAM class (release 1.3: 25
-at 32 ps and more). The aim is release 1.1's 799, and the limit is 900.
+at 32 ps and more). The aim is release 1.1's 799, and the limit is 900. By
+class, release 1.3's counts (port 357, scan 79, SRAM 25, other 438) add to
+900 with no lane cells, so the limit holds only if the port class also comes
+back from release 1.4's 428 to about 357 and the requantizer's ends fall to
+release 1.3's 317. The tree stage reports every SRAM lead under 36 ps.
 
 Spares
 ------

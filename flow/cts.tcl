@@ -23,14 +23,28 @@ proc driver_of {net} {
 proc is_repeater {inst} { regexp {^(BUF|INV|HB)[0-9x]} [[$inst getMaster] getName] }
 
 # the tree builder would balance the SRAMs on a macro tree of their own, so
-# their clock pins leave clk now and join the register tree once it stands
+# their clock pins leave clk now and join the register tree once it stands;
+# an SRAM behind a clock gate of its own (release 1.5) has the gate's clock
+# taken off instead
 set srams {}
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm clk]
   set net [$pin getNet]
-  if {$net eq "NULL" || [$net getName] ne "clk"} { error "[$inst getName]: clock pin is not on clk" }
-  $pin disconnect
+  if {$net ne "NULL" && [$net getName] ne "clk"} {
+    set gate [[driver_of $net] getInst]
+    set gate_clock [$gate findITerm CLK]
+    if {![string match ICG* [[$gate getMaster] getName]] || [[$gate_clock getNet] getName] ne "clk"} {
+      error "[$inst getName]: clock pin is neither on clk nor behind a gate on clk"
+    }
+    $gate_clock disconnect
+    dict set sram_gates $inst $gate
+  } elseif {$net eq "NULL"} {
+    error "[$inst getName]: clock pin is not on clk"
+  } else {
+    $pin disconnect
+  }
   lappend srams $inst
 }
 
@@ -141,6 +155,69 @@ proc sram_lead {clock_pin register_arrival} {
   expr {$register_arrival - ($early + $late) / 2.0}
 }
 
+# gated branches that the builder put late against the registers that load
+# them: each gate's clock moves to the tap that brings its registers' mean
+# arrival to the loaders' mean less the lead
+proc branch_registers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_repeater $inst]} {
+      lappend found {*}[branch_registers [[output_of $inst] getNet]]
+    } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc branch_lead {} {
+  estimate_parasitics -placement
+  expr {$::loader_arrival - [mean_arrival $::register_pins $::gate_retap_scene]}
+}
+
+foreach {gate_name gate_lead} $gate_retap {
+  set gate [$block findInst $gate_name]
+  if {$gate eq "NULL"} { error "gate $gate_name not found" }
+  set registers [branch_registers [[output_of $gate] getNet]]
+  set loaders {}
+  foreach inst $registers {
+    lappend loaders {*}[fanin_registers [$inst findITerm D] $gate_fanin_depth]
+  }
+  set loaders [lsort -unique $loaders]
+  set own [lsort -unique $registers]
+  set loaders [lmap inst $loaders { expr {[lsearch -sorted $own $inst] < 0 ? $inst : [continue]} }]
+  if {![llength $registers] || ![llength $loaders]} { error "$gate_name: no registers or no loaders" }
+  set register_pins [lmap inst $registers { pin_of [$inst findITerm CLK] }]
+  set loader_arrival [mean_arrival [lmap inst $loaders { pin_of [$inst findITerm CLK] }] $gate_retap_scene]
+  set gate_clock [$gate findITerm CLK]
+  set location [center_of $gate_clock]
+  set lead [branch_lead]
+  set start_lead $lead
+  set best [list [expr {abs($lead - $gate_lead)}] [$gate_clock getNet]]
+  set tried {}
+  while {abs($lead - $gate_lead) > $sram_lead_tolerance / 2.0 && [llength $tried] < 5} {
+    lassign [clock_arrival [pin_of $gate_clock] $gate_retap_scene] early late
+    set gate_arrival [expr {($early + $late) / 2.0}]
+    set next [best_tap $taps [expr {$gate_arrival + $lead - $gate_lead}] $location $tried]
+    if {$next eq ""} break
+    lappend tried $next
+    $gate_clock disconnect
+    $gate_clock connect [$next getNet]
+    set lead [branch_lead]
+    puts [format "gated branch: %s tried %s, lead %.1f ps" $gate_name [[$next getNet] getName] $lead]
+    if {abs($lead - $gate_lead) < [lindex $best 0]} { set best [list [expr {abs($lead - $gate_lead)}] [$next getNet]] }
+  }
+  if {[$gate_clock getNet] ne [lindex $best 1]} {
+    $gate_clock disconnect
+    $gate_clock connect [lindex $best 1]
+    set lead [branch_lead]
+  }
+  puts [format "gated branch: %s on %s, %d registers, %d loaders, lead %.1f ps at %s (%.1f ps before)" \
+    $gate_name [[$gate_clock getNet] getName] [llength $registers] [llength $loaders] $lead $gate_retap_scene $start_lead]
+}
+
 set halo [expr {$macro_halo + $sram_buffer_offset}]
 foreach sram $srams {
   set name [$sram getName]
@@ -166,11 +243,23 @@ foreach sram $srams {
 
   set wanted [expr {$register_arrival - $sram_lead}]
   set tap [best_tap $taps $wanted $location {}]
-  $clock_pin connect [$tap getNet]
-  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [pin_of $clock_pin] -location $location \
-    -buffer_name ${name}_clock -net_name ${name}_clock
-  set buffer [[driver_of [$clock_pin getNet]] getInst]
-  set buffer_input [$buffer findITerm A]
+  if {[dict exists $sram_gates $sram]} {
+    # the gate stands two rows beside the pin's buffer, which it drives alone,
+    # since an ICGx1 on the macro's pin would miss its slew limit
+    set gate [dict get $sram_gates $sram]
+    set buffer_input [$gate findITerm CLK]
+    $buffer_input connect [$tap getNet]
+    insert_buffer -buffer_cell $sram_clock_buffer -load_pins [pin_of $clock_pin] -location $location \
+      -buffer_name ${name}_clock -net_name ${name}_clock
+    $gate setLocation [expr {round([lindex $location 0] * $dbu)}] [expr {round(([lindex $location 1] + $sram_gate_offset) * $dbu)}]
+    $gate setPlacementStatus PLACED
+  } else {
+    $clock_pin connect [$tap getNet]
+    insert_buffer -buffer_cell $sram_clock_buffer -load_pins [pin_of $clock_pin] -location $location \
+      -buffer_name ${name}_clock -net_name ${name}_clock
+    set buffer [[driver_of [$clock_pin getNet]] getInst]
+    set buffer_input [$buffer findITerm A]
+  }
 
   # move the buffer's input along the tree until the lead fits, keeping the best
   set tried [list $tap]
@@ -196,6 +285,7 @@ foreach sram $srams {
   set slow_lead [expr {[mean_arrival $register_pins ss] - ($early + $late) / 2.0}]
   puts [format "sram clock: %s on %s, %d registers, lead %.1f ps at %s, %.1f ps at ss" \
     $name [[$tap getNet] getName] [llength $register_pins] $lead $sram_lead_scene $slow_lead]
+  if {$lead < $sram_lead_min} { puts [format "sram clock: %s lead %.1f ps under %.1f ps" $name $lead $sram_lead_min] }
 }
 
 # lite_clk root delay, one buffer at a time until the gap is under half a buffer

@@ -23,7 +23,7 @@ gds = "$lp_build/late/final.gds"
 figure = "bench_max_shape_drops"
 max = 0
 
-# 80 cycles per point, and a latency of at most 110, the same for every point
+# 80 cycles per point, and a latency of 106 for every point
 [[goal]]
 figure = "bench_cycles_per_point"
 min = 80
@@ -31,7 +31,11 @@ max = 80
 
 [[goal]]
 figure = "bench_max_latency_max"
-max = 110
+max = 106
+
+[[goal]]
+figure = "bench_min_latency_min"
+min = 106
 
 [[goal]]
 figure = "lp_latency_spread"

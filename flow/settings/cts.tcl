@@ -47,3 +47,14 @@ set scan_order_scene ss
 # the 5% of the period that port registers may stray from the mean arrival
 set port_lead 30
 set port_lead_skip {^(clk|lite_clk|rst_n|lite_rst_n|scan_en|scan_in\[[0-9]+\])$}
+
+# gated branches moved to an earlier tap after the tree, as pairs of gate and
+# lead on the registers that load the branch; none before release 1.5
+set gate_retap {}
+set gate_retap_scene ff
+set gate_fanin_depth 4
+
+# least SRAM lead, the hold of the fastest flop at FF; a gate in front of an
+# SRAM's pin buffer stands this far above it, in microns
+set sram_lead_min 36
+set sram_gate_offset 0.54
