@@ -6,6 +6,7 @@ import sys
 
 FREE_PINS = {"CLK", "SE", "SI"}
 BUFFERS = re.compile(r"^(BUF|HB)")
+INVERTERS = re.compile(r"^(INV|CKINV)")
 MAX_TIE_LOADS = 16
 
 
@@ -209,17 +210,22 @@ def main():
         return None
 
     # scan inputs reached from a flop's output through the shift path's
-    # buffers, and every other load
-    def scan_loads(net, source, depth=0):
+    # buffers, and every other load; repair may buffer a long hop with a
+    # pair of inverters, so an even count of them passes
+    def scan_loads(net, source, depth=0, inverted=False):
         inputs, others = [], []
         for inst, pin in nets[net]:
             if (inst, pin) == source:
                 continue
             master = components.get(inst, ("",))[0]
-            if pin == "SI":
+            repeater = BUFFERS.match(master) or INVERTERS.match(master)
+            if pin == "SI" and inverted:
+                others.append(f"{inst}/SI through an odd count of inverters")
+            elif pin == "SI":
                 inputs.append(inst)
-            elif depth < 8 and BUFFERS.match(master) and pin == "A" and "Y" in pins_of[inst]:
-                more_inputs, more_others = scan_loads(pins_of[inst]["Y"], (inst, "Y"), depth + 1)
+            elif depth < 8 and repeater and pin == "A" and "Y" in pins_of[inst]:
+                more_inputs, more_others = scan_loads(pins_of[inst]["Y"], (inst, "Y"), depth + 1,
+                                                      inverted != bool(INVERTERS.match(master)))
                 inputs += more_inputs
                 others += more_others
             else:

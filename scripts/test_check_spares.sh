@@ -66,4 +66,10 @@ expect_failure clock 'FAIL spares: spare_10_SDFHx1_0/CLK: on spare_10_TIELOx1_2_
 perl -pe 's/^(\s*- spare_21_SDFHx1_0_qn )/$1( spare_21_SDFHx1_1 SI ) /' "$layout" > "$work/chain.def"
 expect_failure chain 'FAIL spares: spare_21_SDFHx1_0/QN: reaches 2 scan inputs, not one'
 
+# a spare flop's output reaching the next scan input through one inverter,
+# a spare of another island
+perl -pe 's/ \( spare_13_INVx2_0 A \)//; s/^(\s*- spare_21_SDFHx1_0_qn \( spare_21_SDFHx1_0 QN \)) \( (\S+) SI \)/$1 ( spare_13_INVx2_0 A ) ;\n    - damage_inverted ( spare_13_INVx2_0 Y ) ( $2 SI )/' \
+  "$layout" > "$work/inverted.def"
+expect_failure inverted 'FAIL spares: spare_21_SDFHx1_0/QN: drives .*/SI through an odd count of inverters'
+
 exit $failed
