@@ -778,10 +778,17 @@ lp-signoff: lp-build
 	$(LP_MAKE) check-pin-order || status=1; \
 	$(LP_MAKE) checks CHECKS_BASE=$(LP_LATE)/final XSTATE_RTL="$(LP_RTL_FILES)" || status=1; \
 	$(MAKE) spare-check SPARE_DEF=$(LP_LATE)/final.def || status=1; \
+	$(MAKE) lp-spare-reach || status=1; \
 	signoff run signoff/vfe_lp.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(LP_MAKE) clock-report CLOCK_POWER=$(LP_SIGNOFF)/power/instances.tsv || status=1; \
 	python3 scripts/bench_figures.py $(LP_SIGNOFF) || status=1; \
 	exit $$status
+
+# distance of the layout's logic and SRAM pins from the plan's islands
+.PHONY: lp-spare-reach
+lp-spare-reach:
+	python3 scripts/spare_reach.py $(LP_LATE)/final.def flow/spare_plan.txt \
+	  $(foreach macro,$(MACROS),--sram-lef $(PLATFORM_DIR)/lef/$(macro).lef)
 
 # the assertions of release 1.5 must fail on their damaged copies: the drops
 # flag one cycle past its bound, the pool's load one cycle after its read

@@ -172,50 +172,28 @@ proc branch_registers {net} {
   return $found
 }
 
+proc fanout_registers {inst depth} {
+  set found {}
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[string match SDFH* [[$load getMaster] getName]]} {
+        if {[[$iterm getMTerm] getName] eq "D"} { lappend found $load }
+      } elseif {$depth > 0 && ![[$load getMaster] isBlock]} {
+        lappend found {*}[fanout_registers $load [expr {$depth - 1}]]
+      }
+    }
+  }
+  lsort -unique $found
+}
+
+# the lead is the mean of the registers that load the branch (loaders) or
+# that it loads (loads) less the branch's own mean
 proc branch_lead {} {
   estimate_parasitics -placement
   expr {$::loader_arrival - [mean_arrival $::register_pins $::gate_retap_scene]}
-}
-
-foreach {gate_name gate_lead} $gate_retap {
-  set gate [$block findInst $gate_name]
-  if {$gate eq "NULL"} { error "gate $gate_name not found" }
-  set registers [branch_registers [[output_of $gate] getNet]]
-  set loaders {}
-  foreach inst $registers {
-    lappend loaders {*}[fanin_registers [$inst findITerm D] $gate_fanin_depth]
-  }
-  set loaders [lsort -unique $loaders]
-  set own [lsort -unique $registers]
-  set loaders [lmap inst $loaders { expr {[lsearch -sorted $own $inst] < 0 ? $inst : [continue]} }]
-  if {![llength $registers] || ![llength $loaders]} { error "$gate_name: no registers or no loaders" }
-  set register_pins [lmap inst $registers { pin_of [$inst findITerm CLK] }]
-  set loader_arrival [mean_arrival [lmap inst $loaders { pin_of [$inst findITerm CLK] }] $gate_retap_scene]
-  set gate_clock [$gate findITerm CLK]
-  set location [center_of $gate_clock]
-  set lead [branch_lead]
-  set start_lead $lead
-  set best [list [expr {abs($lead - $gate_lead)}] [$gate_clock getNet]]
-  set tried {}
-  while {abs($lead - $gate_lead) > $sram_lead_tolerance / 2.0 && [llength $tried] < 5} {
-    lassign [clock_arrival [pin_of $gate_clock] $gate_retap_scene] early late
-    set gate_arrival [expr {($early + $late) / 2.0}]
-    set next [best_tap $taps [expr {$gate_arrival + $lead - $gate_lead}] $location $tried]
-    if {$next eq ""} break
-    lappend tried $next
-    $gate_clock disconnect
-    $gate_clock connect [$next getNet]
-    set lead [branch_lead]
-    puts [format "gated branch: %s tried %s, lead %.1f ps" $gate_name [[$next getNet] getName] $lead]
-    if {abs($lead - $gate_lead) < [lindex $best 0]} { set best [list [expr {abs($lead - $gate_lead)}] [$next getNet]] }
-  }
-  if {[$gate_clock getNet] ne [lindex $best 1]} {
-    $gate_clock disconnect
-    $gate_clock connect [lindex $best 1]
-    set lead [branch_lead]
-  }
-  puts [format "gated branch: %s on %s, %d registers, %d loaders, lead %.1f ps at %s (%.1f ps before)" \
-    $gate_name [[$gate_clock getNet] getName] [llength $registers] [llength $loaders] $lead $gate_retap_scene $start_lead]
 }
 
 set halo [expr {$macro_halo + $sram_buffer_offset}]
@@ -419,6 +397,60 @@ if {$cts_hold_repair} {
 }
 detailed_placement -max_displacement $max_displacement
 check_placement
+
+# gated branches against their loaders or loads, last, so that the lead is
+# read on the tree as the stage leaves it: taken right after the tree, the
+# banks of release 1.4's placement read level and left the stage 17 ps late
+if {[llength $gate_retap]} {
+  set taps [tree_taps [$block findNet clk] $gate_retap_scene]
+  foreach {gate_name gate_mode gate_lead} $gate_retap {
+    set gate [$block findInst $gate_name]
+    if {$gate eq "NULL"} { error "gate $gate_name not found" }
+    set registers [branch_registers [[output_of $gate] getNet]]
+    set loaders {}
+    foreach inst $registers {
+      switch $gate_mode {
+        loaders { lappend loaders {*}[fanin_registers [$inst findITerm D] $gate_fanin_depth] }
+        loads { lappend loaders {*}[fanout_registers $inst $gate_fanin_depth] }
+        default { error "gate $gate_name: mode $gate_mode is neither loaders nor loads" }
+      }
+    }
+    set loaders [lsort -unique $loaders]
+    set own [lsort -unique $registers]
+    set loaders [lmap inst $loaders { expr {[lsearch -sorted $own $inst] < 0 ? $inst : [continue]} }]
+    if {![llength $registers] || ![llength $loaders]} { error "$gate_name: no registers or no loaders" }
+    set register_pins [lmap inst $registers { pin_of [$inst findITerm CLK] }]
+    set loader_arrival [mean_arrival [lmap inst $loaders { pin_of [$inst findITerm CLK] }] $gate_retap_scene]
+    set gate_clock [$gate findITerm CLK]
+    set location [center_of $gate_clock]
+    set lead [branch_lead]
+    set start_lead $lead
+    set best [list [expr {abs($lead - $gate_lead)}] [$gate_clock getNet]]
+    set tried {}
+    while {abs($lead - $gate_lead) > $sram_lead_tolerance / 2.0 && [llength $tried] < 5} {
+      lassign [clock_arrival [pin_of $gate_clock] $gate_retap_scene] early late
+      set gate_arrival [expr {($early + $late) / 2.0}]
+      set next [best_tap $taps [expr {$gate_arrival + $lead - $gate_lead}] $location $tried]
+      if {$next eq ""} break
+      lappend tried $next
+      $gate_clock disconnect
+      $gate_clock connect [$next getNet]
+      set lead [branch_lead]
+      puts [format "gated branch: %s tried %s, lead %.1f ps" $gate_name [[$next getNet] getName] $lead]
+      if {abs($lead - $gate_lead) < [lindex $best 0]} { set best [list [expr {abs($lead - $gate_lead)}] [$next getNet]] }
+    }
+    if {[$gate_clock getNet] ne [lindex $best 1]} {
+      $gate_clock disconnect
+      $gate_clock connect [lindex $best 1]
+      set lead [branch_lead]
+    }
+    puts [format "gated branch: %s on %s, %d registers, %d %s, lead %.1f ps at %s (%.1f ps before)" \
+      $gate_name [[$gate_clock getNet] getName] [llength $registers] [llength $loaders] $gate_mode $lead $gate_retap_scene $start_lead]
+  }
+
+  detailed_placement -max_displacement $max_displacement
+  check_placement
+}
 
 estimate_parasitics -placement
 report_clock_figures cts

@@ -48,8 +48,9 @@ set scan_order_scene ss
 set port_lead 30
 set port_lead_skip {^(clk|lite_clk|rst_n|lite_rst_n|scan_en|scan_in\[[0-9]+\])$}
 
-# gated branches moved to an earlier tap after the tree, as pairs of gate and
-# lead on the registers that load the branch; none before release 1.5
+# gated branches moved to another tap after the tree, as gate, the registers
+# whose mean arrival the branch is set against (loaders or loads) and the
+# lead in ps on that mean; none before release 1.5
 set gate_retap {}
 set gate_retap_scene ff
 set gate_fanin_depth 4
