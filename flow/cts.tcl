@@ -124,29 +124,6 @@ proc tree_taps {net scene} {
   }
   return $taps
 }
-# SRAM gates may take a root buffer of their own beside the tree's, since
-# the root net carries the whole top level and the gate and pin buffer add
-# their delays to the lead
-set sram_root NULL
-if {[dict size $sram_gates] && $sram_gate_root ne ""} {
-  set clock_net [$block findNet clk]
-  set main_root NULL
-  foreach iterm [$clock_net getITerms] {
-    if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} { set main_root [$iterm getInst] }
-  }
-  if {$main_root eq "NULL"} { error "no root buffer on clk" }
-  set sram_root [odb::dbInst_create $block [[ord::get_db] findMaster $sram_gate_root] sram_clock_root]
-  set sram_root_net [odb::dbNet_create $block sram_clock_root_net]
-  $sram_root_net setSigType CLOCK
-  [$sram_root findITerm A] connect $clock_net
-  [$sram_root findITerm Y] connect $sram_root_net
-  lassign [$main_root getLocation] root_x root_y
-  $sram_root setLocation [expr {$root_x + [[$main_root getMaster] getWidth]}] $root_y
-  $sram_root setPlacementStatus PLACED
-  global_connect
-  estimate_parasitics -placement
-}
-
 set taps [tree_taps [$block findNet clk] $sram_lead_scene]
 puts "sram clock: [dict size $taps] tree taps"
 
@@ -287,16 +264,6 @@ foreach sram $srams {
   puts [format "sram clock: %s on %s, %d registers, lead %.1f ps at %s, %.1f ps at ss" \
     $name [[$tap getNet] getName] [llength $register_pins] $lead $sram_lead_scene $slow_lead]
   if {$lead < $sram_lead_min} { puts [format "sram clock: %s lead %.1f ps under %.1f ps" $name $lead $sram_lead_min] }
-}
-
-if {$sram_root ne "NULL"} {
-  set sram_root_loads [llength [lmap iterm [[[$sram_root findITerm Y] getNet] getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]]
-  puts "sram clock: sram_clock_root drives $sram_root_loads gates"
-  if {!$sram_root_loads} {
-    set sram_root_net [[$sram_root findITerm Y] getNet]
-    odb::dbInst_destroy $sram_root
-    odb::dbNet_destroy $sram_root_net
-  }
 }
 
 # lite_clk root delay, one buffer at a time until the gap is under half a buffer

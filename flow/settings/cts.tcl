@@ -59,7 +59,3 @@ set gate_fanin_depth 4
 # SRAM's pin buffer stands this far above it, in microns
 set sram_lead_min 36
 set sram_gate_offset 0.54
-
-# root buffer of the SRAM gates' own beside the tree's root; none without
-# SRAM gates
-set sram_gate_root ""

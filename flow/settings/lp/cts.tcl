@@ -9,12 +9,3 @@ set gate_retap {
   u_core.u_mlp.u_requant.u_bank_b_gate.u_icg loaders 10
   u_core.u_mlp.u_weights.u_row_gate.u_icg loads -5
 }
-
-# the SRAM gates hung on the root net in run lp-2 and still led by 27 to
-# 33 ps at F2, F3 and H0
-set sram_gate_root BUFx12f_ASAP7_75t_L
-
-# the final extraction gave the pool's and hash's pins 7 to 10 ps less lead
-# than the tree stage's estimate in run lp-2 (H0 42.8 to 32.7 ps), so the aim
-# sits that much above release 1.4's 50 ps
-set sram_lead 58
