@@ -748,19 +748,23 @@ synthesis, layout, equivalence or sign-off.
      - Serious
      - The tree stage keeps the BUFx4 at the pin edge and puts the gate two
        rows beside it, driving it alone.
-     - Run lp-1: electrical and slack passed; the clock report's SRAM leads
+     - Runs lp-1 and lp-2: electrical and slack passed, SRAM leads in the
+       clock report
    * - L2
      - Nothing enforced the 36 ps SRAM lead or the limit of 900 hold cells.
      - Serious
      - The tree stage reports every lead under 36 ps; the run record gives
        each lead and the hold cells by class against both figures.
-     - Run lp-1's tree stage and clock report
+     - Run lp-2's tree stage and clock report: H0, F2 and F3 at 32.7, 27.3
+       and 32.2 ps at FF, listed as not closed in the run record; 694 hold
+       cells
    * - L3
      - The hold classes of release 1.3 add to 900 only with the port class
        back at 357, which the plan did not address.
      - Serious
      - Budget by class in the plan (section Hold cells).
-     - The hold cells by class of the release layout
+     - Run lp-2's clock report: port 378, scan 64, SRAM 43, lanes 0,
+       other 209
    * - L4
      - Aimed at the loaders' mean less 10 ps, the banks move about 27 ps,
        not "up to 10 ps"; setup from lanes 22 to 31 and hold from the banks
@@ -770,8 +774,9 @@ synthesis, layout, equivalence or sign-off.
      - The plan gives the move and its two costs, and the aim is set on the
        tree stage's estimate, which put the banks level in release 1.4
        while the extracted tree put them 15 ps late.
-     - Run lp-1: hold cells at the banks and the units, and the worst
-       setup and hold paths by class
+     - Run lp-1: aimed at 25 ps the banks came out 24.5 ps early and the
+       port class grew; run lp-2 (10 ps, read at the end of the stage): 4
+       requantizer hold ends, requantizer setup +46.2 ps and hold +6.2 ps
    * - L5
      - The assertions that the plan cites were not in the reviewed commit,
        and behind the gate a late use of read data passes the bench.
@@ -784,7 +789,7 @@ synthesis, layout, equivalence or sign-off.
        (``win_we``, ``win_mem``), which the plan did not name.
      - Minor
      - Named in the plan; timed as paths of the related clocks.
-     - Run lp-1: slack passed in both modes
+     - Run lp-2: slack passed in both modes
    * - L7
      - WB's expected power was 1.02 mW, where the plan's method gives
        1.15 mW.

@@ -1185,6 +1185,57 @@ A fix on release 1.4 or a later metal release is made in this order:
 
 A fix that needs a flop on ``lite_clk`` can use only the north's six.
 
+Release 1.5
+===========
+
+Release 1.5 is the low-power revision of the compact block. It keeps release
+1.3's footprint, pins, pin order, layers, bumps, clocks and port budgets,
+and release 1.4.1's function, so what integration reads of release 1.4.1
+holds for it, except the views, the power and the figures below. Its views
+are built into ``build/lp/late/views/`` and committed in
+``views/release_1_5/``; its pin file is release 1.3's, which its sign-off run
+holds equal to the built one. The figures come from run lp-2, whose layout
+the release repeats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure
+     - Release 1.4.1
+     - Release 1.5
+   * - Power at TT, sustained workload
+     - 66.7 mW
+     - 43.7 mW
+   * - ``clk`` insertion, mean at SS and FF
+     - 264.5 ps, 165.5 ps
+     - 256.9 ps, 155.9 ps
+   * - ``lite_clk`` insertion, mean at SS and FF
+     - 266.7 ps, 153.2 ps
+     - 266.3 ps, 151.9 ps
+   * - Port-register skew (sign-off)
+     - 26.3 ps of 46.9
+     - 37.0 ps of 46.9
+   * - Static IR drop, worst rail
+     - 1.05%
+     - 1.01%
+
+STATUS bit 4 (``drops``) is now in the base layers, from the RTL; no spare
+cell serves it, and it reads as release 1.4.1's.
+
+The nine SRAM clocks each pass a clock gate (ICGx1) beside the macro's clock
+buffer. In function a macro is clocked only in the cycles in which it is
+read or written, and its read data then holds what its last access left. In
+scan shift every gate is open, as all of the design's 127 gates are, and
+the macros are clocked at the shift clock with ``ce_in`` held low, so they
+take no access and keep their contents. A capture cycle clocks a macro only
+if the scan state enables it. Test patterns must be made on release 1.5's
+own netlist, whose chains hold the same 9,811 flops as release 1.4's.
+
+The spares are release 1.4's, at the places of ``flow/spare_plan.txt``, and
+all 822 are unused: the inventory of release 1.4 holds, with the five that
+release 1.4.1 used still free. A metal fix is ordered as for release 1.4.
+
 Known limits
 ============
 

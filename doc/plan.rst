@@ -2588,22 +2588,22 @@ mean (16 ps at SS), so the accumulators of lanes 0 to 21 load the banks 20 to
 27 ps before the banks' clock. The hold repair then padded the banks' load
 and shift paths: 1,382 of release 1.4's hold ends are in the requantizer.
 
-The tree stage's own estimate puts the two banks level with the
-accumulators that load them (-0.8 ps on release 1.4's placement), so the
-lateness comes from the routed clock wires of the large branches, which the
-estimate does not foresee. Release 1.5 moves the clock input of each bank
-gate, after the tree is built, to the tap of the tree whose arrival brings
-the bank's mean arrival, by that estimate, to that of the registers that load
-it (the lane accumulators) less 25 ps at FF, so that after extraction the
-banks sit about 10 ps ahead of the accumulators' mean. The taps are tried in
-order of arrival and distance, as for the SRAM clock pins. On release 1.4's
-placement the only tap near that aim is the root net, which gives 16 to
-20 ps. The banks then move about 25 ps earlier against release 1.4. Their
-outputs launch that much earlier into the requantizer units, whose paths
-from the banks start at the adder of ``sum_q``, so hold there loses the same
-amount. The accumulators of lanes 22 to 31 (173 to 176 ps) load the banks
-through a select alone, so their setup loss is far from critical. Both are
-read on the layout.
+Release 1.5 moves the clock input of each bank gate, at the end of the tree
+stage, to the tap of the tree whose arrival brings the bank's mean arrival to
+that of the registers that load it (the lane accumulators) less 10 ps at FF.
+The lead is read on the tree as the stage leaves it: right after the tree,
+release 1.4's banks read level with the accumulators and then left the
+stage 17 ps late. The taps are tried in order of arrival and distance, as
+for the SRAM clock pins. The banks' outputs then launch earlier into the
+requantizer units, whose paths from the banks start at the adder of
+``sum_q``, so hold there loses the same amount, and the accumulators of
+lanes 22 to 31 load the banks through a select alone, so their setup loss is
+far from critical. The weight row's gate is set the same way against the
+lane weight registers that it loads, 5 ps after them, since a row that
+launches early pads the lanes' weight loads. Run lp-1 aimed the banks at
+25 ps: they came out 24.5 ps early after extraction, pulled the mean
+insertion down by 10 ps and grew the port class of hold cells, so the aim is
+10 ps (run record of release 1.5).
 
 The SRAM gates are taken off ``clk`` before the tree is built, as the SRAM
 clock pins were, and joined to a tap afterwards, so the builder does not build

@@ -530,9 +530,63 @@ flag is the spare flop ``spare_23_SDFHx1_0``, with the patched RTL
 synthesized, and its frozen check holds every cell, the clock tree and V0
 equal to release 1.4's layout.
 
+Release 1.5
+===========
+
+Release 1.5 runs the locked testbench and model of release 1.4.1 unchanged
+on its RTL, which ``eco/release_1_5`` makes from release 1.4.1's with the
+SRAM clock gates and assertions bound into the RTL. The assertions are on in
+every bench run of the sign-off command and of the simulator, and synthesis
+ignores them (the netlist with them equals the one without, byte for byte).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 48 26
+
+   * - Assertion
+     - What it holds
+     - Damaged copy that fails it
+   * - ``drops_set`` (``vfe_core``)
+     - STATUS.drops is 1 24 cycles after each range, probe-cap or voxel-cap
+       drop, unless a core clear or a header's handshake came in between;
+       the flag is sticky, so it is set within the 24 cycles
+     - The flag set 25 cycles after the drop (``tests/lp/late_drops.patch``,
+       ``drops`` run)
+   * - ``drops_reset``, ``drops_header``
+     - The flag is 0 in the cycle after ``rst_n`` and after a header's
+       handshake
+     -
+   * - ``h0_read_use``, ``h1_read_use``, ``al_read_use``
+     - The hash and site read registers load only in the cycle after a read
+       of their SRAM
+     -
+   * - ``wa_row_use``, ``wb_row_use``, ``wb_param_use``
+     - The weight row and the next-unit and spare parameter registers take
+       WA or WB data only in the cycle after a read
+     -
+   * - ``old_bytes_use`` (pool, F0 to F3)
+     - The pool takes old features only in the cycle after their read
+     - The pool's load one cycle late (``tests/lp/stale_read.patch``,
+       ``workload`` run); the bench itself passes this copy, since the
+       held word is the right one
+   * - ``feature_read_use`` (drain, F0 to F3)
+     - A feature beat lands only in the cycle after the drain's read
+     -
+
+``make test-lp-checks`` (CI) builds both damaged copies and sees each fail
+at its own assertion. The other assertions were each seen to fire once on a
+one-line late or wrong-cycle edit of a copy, in the simulator, by a script
+that was not kept.
+
 Weaknesses
 ==========
 
+- ``drops_set`` measures the 24 cycles from the internal drop event, not
+  from the dropped point's handshake as the interface specification words
+  it; the two differ by the pipeline between them.
+- The read-data assertions at the drain use the drain's own read request,
+  which ``feature_single_claim`` in the pool keeps a read; they do not see
+  the macro's ``we``.
 - The testbench holds ``scan_en`` at 0 and never reads ``scan_out``. Scan is
   covered only by the scan shift check, which has zero delay and no capture
   test.
