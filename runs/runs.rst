@@ -65,6 +65,10 @@ metal-1     trial    sign-off        +32.0   0      +4.0    0         0      7,0
 signoff-18  847c972  sign-off        +31.9   0      +3.9    0         0      7,085  *Release 1.4 and 1.4.1*
 release-5   e8da294  sign-off        +31.9   0      +3.9    0         0      7,085  *Release 1.4 and 1.4.1*
 release-6   e8da294  sign-off        +32.0   0      +4.0    0         0      7,085  *Release 1.4 and 1.4.1*
+lp-1        a36fac9  sign-off slack  +42.5   0      +2.8    0         n/a    n/a    *Release 1.5*
+lp-2        47a10a4  sign-off slack  +44.5   0      +3.7    0         n/a    n/a    *Release 1.5*
+lp-3        2020780  sign-off slack  +44.7   0      -4.1    0         n/a    n/a    *Release 1.5*
+lp-try      4eb72ce  sign-off        +44.5   0      +3.7    0         0      7,042  *Release 1.5*
 ==========  =======  ==============  ======  =====  ======  ========  =====  =====  ===========================================
 
 The synthesis estimate of syn-1 met the clock with no margin; place-1's hold
@@ -126,3 +130,9 @@ release-6 are the release runs of the two configurations on that build. From sig
 releases 1.0 to 1.3 in the same run gave the figures of signoff-5, signoff-8,
 signoff-13 and signoff-16 again.
 
+The lp rows are release 1.5's layout. lp-1 to lp-3 ran the sign-off
+checks slack, electrical, power, ir and clocks; lp-3 failed slack (hold in
+shift mode at FF) and its power and ir checks, whose netlist reader refused
+an instance and a net of the same name. lp-try is the whole sign-off of
+lp-2's layout, rebuilt from c67b1e9 byte for byte (all passed but record,
+which had no row yet).

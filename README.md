@@ -10,10 +10,29 @@ AXI4-Stream. It is one flat ASAP7 block with nine SRAMs, closed at 1.0667 GHz
 (0.9375 ns) at SS (0.63 V, 100 C), in a 1.2 GHz speed grade (0.8333 ns)
 in the same footprint, and in a smaller footprint of 192.78 x 128.52 um at
 1.0667 GHz, which also carries 822 spare cells for fixes in the metal layers
-and one such fix, and it carries the camera ISP's 288-bit stream across the
-die in two flop stages.
+and one such fix, and, in its low-power revision, the nine SRAM clocks
+gated by their accesses. It carries the camera ISP's 288-bit stream across
+the die in two flop stages.
 
-![Routed layout of release 1.4.1, its spare cells in white and the five that its metal fix wired in magenta, run signoff-18](runs/layout_1_4.png)
+![Routed layout of release 1.5, its spare cells in white and the nine SRAM clock gates in magenta, run lp-2](runs/layout_1_5.png)
+
+**Release 1.5: in sign-off.** Release 1.5 is the low-power revision of the
+compact block: release 1.4.1's function from its RTL (the patch chain of
+`eco/`, with `eco/release_1_5` on top), each of the nine SRAM clocks behind a
+clock gate of its own that is enabled exactly in the cycles in which that
+SRAM is read or written, the clock tree's late requantizer banks moved to an
+earlier tap, and release 1.4's spare cells again, in release 1.3's die, SRAM
+places, pins and bumps. On the layout of run lp-2 the sign-off try lp-try
+passed every check but record, which needs the release's first recorded
+run: power 43.73 mW at TT (limit 50 mW; release 1.4: 66.74 mW), setup
++44.5 ps at SS, hold +3.7 ps, 694 hold cells (release 1.4: 1,701). The
+plan is the specification's section Low-power revision of release 1.5
+([doc/plan.rst](doc/plan.rst)), reviewed before the first synthesis (rows L1
+to L10 of [doc/design_review.rst](doc/design_review.rst)); the attempts and
+figures are in [runs/release_1_5.rst](runs/release_1_5.rst), and what changes
+for the SoC in [doc/integration.rst](doc/integration.rst). The clock pins of
+H0, F2 and F3 lead their registers by less than the 36 ps asked (27.3 to
+32.7 ps at FF), after three attempts.
 
 **Releases 1.4 and 1.4.1: commit e8da294, SIGNOFF PASS.** Release 1.4 is
 release 1.3's implementation with 822 spare cells (2.0% of the placed cells:
@@ -149,34 +168,37 @@ release-2 repeated, and release 1.2's from the grade's part of run signoff-13,
 which release-3 and signoff-14 repeated, release 1.3's from the compact
 part of run signoff-16 and release-4, and releases 1.4 and 1.4.1's from the
 sign-off tries spare-try2 and metal-try1, which the spare and metal parts of
-run signoff-18 repeated, with the own checks and the clock report of the
-same layouts. SRAM paths, power and IR drop rest on typical-only SRAM views and the
+run signoff-18 repeated, and release 1.5's from the sign-off try lp-try on
+the layout of run lp-2 (built from commit 47a10a4, rebuilt from c67b1e9 byte
+for byte), which the release's part of run signoff-19 repeats, with the own
+checks and the clock report of the same layouts. SRAM paths, power and IR drop rest on typical-only SRAM views and the
 assumed macro powers, so they are estimates.
 
-| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 (1.2 GHz) | Release 1.3 (compact) | Release 1.4 (spares) | Release 1.4.1 (metal fix) |
-|---|---|---|---|---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 0.9375 ns (release 1.2: 0.8333 ns), setup slack >= 0 | +32.6 ps (func), +5,574 ps (shift) | +32.6 ps (func), +5,574 ps (shift) | 0.8333 ns: +27.7 ps (func), +5,617 ps (shift) | +42.1 ps (func), +5,577 ps (shift) | +31.9 ps (func), +5,564 ps (shift) | +32.0 ps (func), +5,564 ps (shift) |
-| hold at SS and FF | slack >= 0, 8 ps uncertainty | +18.7 ps at SS, +5.0 ps at FF | +18.9 ps at SS, +5.0 ps at FF | +21.2 ps at SS, +3.9 ps at FF | +18.3 ps at SS, +5.0 ps at FF | +22.2 ps at SS, +3.9 ps at FF | +22.2 ps at SS, +4.0 ps at FF |
-| port budgets, 5% OCV, uncertainty | as the limits | sdc and clocks checks passed, port-register skew 32.4 ps of 46.9 | the same checks passed, port-register skew 32.4 ps | the grade's budgets (373, 418, 458, 666 ps outside), the same checks passed, port-register skew 30.5 ps of 41.7 | the same checks passed, port-register skew 32.8 ps of 46.9 | the same checks passed, port-register skew 26.3 ps of 46.9 | the same, 26.3 ps |
-| cycles per point at 32 lanes | 80 (13.3 M points/s) | 80 on the RTL, the synthesized and the routed netlist | 80 on all three | 80 on all three, at 0.8333 ns (15.0 M points/s) | 80 on all three | 80 on all three | 80 on all three |
-| point latency | at most 110, identical for every point | 106 for every point, on all three | 106 for every point, on all three | 106 for every point (88.3 ns), on all three | 106 for every point, on all three | 106 for every point, on all three | 106 for every point, on all three |
-| crossing-bus latency | exactly 2 cycles | 2, on all three | 2, on all three | 2, on all three | 2, on all three | 2, on all three | 2, on all three |
-| compact patches (release 1.1) | no probe-cap drop for 16 x 16 patches in the three axis planes and 8 x 8 x 4 boxes at any offset | up to 36 of 256 voxels lost (model's count) | none lost (model's count, `planes` and `boxes` runs) | none lost (`planes` and `boxes` runs at 0.8333 ns) | none lost (`planes` and `boxes` runs) | none lost (`planes` and `boxes` runs) | none lost |
-| random tiles (release 1.1) | mean loss within two standard errors of release 1.0's | 1.123 voxels of 256 | 1.160 (+0.036, standard error 0.040) | as release 1.1, whose RTL it is | as release 1.1, whose RTL it is | as release 1.1, whose RTL it is | as release 1.1 |
-| SLVT share | at most 32% of cells | 4.5% (own check) | 4.6% (own check) | 8.5%, every flop and clock gate LVT (own check) | 4.3%, every flop and clock gate LVT (own check) | 5.9%, every flop and clock gate LVT (own check) | the same (own check) |
-| broadcast and lane-control loads | at most 16 after routing | 16 at most, 117 drivers (own check) | 16 at most (own check) | 16 at most, 116 drivers (own check) | 15 at most, 116 drivers (own check) | 15 at most, 116 drivers (own check) | the same (own check) |
-| outline | 3:2, long side east-west, 53% at start, fixed at RTL freeze (release 1.3: the smaller slot) | 213.03 x 142.02 um die (30,254.5 um2), 53.15% at floorplan, 57.4% routed | the same outline, 57.4% routed | release 1.1's die, macro places and pins, 57.8% routed | 192.78 x 128.52 um die (24,776.1 um2, the slot's goal 24,770 to 24,780), 65.06% at floorplan, 70.3% routed; release 1.1's pin order and layers (own check) | release 1.3's die, SRAM places, pins (held by its pin file) and bumps, 65.06% at floorplan and 0.39 points of spares, 70.9% routed | release 1.4's layout: no cell added, removed, moved or resized, the tree and V0 kept, 18 nets rerouted (frozen check) |
-| signal routing | M1 to M7, M8 and M9 for power | M2 to M7, nothing above M7 | the same | the same | the same | the same | the same |
-| static IR drop | 2% per rail | 1.24% VDD, 1.20% VSS | 1.24% VDD, 1.20% VSS | 1.36% VDD, 1.30% VSS | 1.11% VDD, 0.93% VSS | 1.05% VDD, 0.99% VSS | 1.05% VDD, 0.99% VSS |
-| size | about 48,000 cells planned | 37,453 synthesized, 42,223 placed, 799 of them hold cells | 42,274 placed (32 removed, 83 added) | 38,050 synthesized, 42,886 placed, 805 of them hold cells | 36,848 synthesized (release 1.1's netlist), 41,633 placed, 900 of them hold cells | 36,848 synthesized (release 1.1's netlist), 43,046 placed with 822 spares, 1,701 hold cells | 36,913 synthesized (patched RTL), 43,046 placed, 5 spares used, 817 left |
-| DRC, LVS | no marker beyond a stock block's | 0 markers on the deck's 66 windows, none on M8, LVS passed | 0 markers, none on M8, LVS passed | 0 markers, none on M8, LVS passed | 0 markers, none on M8, LVS passed | 0 markers, none of an M8 rule, LVS passed | the same |
-| coverage | 90% of lines and branches | 99.8% and 98.9% | 99.8% and 98.9% | 99.8% and 98.9% | 99.8% and 98.9% | 99.8% and 98.9% | 99.8% and 98.9% |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20; the three survivors proved equivalent (own proofs) | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
-| scan | full scan, 16 chains on clk, one on lite_clk | 17 chains, 9,750 flops, shift simulation clean (own check) | 17 chains, shift simulation clean | 17 chains, shift simulation clean | 17 chains, shift simulation clean | 17 chains, 9,811 flops with the 62 spare flops, shift simulation clean | the same |
-| reset | no control output unknown after reset | none on the RTL, the synthesized and the final netlist (own check) | none on the RTL and both netlists | none on the RTL and both netlists | none on the RTL and both netlists | none on the RTL and both netlists | none on the patched RTL and both netlists |
-| power, TT, sustained workload | none (release 1.2: 80 mW, release 1.3: 67 mW) | 66.4 mW, 48.3 mW of it in the SRAMs | 66.4 mW | 72.4 mW (budget 80 mW), 75.0 mW with the assumed SRAM power scaled to the clock | 66.5 mW (66.49, goal at most 67) | 66.7 mW (66.74, goal at most 67) | 66.7 mW (66.74) |
-| spare cells (release 1.4) | about 1.5 to 2% of the placed cells, tied, open, out of the keep-outs, pin fronts and the band's hot spot | none | none | none | none | 822 (2.0%), plan met (own spare check) | 817 left, the 5 used at their places (own spare check) |
-| STATUS bit 4, `drops` (release 1.4.1) | set within 24 cycles of a dropped point, cleared by the next header and `rst_n` | none | none | none | none | none (the patched testbench fails on it) | checked on 3,217 reads by the patched testbench, on the RTL and both netlists |
+| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 (1.2 GHz) | Release 1.3 (compact) | Release 1.4 (spares) | Release 1.4.1 (metal fix) | Release 1.5 (low power) |
+|---|---|---|---|---|---|---|---|---|
+| clock at SS, 0.63 V, 100 C | 0.9375 ns (release 1.2: 0.8333 ns), setup slack >= 0 | +32.6 ps (func), +5,574 ps (shift) | +32.6 ps (func), +5,574 ps (shift) | 0.8333 ns: +27.7 ps (func), +5,617 ps (shift) | +42.1 ps (func), +5,577 ps (shift) | +31.9 ps (func), +5,564 ps (shift) | +32.0 ps (func), +5,564 ps (shift) | +44.5 ps (func), +5,600 ps (shift) |
+| hold at SS and FF | slack >= 0, 8 ps uncertainty | +18.7 ps at SS, +5.0 ps at FF | +18.9 ps at SS, +5.0 ps at FF | +21.2 ps at SS, +3.9 ps at FF | +18.3 ps at SS, +5.0 ps at FF | +22.2 ps at SS, +3.9 ps at FF | +22.2 ps at SS, +4.0 ps at FF | +18.9 ps at SS, +3.7 ps at FF |
+| port budgets, 5% OCV, uncertainty | as the limits | sdc and clocks checks passed, port-register skew 32.4 ps of 46.9 | the same checks passed, port-register skew 32.4 ps | the grade's budgets (373, 418, 458, 666 ps outside), the same checks passed, port-register skew 30.5 ps of 41.7 | the same checks passed, port-register skew 32.8 ps of 46.9 | the same checks passed, port-register skew 26.3 ps of 46.9 | the same, 26.3 ps | the same checks passed, port-register skew 36.7 ps of 46.9 |
+| cycles per point at 32 lanes | 80 (13.3 M points/s) | 80 on the RTL, the synthesized and the routed netlist | 80 on all three | 80 on all three, at 0.8333 ns (15.0 M points/s) | 80 on all three | 80 on all three | 80 on all three | 80 on all three |
+| point latency | at most 110, identical for every point | 106 for every point, on all three | 106 for every point, on all three | 106 for every point (88.3 ns), on all three | 106 for every point, on all three | 106 for every point, on all three | 106 for every point, on all three | 106 for every point, on all three |
+| crossing-bus latency | exactly 2 cycles | 2, on all three | 2, on all three | 2, on all three | 2, on all three | 2, on all three | 2, on all three | 2, on all three |
+| compact patches (release 1.1) | no probe-cap drop for 16 x 16 patches in the three axis planes and 8 x 8 x 4 boxes at any offset | up to 36 of 256 voxels lost (model's count) | none lost (model's count, `planes` and `boxes` runs) | none lost (`planes` and `boxes` runs at 0.8333 ns) | none lost (`planes` and `boxes` runs) | none lost (`planes` and `boxes` runs) | none lost | none lost |
+| random tiles (release 1.1) | mean loss within two standard errors of release 1.0's | 1.123 voxels of 256 | 1.160 (+0.036, standard error 0.040) | as release 1.1, whose RTL it is | as release 1.1, whose RTL it is | as release 1.1, whose RTL it is | as release 1.1 | as release 1.1 |
+| SLVT share | at most 32% of cells | 4.5% (own check) | 4.6% (own check) | 8.5%, every flop and clock gate LVT (own check) | 4.3%, every flop and clock gate LVT (own check) | 5.9%, every flop and clock gate LVT (own check) | the same (own check) | 6.8%, every flop and clock gate LVT (own check) |
+| broadcast and lane-control loads | at most 16 after routing | 16 at most, 117 drivers (own check) | 16 at most (own check) | 16 at most, 116 drivers (own check) | 15 at most, 116 drivers (own check) | 15 at most, 116 drivers (own check) | the same (own check) | 15 at most, 115 drivers (own check) |
+| outline | 3:2, long side east-west, 53% at start, fixed at RTL freeze (release 1.3: the smaller slot) | 213.03 x 142.02 um die (30,254.5 um2), 53.15% at floorplan, 57.4% routed | the same outline, 57.4% routed | release 1.1's die, macro places and pins, 57.8% routed | 192.78 x 128.52 um die (24,776.1 um2, the slot's goal 24,770 to 24,780), 65.06% at floorplan, 70.3% routed; release 1.1's pin order and layers (own check) | release 1.3's die, SRAM places, pins (held by its pin file) and bumps, 65.06% at floorplan and 0.39 points of spares, 70.9% routed | release 1.4's layout: no cell added, removed, moved or resized, the tree and V0 kept, 18 nets rerouted (frozen check) | release 1.3's die, SRAM places, pins (held by its pin file) and bumps, 70.7% routed |
+| signal routing | M1 to M7, M8 and M9 for power | M2 to M7, nothing above M7 | the same | the same | the same | the same | the same | the same |
+| static IR drop | 2% per rail | 1.24% VDD, 1.20% VSS | 1.24% VDD, 1.20% VSS | 1.36% VDD, 1.30% VSS | 1.11% VDD, 0.93% VSS | 1.05% VDD, 0.99% VSS | 1.05% VDD, 0.99% VSS | 1.01% on the worst rail |
+| size | about 48,000 cells planned | 37,453 synthesized, 42,223 placed, 799 of them hold cells | 42,274 placed (32 removed, 83 added) | 38,050 synthesized, 42,886 placed, 805 of them hold cells | 36,848 synthesized (release 1.1's netlist), 41,633 placed, 900 of them hold cells | 36,848 synthesized (release 1.1's netlist), 43,046 placed with 822 spares, 1,701 hold cells | 36,913 synthesized (patched RTL), 43,046 placed, 5 spares used, 817 left | 36,850 synthesized (patched RTL, nine more clock gates), 42,556 placed with 822 spares, 694 hold cells |
+| DRC, LVS | no marker beyond a stock block's | 0 markers on the deck's 66 windows, none on M8, LVS passed | 0 markers, none on M8, LVS passed | 0 markers, none on M8, LVS passed | 0 markers, none on M8, LVS passed | 0 markers, none of an M8 rule, LVS passed | the same | 0 markers, none of an M8 rule, LVS passed |
+| coverage | 90% of lines and branches | 99.8% and 98.9% | 99.8% and 98.9% | 99.8% and 98.9% | 99.8% and 98.9% | 99.8% and 98.9% | 99.8% and 98.9% | 99.8% and 98.9% |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20; the three survivors proved equivalent (own proofs) | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| scan | full scan, 16 chains on clk, one on lite_clk | 17 chains, 9,750 flops, shift simulation clean (own check) | 17 chains, shift simulation clean | 17 chains, shift simulation clean | 17 chains, shift simulation clean | 17 chains, 9,811 flops with the 62 spare flops, shift simulation clean | the same | 17 chains, 9,811 flops with the 62 spare flops, shift simulation clean |
+| reset | no control output unknown after reset | none on the RTL, the synthesized and the final netlist (own check) | none on the RTL and both netlists | none on the RTL and both netlists | none on the RTL and both netlists | none on the RTL and both netlists | none on the patched RTL and both netlists | none on the patched RTL and both netlists |
+| power, TT, sustained workload | none (release 1.2: 80 mW, release 1.3: 67 mW, release 1.5: 50 mW) | 66.4 mW, 48.3 mW of it in the SRAMs | 66.4 mW | 72.4 mW (budget 80 mW), 75.0 mW with the assumed SRAM power scaled to the clock | 66.5 mW (66.49, goal at most 67) | 66.7 mW (66.74, goal at most 67) | 66.7 mW (66.74) | 43.7 mW (43.73, limit 50), 4.36 mW of it the nine SRAMs by Liberty and 21 mW their assumed term |
+| spare cells (release 1.4) | about 1.5 to 2% of the placed cells, tied, open, out of the keep-outs, pin fronts and the band's hot spot | none | none | none | none | 822 (2.0%), plan met (own spare check) | 817 left, the 5 used at their places (own spare check) | 822 (2.0%), plan met, all unused (own spare check) |
+| SRAM clocks (release 1.5) | each of the nine clocked through a gate of its own, only in the cycles of its accesses | none | none | none | none | none | none | nine gates, each enabled with its SRAM's `ce_in`, open in shift; read data used only in the cycle after a read (RTL assertions in every bench run); SRAM clock pins 27.3 to 66.9 ps ahead of their registers at FF |
+| STATUS bit 4, `drops` (release 1.4.1) | set within 24 cycles of a dropped point, cleared by the next header and `rst_n` | none | none | none | none | none (the patched testbench fails on it) | checked on 3,217 reads by the patched testbench, on the RTL and both netlists | in the RTL: checked on 3,217 reads, and set within 24 cycles of each drop by an RTL assertion in every bench run |
 
 The clock report of the same layout (`make clock-report`) gives a mean
 insertion of 246.3 ps for `clk` and 254.3 ps for `lite_clk` at SS (149.0 and
@@ -192,7 +214,10 @@ For release 1.3's layout it gives 248.7 and 247.0 ps at SS (149.6 and
 of skew across the lane array, SRAM clock pins 32.3 to 53.7 ps ahead at FF
 and 3.7 mW of clock power, and at SS the clocks of its ten worst setup
 paths (launch 38.6 to 50.4 ps after capture, 8.7 to 31.9 ps of it given back
-as common path).
+as common path). For release 1.5's layout it gives 256.9 and 266.3 ps at SS
+(155.9 and 151.9 ps at FF), 26.2 ps of skew across the lane array at SS,
+SRAM clock pins 27.3 to 66.9 ps ahead at FF, 3.6 mW of clock power and 694
+hold cells (release 1.4: 1,701).
 
 The planned size of 48,000 cells was 22% high: the first synthesis counted
 37,453, and the outline was sized from that count. The first signed-off layout
@@ -205,15 +230,18 @@ are in [runs/closure.rst](runs/closure.rst).
 Every check of the sign-off command passed for release 1.0 in signoff-5 and
 release-1, for release 1.1 in signoff-8 and release-2, for release 1.2 in
 signoff-13, release-3 and signoff-14, for release 1.3 in signoff-16 and
-release-4 and for releases 1.4 and 1.4.1 in signoff-18, release-5 and release-6, and
-every own check passed on all six layouts:
+release-4, for releases 1.4 and 1.4.1 in signoff-18, release-5 and release-6,
+and for release 1.5 in the try lp-try (all but record, which needs the
+release's first recorded run), and every own check passed on all seven
+layouts:
 the floorplan and chain check, the scan shift simulation through all 17
 chains, the four-state reset simulation on the RTL and on both netlists, the
 SLVT share with every flop and clock gate LVT and the broadcast loads, and for
 release 1.1 the home register over all 2^25 keys and the model's count of
 lost voxels, for releases 1.3, 1.4 and 1.4.1 the pin order and layers
-against release 1.1's, and for releases 1.4 and 1.4.1 the spare check
-against the plan. Nothing is open in the sign-off. The following limits stand, and are
+against release 1.1's, for releases 1.4, 1.4.1 and 1.5 the spare check
+against the plan, and for release 1.5 the RTL's assertions on STATUS.drops
+and on the SRAMs' read data, each seen to fail on its damaged copy. Nothing is open in the sign-off. The following limits stand, and are
 listed with their cause in [doc/verification.rst](doc/verification.rst) and
 in the run records:
 
@@ -295,6 +323,15 @@ in the run records:
   and its response, so the flag's 24-cycle bound is checked to within a few
   cycles (doc/verification.rst). The metal fix changes every layer from M1
   up, since the cell pins are on M1; the frozen check keeps the cells and V0.
+- Release 1.5 (power 43.7 mW, 694 hold cells): the clock pins of H0, F2
+  and F3 lead their registers by 32.7, 27.3 and 32.2 ps at FF, under the
+  36 ps that the specification asks, after three attempts (runs lp-1 to
+  lp-3, [runs/release_1_5.rst](runs/release_1_5.rst)); the gate and the
+  pin's buffer cost about 27 ps and these gates already hang on the root
+  net. Their inputs meet hold with 43 hold cells. The SRAM gates stay open
+  in scan shift, which costs about 2.4 mW there. The assertions run in the
+  bench only; no formal proof was made of the read-data rule. The
+  STATUS.drops assertion counts its 24 cycles from the internal drop event.
 - The mutant proofs of `make prove-mutants` read release 1.0's RTL. Releases
   1.1 and 1.2 change only the hash, outside the three mutants' modules, and
   were not proved apart.
@@ -305,7 +342,7 @@ The test command, which CI runs on every landing through `.ci/run`, is
 
     make ci
 
-It runs eight independent groups side by side: the sign-off command's lock,
+It runs nine independent groups side by side: the sign-off command's lock,
 design, bench, coverage and mutant checks; synthesis and the flow through
 global placement with its clones and chains, the floorplan check and its
 negative test, the early sign-off of the placed design, the equivalence proofs
@@ -325,9 +362,14 @@ check's negative test; release 1.4's flow through placement with the spare
 check and its negative test, the floorplan and pin order checks, its early
 sign-off and the proof that the placed netlist with the spares equals the
 cloned one, and release 1.4.1's testbench on its patched copy and failing on
-release 1.4's RTL; and a parse of the documents. It took 8.0 minutes on a
-clean checkout of commit 365136e, with an empty HOME and only the system
-directories on the PATH (5.7 minutes with seven groups on commit 9a43e48,
+release 1.4's RTL; release 1.5's testbench with its RTL assertions, the
+assertions' damaged copies, its synthesis, its flow through placement with
+the spare check, the floorplan and pin order checks, its early sign-off and
+the equivalence proofs of its synthesized netlist and of its placed netlist
+against the cloned one; and a parse of the documents. It took 7.5 minutes on
+a clean checkout of commit 41f2acf, with an empty HOME and only the system
+directories on the PATH (8.0 minutes with eight groups on commit 365136e,
+5.7 minutes with seven groups on commit 9a43e48,
 7.0 minutes with six groups on commit cee6132, 10.4 minutes with five
 on commit 7dbe924, 23.5 minutes on commit 9d3929e, when the groups ran one
 after another). Its first run on commit 1e8a829 failed in the compact group,
