@@ -309,7 +309,7 @@ The spare check met the plan on the layout (822 spares in 44 islands, 6 on
 ``lite_clk``). Repair put a pair of inverters on the shift hops of two
 ``lite_clk`` spare flops, which the check now passes as it passes buffers; an
 odd count still fails. Measured on this layout's cells
-(``make lp-spare-reach``): the farthest logic 33.7 um from an island, 99%
+(``make lp-spare-reach``): the farthest logic 33.3 um from an island, 99%
 within 23.4 um, the SRAM pins within 51.7 um (release 1.3's cells: 32.8,
 23.3 and 51.7 um). ``lite_clk`` holds 179 of 9,811 registers (1.8%) and 6
 of the 62 spare flops.

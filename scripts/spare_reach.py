@@ -2,7 +2,7 @@
 import argparse
 import re
 
-from spare_islands import PREFIX, read_def, read_lef_sizes
+from spare_islands import PREFIX, read_def, read_lef_sizes, sram_pin_points
 
 parser = argparse.ArgumentParser()
 parser.add_argument("def_file", help="a layout with the spare cells of the plan")
@@ -39,13 +39,7 @@ logic = [(cell[2] + 0.1, cell[3] + 0.13) for cell in cells
          if cell[1] not in pins and not skip.match(cell[1])
          and not cell[0].startswith(("clkbuf", "clkload", "cts", PREFIX))]
 distances = sorted(distance(point) for point in logic)
-sram_pins = []
-for cell in macros:
-    for box in pins[cell[1]]:
-        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
-        if cell[4] in ("MY", "FN"):
-            x = sizes[cell[1]][0] - x
-        sram_pins.append((cell[2] + x, cell[3] + y))
+sram_pins = sram_pin_points(macros, sizes, pins)
 
 print(f"spare_reach logic_cells {len(logic)}")
 print(f"spare_reach farthest_um {distances[-1]:.1f}")
