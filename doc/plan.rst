@@ -2614,7 +2614,7 @@ The tree of release 1.4's trial spare-2 had 126 more leaves than the one
 taken in and 0.9 mW more clock power, from a small change of placement. The
 flow is deterministic at a fixed thread count, so the tree changes only with
 the placement. Release 1.5 reports the leaf count and clock power of every
-attempt against release 1.4's (475 leaves, 3.68 mW), and an attempt whose
+attempt against release 1.4's (484 leaves, 3.68 mW), and an attempt whose
 tree moves by more than 10% in leaves is read before it is taken.
 
 Hold cells

@@ -182,8 +182,8 @@ Clock report
      - 36.3 ps
      - 26.2 ps
    * - Clock buffers ``clk``, ``lite_clk``; leaves of ``clk``
-     - 576, 67
-     - 575, 59
+     - 576, 67; 475 leaves
+     - 575, 59; 484 leaves
      - 610, 65; 496 leaves
    * - Clock power
      - 3.7 mW
@@ -205,8 +205,10 @@ pin's buffer add about 27 ps at FF to release 1.4's path, so H0, F2 and F3
 stay under the 36 ps that hold with the fastest flop needs. Their inputs
 meet hold with 43 hold cells in all (the SRAM class).
 
-The tree's leaves move with the placement: 496 leaves here, and the bank
-and row taps were set on the tree as it stood. The flow repeats a layout
+The tree's leaves move with the placement: 496 leaves here (clock report of
+the final layout), 2.5% more than release 1.4's 484 (at its tree stage) and
+within the plan's 10%, and the bank and row taps were
+set on the tree as it stood. The flow repeats a layout
 exactly at its thread count, so the release's tree is the one of its
 committed inputs.
 
