@@ -89,6 +89,30 @@ vfe_eco,setup_slack_ns,0.032628
 vfe_eco,synth_cells,36848
 vfe_eco,timed_endpoints,42473
 vfe_eco,wire_length_um,451257
+vfe_lp,bench_crossing_latency,2
+vfe_lp,bench_cycles_per_point,80
+vfe_lp,bench_drain_cycles,1792
+vfe_lp,bench_drops_reads,3217
+vfe_lp,bench_lanes,32
+vfe_lp,bench_latency_max,106
+vfe_lp,bench_latency_min,106
+vfe_lp,bench_shape_drops,0
+vfe_lp,cell_area_um2,7042.3
+vfe_lp,core_area_um2,23950.3
+vfe_lp,die_area_um2,24776.1
+vfe_lp,excepted_endpoints,0
+vfe_lp,exceptions,2
+vfe_lp,hold_slack_ns,0.003663
+vfe_lp,latency_over_rate,26
+vfe_lp,latency_spread,0
+vfe_lp,lp_latency_spread,0
+vfe_lp,period_ns,0.9375
+vfe_lp,point_rate,2560
+vfe_lp,power_mw,43.7285
+vfe_lp,setup_slack_ns,0.044489
+vfe_lp,synth_cells,36850
+vfe_lp,timed_endpoints,40789
+vfe_lp,wire_length_um,426657
 vfe_metal,bench_crossing_latency,2
 vfe_metal,bench_cycles_per_point,80
 vfe_metal,bench_drain_cycles,1792
