@@ -8,8 +8,8 @@ release 1.4's spare cells. Its power at TT on the sustained workload is
 43.73 mW against release 1.4's 66.74 mW, and its hold cells 694 against
 1,701. The figures below come from run lp-2 (the sign-off checks slack,
 electrical, power, ir and clocks, and the clock report, on the layout built
-from commit 47a10a4), which the release layout repeats; the full sign-off
-of the release is signoff-19.
+from commit 47a10a4), which the release layout of signoff-19 and release-7
+repeats byte for byte.
 
 Runs
 ----
@@ -32,10 +32,20 @@ Runs
      - lp-2 with a root buffer of the SRAM gates' own and a 58 ps aim
        (commit 2020780). Hold missed at FF; not taken (commit c67b1e9 takes
        it back).
+   * - lp-try
+     - The whole sign-off of lp-2's layout, rebuilt from c67b1e9 byte for
+       byte: 29 passed, record failed for want of a row.
    * - signoff-19
-     - ``make signoff`` on a clean checkout: all seven configurations.
+     - ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
+       649f82a, 92.0 min: SIGNOFF PASS for all seven configurations
+       (``vfe_lp`` 29 passed; frozen, antenna, levels, faults and record
+       not applicable), every own check passing; release 1.5's layout equal
+       to lp-2's byte for byte.
    * - release-7
-     - ``signoff run signoff/vfe_lp.toml --release``.
+     - ``signoff run signoff/vfe_lp.toml --release`` in the same clone at
+       6d255ca: SIGNOFF PASS, 30 passed (frozen, antenna, levels and faults not
+       applicable), record 26 of 26, report marked release with nothing
+       left out, 12.4 min.
 
 Attempts
 --------
@@ -351,6 +361,26 @@ Against releases 1.3 and 1.4
      - 36,848, 118
      - 36,848, 118
      - 36,859, 127
+
+Sign-off excerpts
+-----------------
+
+From release-7 (``signoff run signoff/vfe_lp.toml --release`` at 6d255ca)::
+
+    PASS  power        4 of 4 items passed, 385 s
+    PASS  goals        18 of 18 items passed, 0 s
+    PASS  record       26 of 26 items passed, 0 s
+    figures: ... power_mw=43.729 period_ns=0.9375 setup_slack_ns=0.044489 hold_slack_ns=0.003663 ...
+    SIGNOFF PASS vfe_lp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+From the clock report of signoff-19 (``make lp-clock-report``)::
+
+    clock_report ff.sram.f2.offset_ps 27.3
+    clock_report ff.sram.wa.offset_ps 66.9
+    clock_report power.clock_mw 3.617
+    clock_report hold.cells 694
+    clock_report hold.port.cells 378
+    clock_report hold.other.ends.u_core.u_mlp.u_requant 4
 
 Layout
 ------

@@ -69,6 +69,8 @@ lp-1        a36fac9  sign-off slack  +42.5   0      +2.8    0         n/a    n/a
 lp-2        47a10a4  sign-off slack  +44.5   0      +3.7    0         n/a    n/a    *Release 1.5*
 lp-3        2020780  sign-off slack  +44.7   0      -4.1    0         n/a    n/a    *Release 1.5*
 lp-try      4eb72ce  sign-off        +44.5   0      +3.7    0         0      7,042  *Release 1.5*
+signoff-19  649f82a  sign-off        +44.5   0      +3.7    0         0      7,042  *Release 1.5*
+release-7   6d255ca  sign-off        +44.5   0      +3.7    0         0      7,042  *Release 1.5*
 ==========  =======  ==============  ======  =====  ======  ========  =====  =====  ===========================================
 
 The synthesis estimate of syn-1 met the clock with no margin; place-1's hold
@@ -135,4 +137,7 @@ checks slack, electrical, power, ir and clocks; lp-3 failed slack (hold in
 shift mode at FF) and its power and ir checks, whose netlist reader refused
 an instance and a net of the same name. lp-try is the whole sign-off of
 lp-2's layout, rebuilt from c67b1e9 byte for byte (all passed but record,
-which had no row yet).
+which had no row yet). signoff-19's row gives release 1.5's layout, and
+releases 1.0 to 1.4.1 in the same run passed again and kept their recorded
+figures (record is not applicable while recording);
+release-7 is the release run of ``vfe_lp`` on that build.

@@ -16,25 +16,34 @@ the die in two flop stages.
 
 ![Routed layout of release 1.5, its spare cells in white and the nine SRAM clock gates in magenta, run lp-2](runs/layout_1_5.png)
 
-**Release 1.5: in sign-off.** Release 1.5 is the low-power revision of the
-compact block: release 1.4.1's function from its RTL (the patch chain of
-`eco/`, with `eco/release_1_5` on top), each of the nine SRAM clocks behind a
-clock gate of its own that is enabled exactly in the cycles in which that
-SRAM is read or written, the clock tree's late requantizer banks moved to an
-earlier tap, and release 1.4's spare cells again, in release 1.3's die, SRAM
-places, pins and bumps. On the layout of run lp-2 the sign-off try lp-try
-passed every check but record, which needs the release's first recorded
-run: power 43.73 mW at TT (limit 50 mW; release 1.4: 66.74 mW), setup
-+44.5 ps at SS, hold +3.7 ps, 694 hold cells (release 1.4: 1,701). The
-plan is the specification's section Low-power revision of release 1.5
-([doc/plan.rst](doc/plan.rst)), reviewed before the first synthesis (rows L1
-to L10 of [doc/design_review.rst](doc/design_review.rst)); the attempts and
-figures are in [runs/release_1_5.rst](runs/release_1_5.rst), and what changes
-for the SoC in [doc/integration.rst](doc/integration.rst). The clock pins of
-H0, F2 and F3 lead their registers by less than the 36 ps asked (27.3 to
-32.7 ps at FF), after three attempts.
+**Release 1.5: commit 6d255ca, SIGNOFF PASS.** Release 1.5 is the
+low-power revision of the compact block: release 1.4.1's function from its
+RTL (the patch chain of `eco/`, with `eco/release_1_5` on top), each of the
+nine SRAM clocks behind a clock gate of its own that is enabled exactly in
+the cycles in which that SRAM is read or written, the clock tree's late
+requantizer banks moved to an earlier tap, and release 1.4's spare cells
+again, in release 1.3's die, SRAM places, pins and bumps. `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of commit 649f82a (run
+signoff-19, 92.0 min) built all seven layouts, ran both ECOs, and ended
+SIGNOFF PASS for all seven configurations (`vfe`, `vfe_eco`, `vfe_1200`,
+`vfe_compact`, `vfe_spare`, `vfe_metal` and `vfe_lp`), with every own check
+passing on the seven layouts; release 1.5's layout there equals that of run
+lp-2 byte for byte. The sign-off command's release run on
+`signoff/vfe_lp.toml` (run release-7, same clone, after the recorded figures
+had been committed as 6d255ca) passed every check that applies (30 passed), record included, and its report is marked release with nothing left out. Power is 43.73 mW at TT
+(limit 50 mW; release 1.4: 66.74 mW), setup +44.5 ps at SS, hold +3.7 ps,
+and 694 hold cells (release 1.4: 1,701). The plan is the specification's
+section Low-power revision of release 1.5 ([doc/plan.rst](doc/plan.rst)),
+reviewed before the first synthesis (rows L1 to L10 of
+[doc/design_review.rst](doc/design_review.rst)); the attempts and figures
+are in [runs/release_1_5.rst](runs/release_1_5.rst), and what changes for the
+SoC in [doc/integration.rst](doc/integration.rst). Nothing is open in the
+sign-off, so there is no `signoff/pending`. The clock pins of H0, F2 and F3
+lead their registers by less than the 36 ps that the specification asks
+(27.3 to 32.7 ps at FF), after three attempts; their inputs meet hold.
 
-**Releases 1.4 and 1.4.1: commit e8da294, SIGNOFF PASS.** Release 1.4 is
+**Releases 1.4 and 1.4.1: commit e8da294, SIGNOFF PASS.** Both are still
+signed off by every `make signoff` (signoff-19 too). Release 1.4 is
 release 1.3's implementation with 822 spare cells (2.0% of the placed cells:
 inverters, buffers, hold buffers, NAND/NOR, AOI/OAI, XOR/XNOR, ties and 62
 scan flops, 6 of them on `lite_clk`) in 28 islands and 16 small ones, placed
@@ -170,8 +179,8 @@ part of run signoff-16 and release-4, and releases 1.4 and 1.4.1's from the
 sign-off tries spare-try2 and metal-try1, which the spare and metal parts of
 run signoff-18 repeated, and release 1.5's from the sign-off try lp-try on
 the layout of run lp-2 (built from commit 47a10a4, rebuilt from c67b1e9 byte
-for byte), which the release's part of run signoff-19 repeats, with the own
-checks and the clock report of the same layouts. SRAM paths, power and IR drop rest on typical-only SRAM views and the
+for byte), which the release's part of run signoff-19 and release-7
+repeated, with the own checks and the clock report of the same layouts. SRAM paths, power and IR drop rest on typical-only SRAM views and the
 assumed macro powers, so they are estimates.
 
 | Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 (1.2 GHz) | Release 1.3 (compact) | Release 1.4 (spares) | Release 1.4.1 (metal fix) | Release 1.5 (low power) |
@@ -231,9 +240,8 @@ Every check of the sign-off command passed for release 1.0 in signoff-5 and
 release-1, for release 1.1 in signoff-8 and release-2, for release 1.2 in
 signoff-13, release-3 and signoff-14, for release 1.3 in signoff-16 and
 release-4, for releases 1.4 and 1.4.1 in signoff-18, release-5 and release-6,
-and for release 1.5 in the try lp-try (all but record, which needs the
-release's first recorded run), and every own check passed on all seven
-layouts:
+and for release 1.5 in signoff-19 and release-7, and every own check passed
+on all seven layouts:
 the floorplan and chain check, the scan shift simulation through all 17
 chains, the four-state reset simulation on the RTL and on both netlists, the
 SLVT share with every flop and clock gate LVT and the broadcast loads, and for
@@ -401,7 +409,13 @@ last it applies the patches of `eco/release_1_4_1` to a copy of release
 1.1's patched sources in `build/metal/src`, synthesizes them, runs the metal
 fix on release 1.4's routed database (`build/metal/late/`), writes its views
 and picture, runs the own checks, the spare check with the fix's report and
-the whole sign-off run with `signoff/vfe_metal.toml`. `make
+the whole sign-off run with `signoff/vfe_metal.toml`. Last it applies the
+patches of `eco/release_1_5` on top of those in `build/lp/src`, synthesizes
+them, builds release 1.5's layout in `build/lp/late/` with the settings of
+`flow/settings/compact` and `flow/settings/lp`, and runs its floorplan, pin
+order, own and spare checks, the spares' reach, its whole sign-off run with
+`signoff/vfe_lp.toml`, its clock report and bench figures (`make
+lp-TARGET` makes any target there). `make
 grade-TARGET` makes any target of the flow for the grade in `build/g1200`
 (`make grade-synth`, `grade-place`, `grade-finish`), and `make
 compact-TARGET` the same for the compact layout in `build/compact`, from
