@@ -374,9 +374,10 @@ release 1.4's RTL; release 1.5's testbench with its RTL assertions, the
 assertions' damaged copies, its synthesis, its flow through placement with
 the spare check, the floorplan and pin order checks, its early sign-off and
 the equivalence proofs of its synthesized netlist and of its placed netlist
-against the cloned one; and a parse of the documents. It took 7.5 minutes on
-a clean checkout of commit 41f2acf, with an empty HOME and only the system
-directories on the PATH (8.0 minutes with eight groups on commit 365136e,
+against the cloned one; and a parse of the documents. It took 7.1 minutes on
+a clean checkout of commit 400849a, with an empty HOME and only the system
+directories on the PATH (7.5 minutes on commit 41f2acf, 8.0 minutes with
+eight groups on commit 365136e,
 5.7 minutes with seven groups on commit 9a43e48,
 7.0 minutes with six groups on commit cee6132, 10.4 minutes with five
 on commit 7dbe924, 23.5 minutes on commit 9d3929e, when the groups ran one
