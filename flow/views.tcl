@@ -30,3 +30,34 @@ source $platform/setRC.tcl
 read_spef $view_dir/vfe_top_$::env(VIEW_CORNER).spef
 write_timing_model -scene $::env(VIEW_CORNER) -library_name vfe_top_$::env(VIEW_CORNER) -cell_name vfe_top \
   $view_dir/vfe_top_$::env(VIEW_CORNER).lib
+
+# the model takes its nominal conditions from the SRAM views read last,
+# which are typical only, so the corner's own are copied from its cell library
+set corner_lib [lindex [glob $lib_dir/asap7sc7p5t_SEQ_LVT_[string toupper $::env(VIEW_CORNER)]_nldm_*.lib] 0]
+set source [open $corner_lib]
+set corner_text [read $source]
+close $source
+foreach field {nom_process nom_temperature nom_voltage} {
+  if {![regexp "\n\\s*$field\\s*:\\s*(\[-0-9.\]+)\\s*;" $corner_text -> corner($field)]} {
+    error "no $field in $corner_lib"
+  }
+}
+if {![regexp {voltage_map\s*\(\s*VDD\s*,\s*([0-9.]+)\s*\)} $corner_text -> corner(vdd)]} {
+  error "no VDD voltage map in $corner_lib"
+}
+
+set view_lib $view_dir/vfe_top_$::env(VIEW_CORNER).lib
+set source [open $view_lib]
+set view_text [read $source]
+close $source
+foreach field {nom_process nom_temperature nom_voltage} {
+  if {![regsub "(\n\\s*$field\\s*:\\s*)\[-0-9.\]+(\\s*;)" $view_text "\\1$corner($field)\\2" view_text]} {
+    error "no $field in $view_lib"
+  }
+}
+if {![regsub {(voltage_map\s*\(\s*"VDD"\s*,\s*)[0-9.]+} $view_text "\\1$corner(vdd)" view_text]} {
+  error "no VDD voltage map in $view_lib"
+}
+set target [open $view_lib w]
+puts -nonewline $target $view_text
+close $target
