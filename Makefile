@@ -118,10 +118,10 @@ docs:
 # negative tests, the release 1.1 bench and hash checks, the 1.2 GHz grade's
 # synthesis, placement, early sign-off and equivalence, the same for the
 # compact outline of release 1.3 with its pin order, the same for release
-# 1.4 with its spare check and the bench of release 1.4.1, release 1.5's
-# bench, flow and checks, and the documents; the nine groups are independent
-# and run side by side
-CI_GROUPS := ci-signoff ci-layout ci-proofs ci-eco ci-grade ci-compact ci-spare ci-lp docs
+# 1.4 with its spare check and the bench of release 1.4.1, the benches,
+# flows and checks of releases 1.5 and 1.6, and the documents; the ten groups
+# are independent and run side by side
+CI_GROUPS := ci-signoff ci-layout ci-proofs ci-eco ci-grade ci-compact ci-spare ci-lp ci-r16 docs
 .PHONY: $(CI_GROUPS) ci-eco-bench
 ci:
 	$(MAKE) eco-source
@@ -154,15 +154,15 @@ ci-eco-bench:
 # the clock report and the bench figures read the sign-off run's power table
 # and netlist simulations, so they come last. The layouts of release 1.0
 # and the 1.2 GHz grade are built side by side, then those of the compact
-# outline and its spares, then release 1.5's; the ECOs of releases 1.1 and
-# 1.4.1 start from releases 1.0 and 1.4, and the sign-off runs go one at a
-# time
+# outline and its spares, then those of releases 1.5 and 1.6; the ECOs of
+# releases 1.1 and 1.4.1 start from releases 1.0 and 1.4, and the sign-off
+# runs go one at a time
 .PHONY: release-layout
 signoff:
-	$(MAKE) eco-source metal-source lp-source
+	$(MAKE) eco-source metal-source lp-source r16-source
 	$(MAKE) -j 2 release-layout grade-build
 	$(MAKE) -j 2 compact-build spare-build
-	$(MAKE) lp-build
+	$(MAKE) -j 2 lp-build r16-build
 	status=0; \
 	$(MAKE) check CHECK_STAGE=placed CHECK_DEF=$(LATE_DIR)/final.def || status=1; \
 	$(MAKE) checks CHECKS_BASE=$(LATE_DIR)/final || status=1; \
@@ -175,6 +175,7 @@ signoff:
 	$(MAKE) spare-signoff || status=1; \
 	$(MAKE) metal-signoff || status=1; \
 	$(MAKE) lp-signoff || status=1; \
+	$(MAKE) r16-signoff || status=1; \
 	exit $$status
 
 # release 1.0's layout, built beside the grade's
@@ -524,6 +525,19 @@ congestion-map:
 	  $(LATE_DIR)/congestion.png --lef $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
 	  --grid $(LATE_DIR)/congestion_grid.txt | tee $(LATE_DIR)/congestion.txt
 
+# a later release's source: the release before it copied, its patches
+# applied, and only the files whose content changed refreshed in BUILD/src
+define patched_source
+	rm -rf $(2)/patched
+	mkdir -p $(2)/patched $(2)/src
+	cd $(1) && cp -r rtl model tb doc design.json $(abspath $(2))/patched/
+	for patch in $(3); do patch -p1 -s -d $(2)/patched --no-backup-if-mismatch < $$patch || exit 1; done
+	cd $(2)/patched && find . -type f | while read file; do \
+	  cmp -s $$file ../src/$$file || { mkdir -p ../src/$$(dirname $$file) && cp $$file ../src/$$file; }; \
+	done
+	python3 scripts/eco_design.py $(2)/src/design.json $(2)/src $(2)/design.json
+endef
+
 # release 1.4.1: release 1.1's patched source with the patches of
 # eco/release_1_4_1 on top (STATUS bit 4, drops), in build/metal/src; the
 # descriptions take the whole copy, or its testbench and model with release
@@ -536,14 +550,7 @@ METAL_RTL_FILES := $(patsubst rtl/%,$(METAL_SRC)/rtl/%,$(RTL_FILES))
 .PHONY: metal-source
 metal-source: $(METAL_SRC)/applied
 $(METAL_SRC)/applied: $(ECO_SRC)/applied $(METAL_PATCHES) scripts/eco_design.py
-	rm -rf $(METAL_BUILD)/patched
-	mkdir -p $(METAL_BUILD)/patched $(METAL_SRC)
-	cd $(ECO_SRC) && cp -r rtl model tb doc design.json $(abspath $(METAL_BUILD))/patched/
-	for patch in $(METAL_PATCHES); do patch -p1 -s -d $(METAL_BUILD)/patched --no-backup-if-mismatch < $$patch || exit 1; done
-	cd $(METAL_BUILD)/patched && find . -type f | while read file; do \
-	  cmp -s $$file ../src/$$file || { mkdir -p ../src/$$(dirname $$file) && cp $$file ../src/$$file; }; \
-	done
-	python3 scripts/eco_design.py $(METAL_SRC)/design.json $(METAL_SRC) $(METAL_BUILD)/design.json
+	$(call patched_source,$(ECO_SRC),$(METAL_BUILD),$(METAL_PATCHES))
 	python3 scripts/eco_design.py --rtl-from $(ECO_SRC) $(METAL_SRC)/design.json $(METAL_SRC) $(METAL_BUILD)/design_release_1_4.json
 	touch $@
 
@@ -720,25 +727,20 @@ ci-spare:
 # own synthesis in build/lp, with the compact settings and those of
 # flow/settings/lp over them; make lp-TARGET makes TARGET there
 LP := lp
-LP_BUILD := $(BUILD)/$(LP)
+LP_BUILD ?= $(BUILD)/$(LP)
 LP_SRC := $(LP_BUILD)/src
 LP_LATE := $(LP_BUILD)/late
-LP_SIGNOFF := $(BUILD)/signoff/vfe_lp
-LP_PATCHES := $(sort $(wildcard eco/release_1_5/*.patch))
+LP_CONFIG ?= signoff/vfe_lp.toml
+LP_SIGNOFF ?= $(BUILD)/signoff/vfe_lp
+LP_VIEWS ?= views/release_1_5
+LP_PATCHES ?= $(sort $(wildcard eco/release_1_5/*.patch))
 LP_RTL_FILES := $(patsubst rtl/%,$(LP_SRC)/rtl/%,$(RTL_FILES))
 LP_MAKE = $(MAKE) BUILD=$(LP_BUILD) RTL_FILES="$(LP_RTL_FILES)" FLOW_GRADE="$(COMPACT) $(LP)" STITCH_FROM=spare \
   XSTATE_SYNTH_NETLIST=$(LP_BUILD)/syn/vfe_top.v
 .PHONY: lp-source
 lp-source: $(LP_SRC)/applied
 $(LP_SRC)/applied: $(METAL_SRC)/applied $(LP_PATCHES) scripts/eco_design.py
-	rm -rf $(LP_BUILD)/patched
-	mkdir -p $(LP_BUILD)/patched $(LP_SRC)
-	cd $(METAL_SRC) && cp -r rtl model tb doc design.json $(abspath $(LP_BUILD))/patched/
-	for patch in $(LP_PATCHES); do patch -p1 -s -d $(LP_BUILD)/patched --no-backup-if-mismatch < $$patch || exit 1; done
-	cd $(LP_BUILD)/patched && find . -type f | while read file; do \
-	  cmp -s $$file ../src/$$file || { mkdir -p ../src/$$(dirname $$file) && cp $$file ../src/$$file; }; \
-	done
-	python3 scripts/eco_design.py $(LP_SRC)/design.json $(LP_SRC) $(LP_BUILD)/design.json
+	$(call patched_source,$(METAL_SRC),$(LP_BUILD),$(LP_PATCHES))
 	touch $@
 
 ifeq ($(FLOW_GRADE),)
@@ -767,8 +769,8 @@ lp-committed-views:
 	@for file in $(COMMITTED_VIEWS); do \
 	  test -s $(LP_LATE)/views/$$file || { echo "FAIL views: $(LP_LATE)/views/$$file is missing or empty"; exit 1; }; \
 	done
-	mkdir -p views/release_1_5
-	cp $(addprefix $(LP_LATE)/views/,$(filter-out vfe_top.pins,$(COMMITTED_VIEWS))) views/release_1_5/
+	mkdir -p $(LP_VIEWS)
+	cp $(addprefix $(LP_LATE)/views/,$(filter-out vfe_top.pins,$(COMMITTED_VIEWS))) $(LP_VIEWS)/
 
 # the own scripts on release 1.5's layout, its spares, sign-off run, clock
 # report and bench figures
@@ -779,7 +781,7 @@ lp-signoff: lp-build
 	$(LP_MAKE) checks CHECKS_BASE=$(LP_LATE)/final XSTATE_RTL="$(LP_RTL_FILES)" || status=1; \
 	$(MAKE) spare-check SPARE_DEF=$(LP_LATE)/final.def || status=1; \
 	$(MAKE) lp-spare-reach || status=1; \
-	signoff run signoff/vfe_lp.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(LP_CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(LP_MAKE) clock-report CLOCK_POWER=$(LP_SIGNOFF)/power/instances.tsv || status=1; \
 	python3 scripts/bench_figures.py $(LP_SIGNOFF) || status=1; \
 	exit $$status
@@ -800,16 +802,47 @@ test-lp-checks: lp-source
 eq-lp: lp-source
 	$(LP_MAKE) eq-spare
 
-# CI: release 1.5's bench runs with the RTL's assertions and their negative
-# cases, its synthesis, the flow through placement with the spare check,
-# the floorplan and pin order checks, the early sign-off, and equivalence of
-# the synthesized and placed netlists
-ci-lp: lp-source
-	signoff run signoff/vfe_lp.toml -j 2 --only design,bench --out $(BUILD)/signoff/ci-lp
-	$(MAKE) test-lp-checks
+# the flow through placement with the spare check, the floorplan and pin
+# order checks, the early sign-off, and equivalence of the synthesized and
+# placed netlists
+.PHONY: lp-placed-checks
+lp-placed-checks: lp-source
 	$(LP_MAKE) repair_place
 	$(MAKE) spare-check SPARE_DEF=$(LP_BUILD)/pnr/repair_place.def
 	$(LP_MAKE) check CHECK_STAGE=placed CHECK_DEF=$(LP_BUILD)/pnr/repair_place.def
 	$(LP_MAKE) check-pin-order PIN_ORDER_FILE=$(LP_BUILD)/pnr/floorplan.pins
-	$(LP_MAKE) early EARLY_CONFIG=signoff/vfe_lp.toml
+	$(LP_MAKE) early EARLY_CONFIG=$(LP_CONFIG)
 	$(LP_MAKE) eq-synth eq-spare
+
+# CI: release 1.5's bench runs with the RTL's assertions and their negative
+# cases, and the placed checks
+ci-lp: lp-source
+	signoff run signoff/vfe_lp.toml -j 2 --only design,bench --out $(BUILD)/signoff/ci-lp
+	$(MAKE) test-lp-checks
+	$(MAKE) lp-placed-checks
+
+# release 1.6: release 1.5 with the patches of eco/release_1_6 on top
+# (CTRL.enable cleared at E0 of lite_rst_n), laid out as release 1.5 in
+# build/r16; make r16-TARGET makes lp-TARGET there
+R16_BUILD := $(BUILD)/r16
+R16_VARS := LP_BUILD=$(R16_BUILD) LP_CONFIG=signoff/vfe_r16.toml LP_SIGNOFF=$(BUILD)/signoff/vfe_r16 \
+  LP_VIEWS=views/release_1_6 LP_PATCHES="$(sort $(wildcard eco/release_1_5/*.patch eco/release_1_6/*.patch))"
+.PHONY: test-r16-bench ci-r16
+r16-%:
+	$(MAKE) $(R16_VARS) lp-$*
+
+# the bench of release 1.6 on release 1.5's RTL: the sweep of lite_rst_n
+# must fail on a tile that ran with the reset configuration
+test-r16-bench: lp-source r16-source
+	python3 scripts/eco_design.py --rtl-from $(LP_SRC) $(R16_BUILD)/src/design.json $(R16_BUILD)/src $(R16_BUILD)/design_release_1_5.json
+	signoff run signoff/vfe_r16.toml -j 4 --only bench -D r16_design=$(R16_BUILD)/design_release_1_5.json \
+	  --out $(BUILD)/signoff/r16-bench-release-1-5 > $(R16_BUILD)/bench_release_1_5.log 2>&1 || true
+	python3 scripts/expect_failed.py --says "tile ran with the reset configuration" \
+	  $(BUILD)/signoff/r16-bench-release-1-5/report.json bench run/test=lite_reset,seed=6
+
+# CI: release 1.6's bench with the sweep, the sweep's failure on release
+# 1.5, and the placed checks
+ci-r16: r16-source
+	signoff run signoff/vfe_r16.toml -j 2 --only design,bench --out $(BUILD)/signoff/ci-r16
+	$(MAKE) test-r16-bench
+	$(MAKE) r16-placed-checks
