@@ -112,8 +112,9 @@ plan alone.
        about 1,793 cycles.
      - Minor
      - AL is read ahead while the drain waits for the last write. The
-       read-ahead holds two beats, so a full drain takes 1,791 cycles, not
-       the 1,700 first estimated, and the specification gives that figure.
+       read-ahead holds two beats, so the last beat of a full drain follows
+       its header beat by 1,790 cycles, not the 1,700 first estimated, and
+       the specification gives that figure.
      - ``patches``, which measures the drain of a full tile
    * - R12
      - SRAM input hold at FF was not budgeted. 50 ps of typical hold, plus 10%

@@ -148,7 +148,9 @@ Ports
 
 Every input goes straight into a flop and every output comes straight from a
 flop, except ``vox_tready``, ``csr_bready`` and ``csr_rready``. These three
-drive the load enable of their output register slice in the same cycle.
+drive the load enable of their output register slice in the same cycle. The
+valid inputs ``pt_tvalid``, ``csr_awvalid``, ``csr_wvalid`` and
+``csr_arvalid`` pass one gate before their flop.
 
 In the layout each input that the block reads drives one cell only, the
 buffer that the flow inserts at its pin or a hold cell in front of that
@@ -585,22 +587,23 @@ Sustained rate per tile
 Within a tile the block takes one point every 80 cycles, 13.3 M points/s at
 1.0667 GHz. Each tile adds a fixed overhead: the two cycles from the header to
 the first slot, the 26 cycles by which the last point's latency of 106 cycles
-exceeds its slot, and the drain. A full tile of 256 voxels drains in 1,792
-cycles from the last point's last feature write (*Euphrates-VFE
-verification*, section Results), and the next header can be taken one cycle
-after the drain ends at the latest. A tile of N points therefore takes at most
+exceeds its slot, and the drain. The last beat of a full tile's drain (256
+voxels) follows the last point's last feature write by 1,792 cycles
+(*Euphrates-VFE verification*, section Results), and the next header can be
+taken in the third cycle after the handshake of the drain's last beat. A tile
+of N points therefore takes at most
 
 ::
 
-    T(N) = 2 + 80 (N - 1) + 106 + 1,792 + 1 = 80 N + 1,821 cycles
+    T(N) = 2 + 80 (N - 1) + 106 + 1,792 + 3 = 80 N + 1,823 cycles
 
 The three lidars deliver 7.5 M points/s, which the block keeps up with when
 
 ::
 
     N / (T(N) x 0.9375 ns)     >= 7.5 M points/s
-    1,066.7 N                  >= 7.5 (80 N + 1,821)      in M/s
-    466.7 N                    >= 13,658
+    1,066.7 N                  >= 7.5 (80 N + 1,823)      in M/s
+    466.7 N                    >= 13,672.5
     N                          >= 29.3
 
 The tiles must therefore hold at least 30 points on average. Because T(N) is
@@ -616,27 +619,27 @@ linear in N, the bound holds for the mean tile size of any mix of tiles.
      - Rate (M points/s)
      - Overhead share
    * - 29
-     - 4,141
+     - 4,143
      - 3.88
      - 7.47
      - 44%
    * - 30
-     - 4,221
+     - 4,223
      - 3.96
      - 7.58
      - 43%
    * - 64
-     - 6,941
+     - 6,943
      - 6.51
-     - 9.84
+     - 9.83
      - 26%
    * - 256
-     - 22,301
+     - 22,303
      - 20.91
      - 12.24
      - 8.2%
    * - 1,024
-     - 83,741
+     - 83,743
      - 78.51
      - 13.04
      - 2.2%
@@ -1256,8 +1259,8 @@ Known limits
   flop of a chain or behind one of the 455 of 9,733 shift hops that cross
   clock leaves. Another 404 serve port registers, mostly one a bit in the
   crossing's first stage.
-- A full drain takes 1,791 cycles from its header beat, not the 1,700 first
-  planned. Unaligned compact patches can lose voxels to the probe cap.
+- The last beat of a full drain follows its header beat by 1,790 cycles, not
+  the 1,700 first planned. Unaligned compact patches can lose voxels to the probe cap.
 - The model SDC sources ``/opt/signoff/sdc.tcl`` for the mean clock arrival,
   so it can be read only where the sign-off command is installed.
 - ``scan_en`` is untimed in both modes, and no capture test or timed

@@ -11,8 +11,10 @@ behind these ports is defined in *Euphrates-VFE specification*.
 Every input goes straight into a flop and every output comes straight from a
 flop. The exceptions are the ready inputs ``vox_tready``, ``csr_bready`` and
 ``csr_rready``, which drive the load enable of their output register slice in
-the same cycle. Apart from these three, only the resets and ``scan_en`` reach
-logic before a flop.
+the same cycle. Apart from these three, only the resets, ``scan_en`` and the
+valid inputs ``pt_tvalid``, ``csr_awvalid``, ``csr_wvalid`` and
+``csr_arvalid``, which pass one gate before their flop, reach logic before a
+flop.
 
 
 Ports
@@ -282,16 +284,16 @@ carries ``pt_tlast``. Coordinates are signed 16-bit centimetres.
      - Origin z
      - Tile number (unsigned)
    * - Point
-     - Ignored
+     - 0 (ignored within a tile)
      - x
      - y
      - z
      - [55:48] intensity (unsigned), [63:56] ignored
 
-The input is in one of four states. Each state change takes place at the edge
-that completes the handshake causing it, so the new state holds from the next
-cycle. Cycle 0 of a beat is the cycle in which ``pt_tvalid`` and ``pt_tready``
-are both high.
+The input is in one of four states. Cycle 0 of a beat is the cycle in which
+``pt_tvalid`` and ``pt_tready`` are both high. Each state change takes place at
+the edge after the one that completes the handshake causing it, so the new
+state holds from cycle 2 of that beat.
 
 .. list-table::
    :header-rows: 1
@@ -306,9 +308,10 @@ are both high.
      - Low
      - None accepted
    * - IDLE
-     - After CLEAR, and when a drain ends
+     - After CLEAR, and in cycle 2 of the beat with ``vox_tlast``
      - With ``enable`` = 1 and no weight access pending, high in alternate
-       cycles and never in two cycles in a row. Otherwise low.
+       cycles from the second cycle of IDLE on, and never in two cycles in a
+       row. Otherwise low.
      - A header opens a tile and copies the pitches and shifts. A header with
        ``pt_tlast`` is an empty tile and goes to DRAIN. Any other beat is
        discarded and counted in DISCARDS, ``pt_tlast`` included.
@@ -463,11 +466,17 @@ Accesses follow these rules:
 
 - A register is selected by address bits [11:2], and bits [1:0] are ignored.
 - AW and W may arrive in either order. A write is ready to be performed once
-  both have been received.
-- The slave holds at most one write and one read at a time, and performs at
-  most one access a cycle. When a write and a read are ready in the same cycle,
-  the write is performed first and the read at a later edge, so the read
-  returns the new value.
+  AW and W have been received and the previous write's response has been
+  taken, and a read once AR has been received and the previous read's response
+  has been taken.
+- The slave holds at most one write and one read besides the responses that
+  wait for ``csr_bready`` and ``csr_rready``, and performs at most one access a
+  cycle. When a write and a read are ready in the same cycle, the write is
+  performed first and the read at a later edge, so the read returns the new
+  value.
+- A WIN_DATA access is performed from its request to the core until its
+  response. An access that becomes ready while another is being performed is
+  performed after that one is answered.
 - Writes honour ``csr_wstrb`` byte by byte, on the RW registers and on
   WIN_DATA.
 - Writes to RO or unmapped addresses are ignored and answered OKAY. Reads of
@@ -486,7 +495,8 @@ Counters
 
 The counters are 32 bits wide and wrap. They live in the core, are cleared by
 ``rst_n`` (see Resets) and are not touched by ``lite_rst_n``. Each point's
-counts are updated within 24 cycles of its handshake.
+counts, and DISCARDS for each discarded beat, are updated within 24 cycles of
+the handshake.
 
 .. list-table::
    :header-rows: 1
@@ -531,7 +541,8 @@ Status
      - The input is in DRAIN
 
 A read performed at a later edge than a state change sees the new state. idle
-therefore reads 0 for any read performed after the handshake of a header.
+therefore reads 0 for any read performed two or more edges after the handshake
+of a header.
 
 Weight window
 -------------
@@ -599,7 +610,9 @@ is free and both are correct.
      - SLVERR, given once the core has dropped its acknowledge. The addressed
        word holds its old or its new value (order free), and WIN_ADDR is
        unchanged. This holds for a pulse of one cycle, because ready stays 0
-       through the clear.
+       through the clear. An access whose response is raised at E0 or at the
+       next core clock edge can still be answered OKAY, with the access
+       performed and WIN_ADDR incremented (order free).
    * - ``lite_rst_n`` falls while a WIN_DATA access is outstanding
      - The master gets no response. The core finishes the access it has
        started, so the word may be written (order free). After E1, the next
@@ -608,8 +621,9 @@ is free and both are correct.
    * - WIN_DATA access in IDLE with ``enable`` = 1 while a header is offered
      - Order free. Either the header is accepted first, the tile opens and the
        access gets SLVERR, or the access is answered OKAY first and the header
-       is accepted after it. ``pt_tready`` stays low while the access is
-       pending.
+       is accepted after it. ``pt_tready`` is low from the third core clock
+       edge after the access is ready to be performed until the second edge
+       after its response is raised.
    * - Header during a drain
      - It waits, with ``pt_tready`` low, until the drain ends, and is then
        accepted under the IDLE rule.
@@ -625,9 +639,9 @@ is free and both are correct.
      - The tile finishes and drains. Afterwards ``pt_tready`` stays low.
    * - ``enable`` written to 0 in IDLE while a beat is offered
      - A beat whose handshake completes before the write reaches the core is
-       taken as usual (order free). Once a read of STATUS performed after the
-       write returns idle = 1, no beat is accepted until ``enable`` is written
-       to 1.
+       taken as usual (order free). Once a read of STATUS sent after the
+       write's response returns idle = 1, no tile is open and no beat is
+       accepted until ``enable`` is written to 1.
    * - Configuration write and a header
      - A write answered before the header's handshake is used by that tile. A
        write answered in the same cycle or later is used by that tile or from
@@ -659,9 +673,10 @@ is free and both are correct.
        STATUS reads ready = 0 and the counters read 0, and WIN_DATA accesses
        are refused until ready is set.
    * - First cycle after ``lite_rst_n`` ends
-     - ``csr_awready``, ``csr_wready`` and ``csr_arready`` are high and
-       ``csr_bvalid`` and ``csr_rvalid`` are low, so an access offered then is
-       accepted. The registers read their reset values.
+     - ``csr_bvalid`` and ``csr_rvalid`` are low. ``csr_awready``,
+       ``csr_wready`` and ``csr_arready`` are low in this cycle and high in the
+       next, so an access offered now is accepted at the end of the second
+       cycle. The registers read their reset values.
 
 
 Integration notes
@@ -684,7 +699,9 @@ Point sorter
 Within a tile the block takes one beat every 80 cycles, so the sorter should
 keep ``pt_tvalid`` high while it has points, to use each slot. Beats sent
 before the first header, or after a core reset until the next header, are
-discarded and counted.
+discarded and counted. The sorter drives ``pt_tuser[0]`` = 0 on point beats,
+because a point beat with 1 that arrives with no tile open, as after a core
+reset, opens a tile.
 
 Loading weights and configuration
 ---------------------------------
@@ -694,8 +711,9 @@ so they must be loaded before the first tile:
 
 1. Wait for STATUS.ready = 1.
 2. Write CTRL = 0.
-3. Read STATUS until idle = 1. No tile can open from then on, so no window
-   access is refused unless the core is reset.
+3. Once the write of step 2 has been answered, read STATUS until idle = 1. No
+   tile can open from then on, so no window access is refused unless the core
+   is reset.
 4. Write WIN_ADDR = 0x000 and 512 words to WIN_DATA for WA rows 0 to 63. Then
    write WIN_ADDR = 0x200 and 256 words for WB rows 0 to 31.
 5. Write PITCH_X, PITCH_Y, PITCH_Z and SHIFT.

@@ -488,8 +488,8 @@ WB holds the layer-1 weights and the parameters of both layers:
      - Unused
 
 Parameter slot s of a row is bits [64s+63:64s]. Bits [64s+31:64s] hold the
-bias, bits [64s+47:64s+32] the scale, and bits [64s+63:64s+48] are ignored and
-written as zero. Window word 2s of a parameter row is therefore the bias of
+bias, bits [64s+47:64s+32] the scale, and bits [64s+63:64s+48] are ignored,
+whatever they hold. Window word 2s of a parameter row is therefore the bias of
 slot s, and word 2s + 1 carries its scale in bits [15:0].
 
 The other memories:
@@ -579,8 +579,8 @@ both hash banks and writes it to zero in the next cycle, which clears the table
 for the next tile. This takes 8 cycles for each slot-map beat.
 
 A full tile of 256 voxels sends 1,153 beats (one header, 64 coordinate beats,
-1,024 feature beats and 64 slot-map beats). Without back-pressure its drain
-takes 1,791 cycles from the header beat to the last beat: the coordinate list
+1,024 feature beats and 64 slot-map beats). Without back-pressure its last
+beat follows the header beat by 1,790 cycles: the coordinate list
 costs one cycle an entry (AL's single port, less the two beats read ahead while
 the drain waits), the features one cycle a beat and the slot map 512 cycles.
 The plan's estimate of about 1,700 cycles is not reached, because a deeper

@@ -1,6 +1,6 @@
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -397,7 +397,7 @@
+@@ -400,7 +400,7 @@
       - STATUS
       - RO
       - 0 (``rst_n``)
@@ -9,7 +9,7 @@
     * - 0x008
       - PITCH_X
       - RW
-@@ -529,6 +529,12 @@
+@@ -539,6 +539,12 @@
     * - 3
       - draining
       - The input is in DRAIN
@@ -21,4 +21,4 @@
 +       handshake of the next header and by ``rst_n``
  
  A read performed at a later edge than a state change sees the new state. idle
- therefore reads 0 for any read performed after the handshake of a header.
+ therefore reads 0 for any read performed two or more edges after the handshake

@@ -276,8 +276,9 @@ in the run records:
   The proofs hold `scan_en` at 0 and share the SRAM contents between both
   designs; their other assumptions are listed in doc/verification.rst (case
   C4 of doc/design_review.rst).
-- A full drain takes 1,791 cycles, not the 1,700 first planned. The
-  testbench's other weaknesses are listed in doc/verification.rst.
+- The last beat of a full drain follows its header beat by 1,790 cycles, not
+  the 1,700 first planned. The testbench's other weaknesses are listed in
+  doc/verification.rst.
 - Release 1.0 loses up to 36 of the 256 voxels of an unaligned 16 x 16 patch
   to the probe cap. Release 1.1 loses none of the target shapes, but shapes
   beyond them can still lose a few (a 16 x 12 patch with 64 random voxels up
