@@ -709,13 +709,15 @@ cells' layouts, but its SRAMs are empty cells, because the kit ships no SRAM
 layout. The two SPEF files hold the same wires, because the kit has one
 extraction model for both corners. The SDC gives the functional constraints as
 timed on the built trees, with the budgets counted against a reference register
-of each clock. Each Liberty view was written in a session of its own corner,
+of each clock. Each Liberty view was written in a session of its own corner
 from the model SDC, which is ``constraints/vfe_func.sdc`` without its
 ``set_driving_cell`` lines, so that the port driver is not counted into the
-arcs.
+arcs. Its header names the corner's process, voltage and temperature (SS
+0.63 V and 100 C, FF 0.77 V and 0 C).
 
 The kit's SRAM timing views are typical only (0.7 V, 25 C) and are used at
-every corner with a 10% derate. The timing of the paths into and out of the
+every corner with a 10% derate on their delays and on their setup and hold
+values. The timing of the paths into and out of the
 SRAMs, the power and the IR drop rest on them and on the assumed SRAM powers,
 and are estimates. The port arcs of the Liberty views pass no SRAM. The
 gate-level simulations use the project's SRAM models at zero delay, as
@@ -1260,8 +1262,17 @@ Known limits
   clock leaves. Another 404 serve port registers, mostly one a bit in the
   crossing's first stage.
 - The last beat of a full drain follows its header beat by 1,790 cycles, not
-  the 1,700 first planned. Unaligned compact patches can lose voxels to the probe cap.
+  the 1,700 first planned. Unaligned compact patches can lose voxels to the
+  probe cap.
 - The model SDC sources ``/opt/signoff/sdc.tcl`` for the mean clock arrival,
   so it can be read only where the sign-off command is installed.
 - ``scan_en`` is untimed in both modes, and no capture test or timed
   gate-level simulation was run.
+- In releases 1.0 to 1.5, ``enable`` is cleared together with the pitches and
+  shifts, a ``lite_clk`` cycle after E0 of ``lite_rst_n``. A header whose
+  handshake completes at the second or third core clock edge after E0 then
+  opens a tile that runs with the pitches and shifts at 0, so that every
+  point lands in voxel (0, 0, 0), and TILES counts the tile. Software that
+  writes CTRL = 0 and has the write answered before it asserts
+  ``lite_rst_n`` avoids it, because no header is then taken in IDLE. Release
+  1.6 clears ``enable`` at E0.

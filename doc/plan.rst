@@ -660,8 +660,8 @@ cycle:
 - AL, between appends and count updates and the drain.
 
 The SRAM Liberty views are typical-only (0.7 V, 25 C). They are used at all
-corners with a 10% derate, so all timing and power figures that depend on
-them are estimates.
+corners with a 10% derate on their delays and on their setup and hold
+values, so all timing and power figures that depend on them are estimates.
 
 
 Clocks and resets

@@ -578,6 +578,35 @@ at its own assertion. The other assertions were each seen to fire once on a
 one-line late or wrong-cycle edit of a copy, in the simulator, by a script
 that was not kept.
 
+Release 1.6
+===========
+
+Release 1.6 runs release 1.5's testbench with one addition, made by
+``eco/release_1_6/reset_bench.patch`` at the end of the ``lite_reset`` run,
+because the sign-off command allows at most twelve bench runs. The sweep
+moves the fall of ``lite_rst_n`` over every core clock edge from 8 before to
+9 after the first offer of a header, for resets of 1, 2 and 3 ``lite_clk``
+cycles and both phases of ``pt_tready``'s alternation, 108 cases. Each
+header opens a tile of four points that fall in three voxels under the
+configuration written before the reset, two under a second configuration
+that the bench writes with CTRL = 1 once the reset has ended and the point
+stream has been seen closed, and one under the reset configuration. The
+drain and TILES must match the model for the first configuration if the
+header was taken before the stream closed, and for the second one if not.
+A drain that matches another configuration fails with ``tile ran with the
+reset configuration`` (or names the one it matched), and a ``pt_tready``
+high cycle in IDLE after the stream has closed and before CTRL is written
+fails too. The ``lite_reset`` run grows from about 19,700 to 147,800
+cycles.
+
+On release 1.5's RTL the run stops at case 10 with that message. Run once
+in a copy that goes on after errors, it failed 12 of the 108 cases, every
+one for the reset configuration: headers taken at the second or third core
+clock edge after E0, for each reset length. ``make test-r16-bench`` (CI)
+runs the release 1.6 bench on release 1.5's RTL and requires the failure. On release
+1.6 every case passes: headers were taken with the configuration from before
+the reset up to the first edge after E0, and later ones waited for CTRL = 1.
+
 Weaknesses
 ==========
 
@@ -657,4 +686,10 @@ Weaknesses
   bit as exact. The patched testbench does not reach the counters'
   saturation, and whether a drop in flight at a core reset may set the flag
   afterwards is not specified; the bench expects it not to.
+- Release 1.6: the sweep's check that the point stream stays closed was seen
+  to fail only on a broken copy of the bench, since no RTL at hand reopens
+  the stream. A wrong configuration that gives the same voxel count as the
+  expected one fails on the bench's usual beat mismatch, not on the sweep's
+  message. Resets more than 9 edges after the header, a ``rst_n`` or a window
+  access at the same time as the reset are not in the sweep.
 
