@@ -17,11 +17,10 @@ gds = "build/eco/late/final.gds"
 start = "build/late/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
-  "_46722_",
-  "_48615_",
-  "_48616_",
-  "_48617_",
-  "_48618_",
+  "_46726_",
+  "_46732_",
+  "_46762_",
+  "_46766_",
   "_48619_",
   "_48620_",
   "_48621_",
@@ -47,8 +46,13 @@ except = [
   "_48641_",
   "_48642_",
   "_48643_",
-  "rebuffer1980",
-  "rebuffer1995",
+  "_48644_",
+  "_48645_",
+  "_48646_",
+  "_48647_",
+  "rebuffer1973",
+  "rebuffer1977",
+  "rebuffer1979",
 ]
 reason = "the old home-slot cells, the part of the cone of the digit-sum register that drives nothing else, are removed by the hash ECO, which lists them in its report"
 
