@@ -118,8 +118,10 @@ dict for {pin slack} $narrow {
     puts "eco: $pin left at $slack ps of hold, setup slack $setup ps"
     continue
   }
+  # at the load pin, not the cell's corner: an SRAM's pins are spread along
+  # its edge, up to 100 um from the macro's origin
   set load [pin_named $pin]
-  set box [[$block findInst [get_full_name [$load instance]]] getBBox]
+  set box [[sta::sta_to_db_pin $load] getBBox]
   set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
   set cells [expr {1 + int(($eco_hold_target - $slack) / $eco_hold_step)}]
   for {set cell 0} {$cell < $cells} {incr cell} {
