@@ -46,7 +46,7 @@ $(PNR_DIR)/$(1).odb: flow/$(1).tcl flow/common.tcl $(filter-out flow/settings/ha
 	mkdir -p $(PNR_DIR)
 	$(PNR_RUN) flow/$(1).tcl > $(PNR_DIR)/$(1).log 2>&1 || (tail -30 $(PNR_DIR)/$(1).log; exit 1)
 endef
-$(eval $(call pnr_stage,floorplan,$(SYN_DIR)/vfe_top.v $(SDC_FUNC) $(if $(FLOW_GRADE),views/release_1_1/vfe_top.pins)))
+$(eval $(call pnr_stage,floorplan,$(SYN_DIR)/vfe_top.v $(SDC_FUNC) $(if $(FLOW_GRADE),views/release_1_1/vfe_top.pins,views/vfe_top.pins)))
 $(eval $(call pnr_stage,tapcell,$(PNR_DIR)/floorplan.odb))
 $(eval $(call pnr_stage,power_grid,$(PNR_DIR)/tapcell.odb))
 $(eval $(call pnr_stage,scan_swap,$(PNR_DIR)/power_grid.odb))

@@ -33,6 +33,10 @@ set pin_groups {
   right 0.5 20.0 {isp_out[*]}
 }
 
+# the groups above made release 1.0's pins, which its committed pin order now
+# holds, so that a new synthesis cannot move them
+set pin_file views/vfe_top.pins
+
 # signal routing
 # M1 carries only pin shapes: router wires on M1 over the cells widened M1
 # next to the cells' own V0 cuts (V0.M1.AUX.3)

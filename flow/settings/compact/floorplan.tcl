@@ -12,6 +12,7 @@ set hash_west 53.4
 # pins in release 1.1's order and layers, each group at the start of its
 # stretch on the new edges; the point and control ports sit over the input,
 # quantizer and control registers, which move to the north-east strip
+unset pin_file
 set pin_order_file views/release_1_1/vfe_top.pins
 set pin_groups {
   top 0.47 0.50 {pt_tdata[*] pt_tuser[*] pt_tlast pt_tvalid pt_tready}
