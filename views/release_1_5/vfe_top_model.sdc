@@ -36,6 +36,10 @@ set_timing_derate -late 1.05
 # the SRAM views are typical only
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram*]
+# a hold check is early, so both factors of the checks are above 1: the
+# setup and hold values grow by 10%
+set_timing_derate -cell_check -early 1.10 [get_lib_cells */fakeram*]
+set_timing_derate -cell_check -late 1.10 [get_lib_cells */fakeram*]
 
 # port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
