@@ -124,7 +124,7 @@ docs:
 CI_GROUPS := ci-signoff ci-layout ci-proofs ci-eco ci-grade ci-compact ci-spare ci-lp ci-r16 docs
 .PHONY: $(CI_GROUPS) ci-eco-bench
 ci:
-	$(MAKE) eco-source
+	$(MAKE) eco-source metal-source lp-source r16-source
 	$(MAKE) -j $(words $(CI_GROUPS)) --output-sync=target $(CI_GROUPS)
 
 ci-signoff:
