@@ -17,10 +17,8 @@ gds = "build/eco/late/final.gds"
 start = "build/late/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
-  "_46726_",
-  "_46732_",
+  "_46722_",
   "_46762_",
-  "_46766_",
   "_48619_",
   "_48620_",
   "_48621_",
@@ -50,9 +48,9 @@ except = [
   "_48645_",
   "_48646_",
   "_48647_",
-  "rebuffer1973",
-  "rebuffer1977",
-  "rebuffer1979",
+  "rebuffer1947",
+  "rebuffer1953",
+  "rebuffer1964",
 ]
 reason = "the old home-slot cells, the part of the cone of the digit-sum register that drives nothing else, are removed by the hash ECO, which lists them in its report"
 
