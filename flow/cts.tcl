@@ -85,8 +85,10 @@ puts "port registers: [llength $lead_pins] built $port_lead ps ahead"
 set_wire_rc -clock -layer $clock_rc_layer
 set_routing_layers -signal $signal_layers -clock $trunk_layers
 estimate_parasitics -placement
+set cluster_options {}
+if {$sink_cluster_size ne ""} { set cluster_options [list -sink_clustering_size $sink_cluster_size] }
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $max_skew -apply_ndr none \
-  -latency_as_skew
+  -latency_as_skew {*}$cluster_options
 unset_clock_latency $lead_pins
 
 set ::clock_tree_built 1

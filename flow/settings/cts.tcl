@@ -6,6 +6,9 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set max_skew 30
 
+# sinks a leaf takes at most; empty leaves it to the tree builder
+set sink_cluster_size ""
+
 # trunk on M5 and M6 at twice the spacing, estimated as M5
 # the width stays single because the kit's width table goes from 24 nm
 # straight to 120 nm
