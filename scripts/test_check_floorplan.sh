@@ -41,7 +41,7 @@ import sys
 text = open(sys.argv[1]).read()
 die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
 top = int(die.group(4))
-pin = re.compile(r"(- isp_in\[0\] .*?\+ PLACED \( )(-?\d+) (-?\d+)( \) \w+ ;)", re.S)
+pin = re.compile(r"(- isp_in\[0\] .*?\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \) \w+ ;)", re.S)
 moved, count = pin.subn(lambda m: f"{m.group(1)}100000 {top}{m.group(4)}", text, count=1)
 if count != 1:
     sys.exit("isp_in[0] has no placed pin in the DEF")
