@@ -1241,6 +1241,74 @@ The spares are release 1.4's, at the places of ``flow/spare_plan.txt``, and
 all 822 are unused: the inventory of release 1.4 holds, with the five that
 release 1.4.1 used still free. A metal fix is ordered as for release 1.4.
 
+Release 1.6
+===========
+
+Release 1.6 is release 1.5 with ``CTRL.enable`` cleared at E0 of
+``lite_rst_n``, a ``lite_clk`` cycle ahead of the pitches and shifts, so that
+IDLE takes no beat after the first core clock edge after E0 and no tile can
+run with the reset configuration. It keeps release 1.5's footprint, pins,
+pin order, layers, bumps, clocks, port budgets and spares, so what
+integration reads of release 1.5 holds for it, except the views and the
+figures below. Its views are built into ``build/r16/late/views/`` and
+committed in ``views/release_1_6/``; its pin file is release 1.3's. Test
+patterns must be made on release 1.6's own netlist.
+
+Every release's views were written anew by run signoff-21, which laid each
+release out again with the SRAMs' setup and hold values derated by 10%.
+The pin orders and LEF abstracts did not change. The figures of each
+release in that run are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Release
+     - Setup at SS
+     - Hold at FF
+     - Power at TT
+     - IR drop, worst rail
+     - Placed cells
+   * - 1.0
+     - +37.6 ps
+     - +4.3 ps
+     - 66.43 mW
+     - 1.25%
+     - 41,774
+   * - 1.1
+     - +37.6 ps
+     - +4.5 ps
+     - 66.43 mW
+     - 1.25%
+     - 41,828
+   * - 1.2
+     - +25.8 ps
+     - +3.7 ps
+     - 72.49 mW
+     - 1.39%
+     - 42,718
+   * - 1.3
+     - +42.9 ps
+     - +4.7 ps
+     - 66.56 mW
+     - 1.00%
+     - 41,560
+   * - 1.4
+     - +42.0 ps
+     - +4.3 ps
+     - 66.55 mW
+     - 1.26%
+     - 42,389
+   * - 1.4.1
+     - +42.0 ps
+     - +4.3 ps
+     - 66.55 mW
+     - 1.26%
+     - 42,389
+
+The sign-off of releases 1.5 and 1.6 in the same run had not ended when
+these figures were written (see the README).
+
 Known limits
 ============
 

@@ -71,6 +71,12 @@ lp-3        2020780  sign-off slack  +44.7   0      -4.1    0         n/a    n/a
 lp-try      4eb72ce  sign-off        +44.5   0      +3.7    0         0      7,042  *Release 1.5*
 signoff-19  649f82a  sign-off        +44.5   0      +3.7    0         0      7,042  *Release 1.5*
 release-7   6d255ca  sign-off        +44.5   0      +3.7    0         0      7,042  *Release 1.5*
+derate-1    6c0ae6d  sign-off        +33.4   0      +4.9    0         0      6,960  *Release 1.6*
+r16-1       29d7969  sign-off slack  +40.8   0      +4.2    0         n/a    n/a    *Release 1.6*
+g1200-eco   2e99266  sign-off slack  +25.8   0      +3.7    0         n/a    n/a    *Release 1.6*
+signoff-20  d6b8cbf  sign-off        +37.6   0      +4.3    0         0      6,930  *Release 1.6*
+spare-32    cefeb29  sign-off slack  +42.0   0      +4.3    0         n/a    n/a    *Release 1.6*
+signoff-21  f10f67a  sign-off        +37.6   0      +4.3    0         0      6,930  *Release 1.6*
 ==========  =======  ==============  ======  =====  ======  ========  =====  =====  ===========================================
 
 The synthesis estimate of syn-1 met the clock with no margin; place-1's hold
@@ -141,3 +147,15 @@ which had no row yet). signoff-19's row gives release 1.5's layout, and
 releases 1.0 to 1.4.1 in the same run passed again and kept their recorded
 figures (record is not applicable while recording);
 release-7 is the release run of ``vfe_lp`` on that build.
+
+The rows from derate-1 on are the work of release 1.6, which derated the
+SRAM checks for every configuration. derate-1 is ``make signoff`` in the
+working tree on the derated checks (release 1.0's row; it was stopped
+during ``vfe_spare``'s sign-off), r16-1 release 1.6's first layout,
+g1200-eco the grade's ECO stage again with its delay cells at their pins,
+and spare-32 release 1.4's layout with leaves of up to 32 sinks; these three
+ran the sign-off checks slack, electrical and (spare-32) power and clocks.
+signoff-20 was stopped after ``vfe_eco`` failed its frozen check. The
+derate-1, signoff-20 and signoff-21 rows give release 1.0's layout in that
+run; signoff-21 had not finished releases 1.5 and 1.6 when this table was
+written.

@@ -11,10 +11,46 @@ AXI4-Stream. It is one flat ASAP7 block with nine SRAMs, closed at 1.0667 GHz
 in the same footprint, and in a smaller footprint of 192.78 x 128.52 um at
 1.0667 GHz, which also carries 822 spare cells for fixes in the metal layers
 and one such fix, and, in its low-power revision, the nine SRAM clocks
-gated by their accesses. It carries the camera ISP's 288-bit stream across
+gated by their accesses, which release 1.6 revises for a fault at the
+control port's reset. It carries the camera ISP's 288-bit stream across
 the die in two flop stages.
 
-![Routed layout of release 1.5, its spare cells in white and the nine SRAM clock gates in magenta, run lp-2](runs/layout_1_5.png)
+![Routed layout of release 1.6, its spare cells in white and the nine SRAM clock gates in magenta, run signoff-21](runs/layout_1_6.png)
+
+**Release 1.6: open, sign-off running.** Release 1.6 is release 1.5
+with `CTRL.enable` cleared at E0 of `lite_rst_n`, a `lite_clk` cycle ahead
+of the pitches and shifts. In releases 1.0 to 1.5 a header taken at the
+second or third core clock edge after E0 opened a tile that ran with the
+pitches and shifts at 0. In release 1.6 IDLE takes no beat after E0 + 1, so
+a header is taken with the configuration written before the reset or waits
+until `enable` is written again (`eco/release_1_6`). A sweep of `lite_rst_n`
+around a header at the end of the testbench's `lite_reset` run checks it
+and fails on release 1.5's RTL. The same change restores the SRAMs' 10%
+derate on their setup and hold values in both modes, for every
+configuration, and writes each Liberty view's own corner into its header,
+so every release was laid out again. `make signoff SIGNOFF_FLAGS=--record`
+on a clean checkout of commit f10f67a (run signoff-21) built all eight
+layouts, ran both ECOs, and at the time of this commit had given SIGNOFF
+PASS for six configurations (`vfe`, `vfe_eco`, `vfe_1200`, `vfe_compact`,
+`vfe_spare` and `vfe_metal`) with their own checks passing, while `vfe_lp`
+and `vfe_r16` were still running. Release 1.6 is therefore not yet signed
+off, and no release run was made of it. Its first layout (run r16-1) passed
+the sign-off checks slack, electrical, power and clocks: 44.89 mW at TT
+(limit 50 mW), setup +40.8 ps at SS, hold +4.2 ps. Releases 1.0 to 1.5 keep
+the `lite_rst_n` fault, as the known limits below say. The runs are in
+[runs/release_1_6.rst](runs/release_1_6.rst).
+
+The paragraphs below give each earlier release as it was signed off at its
+own commit. Run signoff-21 laid every one of them out again with the
+derated SRAM checks; [runs/release_1_6.rst](runs/release_1_6.rst) gives
+that run's figures beside each release's own, and the table under Targets
+and results still gives the figures of each release's own run. Three faults of the project came up on
+the way and were mended: release 1.0's pins moved with its new netlist and
+are now placed from its committed pin order, the release 1.1 ECO's frozen
+check named the removed cells by their former names, and the ECO stage put
+the hold cells of SRAM inputs at the macro's corner, far from the pin.
+Release 1.4's tree took 0.3 mW over its power goal and now fills its
+leaves up to 32 sinks.
 
 **Release 1.5: commit 6d255ca, SIGNOFF PASS.** Release 1.5 is the
 low-power revision of the compact block: release 1.4.1's function from its
@@ -43,7 +79,7 @@ lead their registers by less than the 36 ps that the specification asks
 (27.3 to 32.7 ps at FF), after three attempts; their inputs meet hold.
 
 **Releases 1.4 and 1.4.1: commit e8da294, SIGNOFF PASS.** Both are still
-signed off by every `make signoff` (signoff-19 too). Release 1.4 is
+signed off by every `make signoff` (signoff-21 too). Release 1.4 is
 release 1.3's implementation with 822 spare cells (2.0% of the placed cells:
 inverters, buffers, hold buffers, NAND/NOR, AOI/OAI, XOR/XNOR, ties and 62
 scan flops, 6 of them on `lite_clk`) in 28 islands and 16 small ones, placed
@@ -240,16 +276,20 @@ Every check of the sign-off command passed for release 1.0 in signoff-5 and
 release-1, for release 1.1 in signoff-8 and release-2, for release 1.2 in
 signoff-13, release-3 and signoff-14, for release 1.3 in signoff-16 and
 release-4, for releases 1.4 and 1.4.1 in signoff-18, release-5 and release-6,
-and for release 1.5 in signoff-19 and release-7, and every own check passed
-on all seven layouts:
+for release 1.5 in signoff-19 and release-7, and for releases 1.0 to 1.4.1
+again, laid out with the derated SRAM checks, in signoff-21, with every own
+check passing on their six layouts. Releases 1.5 and 1.6 were still in
+signoff-21 at this commit, so release 1.6 is open. The own checks are:
 the floorplan and chain check, the scan shift simulation through all 17
 chains, the four-state reset simulation on the RTL and on both netlists, the
 SLVT share with every flop and clock gate LVT and the broadcast loads, and for
 release 1.1 the home register over all 2^25 keys and the model's count of
 lost voxels, for releases 1.3, 1.4 and 1.4.1 the pin order and layers
 against release 1.1's, for releases 1.4, 1.4.1 and 1.5 the spare check
-against the plan, and for release 1.5 the RTL's assertions on STATUS.drops
-and on the SRAMs' read data, each seen to fail on its damaged copy. Nothing is open in the sign-off. The following limits stand, and are
+against the plan, for release 1.5 the RTL's assertions on STATUS.drops and
+on the SRAMs' read data, each seen to fail on its damaged copy, and for
+release 1.6 the reset sweep, seen to fail on release 1.5's RTL. Nothing is
+open in the sign-off. The following limits stand, and are
 listed with their cause in [doc/verification.rst](doc/verification.rst) and
 in the run records:
 
@@ -341,6 +381,17 @@ in the run records:
   in scan shift, which costs about 2.4 mW there. The assertions run in the
   bench only; no formal proof was made of the read-data rule. The
   STATUS.drops assertion counts its 24 cycles from the internal drop event.
+- Releases 1.0 to 1.5 clear `enable` together with the pitches and shifts,
+  a `lite_clk` cycle after E0 of `lite_rst_n`, so a header taken at the
+  second or third core clock edge after E0 opens a tile that runs with the
+  pitches and shifts at 0 (every point in voxel (0, 0, 0), counted in
+  TILES). Software that writes CTRL = 0 and has the write answered before it
+  asserts `lite_rst_n` avoids it. Release 1.6 mends it; the earlier releases
+  keep it.
+- Release 1.6's reset sweep covers resets that fall from 8 edges before a
+  header to 9 after it, with no `rst_n` or window access at the same time;
+  its check that the point stream stays closed was seen to fail only on a
+  broken copy of the bench.
 - The mutant proofs of `make prove-mutants` read release 1.0's RTL. Releases
   1.1 and 1.2 change only the hash, outside the three mutants' modules, and
   were not proved apart.
@@ -351,7 +402,7 @@ The test command, which CI runs on every landing through `.ci/run`, is
 
     make ci
 
-It runs nine independent groups side by side: the sign-off command's lock,
+It runs ten independent groups side by side: the sign-off command's lock,
 design, bench, coverage and mutant checks; synthesis and the flow through
 global placement with its clones and chains, the floorplan check and its
 negative test, the early sign-off of the placed design, the equivalence proofs
@@ -375,7 +426,9 @@ release 1.4's RTL; release 1.5's testbench with its RTL assertions, the
 assertions' damaged copies, its synthesis, its flow through placement with
 the spare check, the floorplan and pin order checks, its early sign-off and
 the equivalence proofs of its synthesized netlist and of its placed netlist
-against the cloned one; and a parse of the documents. It took 7.1 minutes on
+against the cloned one; release 1.6's testbench with its reset sweep, the
+sweep failing on release 1.5's RTL, and the same flow, checks and proofs as
+release 1.5's on release 1.6's source; and a parse of the documents. It took 7.1 minutes on
 a clean checkout of commit 400849a, with an empty HOME and only the system
 directories on the PATH (7.5 minutes on commit 41f2acf, 8.0 minutes with
 eight groups on commit 365136e,
@@ -417,7 +470,10 @@ them, builds release 1.5's layout in `build/lp/late/` with the settings of
 `flow/settings/compact` and `flow/settings/lp`, and runs its floorplan, pin
 order, own and spare checks, the spares' reach, its whole sign-off run with
 `signoff/vfe_lp.toml`, its clock report and bench figures (`make
-lp-TARGET` makes any target there). `make
+lp-TARGET` makes any target there). Beside it, it applies the patches of
+`eco/release_1_6` on top of release 1.5's in `build/r16/src` and does the
+same for release 1.6 in `build/r16/late/` with `signoff/vfe_r16.toml`
+(`make r16-TARGET` makes `lp-TARGET` there). `make
 grade-TARGET` makes any target of the flow for the grade in `build/g1200`
 (`make grade-synth`, `grade-place`, `grade-finish`), and `make
 compact-TARGET` the same for the compact layout in `build/compact`, from
@@ -428,12 +484,15 @@ writes the spare plan again from release 1.3's build. The pin order, the LEF abs
 SDC of each release are also committed, release 1.0's in `views/`, release
 1.1's in `views/release_1_1/`, release 1.2's in `views/release_1_2/`
 (whose pin order is release 1.1's), release 1.3's in `views/release_1_3/`,
-release 1.4's in `views/release_1_4/` and release 1.4.1's in
-`views/release_1_4_1/` (whose pin order is release 1.3's), and each sign-off
-run holds them equal to the built ones. After a layout that changes them,
+release 1.4's, 1.4.1's, 1.5's and 1.6's in `views/release_1_4/`,
+`views/release_1_4_1/`, `views/release_1_5/` and `views/release_1_6/`
+(whose pin order is release 1.3's), and each sign-off run holds them equal
+to the built ones. Release 1.0's floorplan places its pins from
+`views/vfe_top.pins`, and those of the grade from release 1.1's file. After
+a layout that changes them,
 
     make committed-views eco-committed-views grade-committed-views compact-committed-views
-    make spare-committed-views metal-committed-views
+    make spare-committed-views metal-committed-views lp-committed-views r16-committed-views
 
 copies the built ones there to be committed.
 
@@ -461,8 +520,8 @@ committed.
 | `flow/` | the layout stages from floorplan to hand-off, with settings by stage, the 1.2 GHz grade's in `flow/settings/g1200/` and the compact layout's in `flow/settings/compact/`; the spare stage with its plan `flow/spare_plan.txt` and the metal fix of release 1.4.1 |
 | `tools/` | everything that names the four tools: make includes and the synthesis script |
 | `scripts/`, `tests/` | the project's own checks and their benches, the hash analysis of release 1.1, and the spare plan, spare check and cone query of releases 1.4 and 1.4.1 |
-| `signoff/` | the sign-off configurations of release 1.0, of the release 1.1 ECO, of the 1.2 GHz grade, of the compact layout and of releases 1.4 and 1.4.1, the bumps of each die, and the locked limits |
-| `views/` | the committed hand-off views: pin order, LEF abstract, Liberty at SS and FF, SDC; release 1.1's in `views/release_1_1/`, release 1.2's in `views/release_1_2/`, release 1.3's in `views/release_1_3/`, releases 1.4 and 1.4.1's in `views/release_1_4/` and `views/release_1_4_1/` |
-| `eco/` | the release 1.1 patches to the RTL, the model, the testbench and the documents, and release 1.4.1's in `eco/release_1_4_1/` |
+| `signoff/` | the sign-off configurations of release 1.0, of the release 1.1 ECO, of the 1.2 GHz grade, of the compact layout and of releases 1.4 to 1.6, the bumps of each die, and the locked limits |
+| `views/` | the committed hand-off views: pin order, LEF abstract, Liberty at SS and FF, SDC; release 1.1's in `views/release_1_1/`, release 1.2's in `views/release_1_2/`, release 1.3's in `views/release_1_3/`, and those of releases 1.4 to 1.6 in `views/release_1_4/`, `views/release_1_4_1/`, `views/release_1_5/` and `views/release_1_6/` |
+| `eco/` | the release 1.1 patches to the RTL, the model, the testbench and the documents, and those of releases 1.4.1, 1.5 and 1.6 in `eco/release_1_4_1/`, `eco/release_1_5/` and `eco/release_1_6/` |
 | `doc/` | specification, interface, point schedule, design review, verification, integration notes and the release 1.1 ECO |
 | `runs/` | the table of runs, a record of each run that decided something, pictures |
