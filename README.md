@@ -31,9 +31,9 @@ configuration, and writes each Liberty view's own corner into its header,
 so every release was laid out again. `make signoff SIGNOFF_FLAGS=--record`
 on a clean checkout of commit f10f67a (run signoff-21) built all eight
 layouts, ran both ECOs, and at the time of this commit had given SIGNOFF
-PASS for six configurations (`vfe`, `vfe_eco`, `vfe_1200`, `vfe_compact`,
-`vfe_spare` and `vfe_metal`) with their own checks passing, while `vfe_lp`
-and `vfe_r16` were still running. Release 1.6 is therefore not yet signed
+PASS for seven configurations (`vfe`, `vfe_eco`, `vfe_1200`, `vfe_compact`,
+`vfe_spare`, `vfe_metal` and `vfe_lp`) with their own checks passing, while
+`vfe_r16` was still running. Release 1.6 is therefore not yet signed
 off, and no release run was made of it. Its first layout (run r16-1) passed
 the sign-off checks slack, electrical, power and clocks: 44.89 mW at TT
 (limit 50 mW), setup +40.8 ps at SS, hold +4.2 ps. Releases 1.0 to 1.5 keep
@@ -428,9 +428,13 @@ the spare check, the floorplan and pin order checks, its early sign-off and
 the equivalence proofs of its synthesized netlist and of its placed netlist
 against the cloned one; release 1.6's testbench with its reset sweep, the
 sweep failing on release 1.5's RTL, and the same flow, checks and proofs as
-release 1.5's on release 1.6's source; and a parse of the documents. It took 7.1 minutes on
-a clean checkout of commit 400849a, with an empty HOME and only the system
-directories on the PATH (7.5 minutes on commit 41f2acf, 8.0 minutes with
+release 1.5's on release 1.6's source; and a parse of the documents. It took
+19.9 minutes on a clean checkout of commit 496c2c6, with an empty HOME and
+only the system directories on the PATH, while a sign-off run shared the
+machine. Its run on commit f10f67a failed in the layout group, whose
+floorplan negative test found release 1.0's pins FIXED rather than PLACED
+(mended in 496c2c6). Earlier runs took 7.1 minutes with nine groups on
+commit 400849a (7.5 minutes on commit 41f2acf, 8.0 minutes with
 eight groups on commit 365136e,
 5.7 minutes with seven groups on commit 9a43e48,
 7.0 minutes with six groups on commit cee6132, 10.4 minutes with five
