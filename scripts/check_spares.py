@@ -197,15 +197,20 @@ def main():
             drivers[net] = ("PIN", next(pin for inst, pin in pins if inst == "PIN"))
 
     # the input port that reaches a net through buffers alone
+    # repair may buffer a long net with a pair of inverters, so the port
+    # counts only behind an even count of them
     def port_behind(net):
+        inverted = False
         for _ in range(64):
             driver = drivers.get(net)
             if not driver:
                 return None
             if driver[0] == "PIN":
-                return driver[1]
-            if not BUFFERS.match(components[driver[0]][0]) or "A" not in pins_of[driver[0]]:
+                return None if inverted else driver[1]
+            master = components[driver[0]][0]
+            if not (BUFFERS.match(master) or INVERTERS.match(master)) or "A" not in pins_of[driver[0]]:
                 return None
+            inverted ^= bool(INVERTERS.match(master))
             net = pins_of[driver[0]]["A"]
         return None
 

@@ -72,4 +72,9 @@ perl -pe 's/ \( spare_13_INVx2_0 A \)//; s/^(\s*- spare_21_SDFHx1_0_qn \( spare_
   "$layout" > "$work/inverted.def"
 expect_failure inverted 'FAIL spares: spare_21_SDFHx1_0/QN: drives .*/SI through an odd count of inverters'
 
+# a spare flop's scan enable behind one inverter, a spare of another island
+perl -pe 's/ \( spare_13_INVx2_0 A \)//; s/ \( spare_10_SDFHx1_0 SE \)/ ( spare_13_INVx2_0 A )/; s/^(\s*- spare_21_SDFHx1_0_qn )/    - damage_enable ( spare_13_INVx2_0 Y ) ( spare_10_SDFHx1_0 SE ) ;\n$1/' \
+  "$layout" > "$work/enable.def"
+expect_failure enable 'FAIL spares: spare_10_SDFHx1_0/SE: on damage_enable, not the scan enable'
+
 exit $failed
