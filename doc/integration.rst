@@ -1305,9 +1305,18 @@ release in that run are:
      - 66.55 mW
      - 1.26%
      - 42,389
-
-The sign-off of releases 1.5 and 1.6 in the same run had not ended when
-these figures were written (see the README).
+   * - 1.5
+     - +42.7 ps
+     - +2.9 ps
+     - 44.38 mW
+     - 1.32%
+     - 42,955
+   * - 1.6
+     - +40.8 ps
+     - +4.2 ps
+     - 44.89 mW
+     - 1.13%
+     - 43,063
 
 Known limits
 ============

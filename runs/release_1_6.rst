@@ -40,10 +40,13 @@ Runs
        power and clocks passed, 66.55 mW.
    * - signoff-21
      - ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
-       f10f67a: SIGNOFF PASS for ``vfe`` (29 passed), ``vfe_eco`` (30),
-       ``vfe_1200`` (29), ``vfe_compact`` (29), ``vfe_spare`` (29) and
-       ``vfe_metal`` (30); ``vfe_lp`` and ``vfe_r16`` were still running when
-       this record was written.
+       f10f67a, 205 min: SIGNOFF PASS for ``vfe`` (29 passed), ``vfe_eco``
+       (30), ``vfe_1200`` (29), ``vfe_compact`` (29), ``vfe_spare`` (29),
+       ``vfe_metal`` (30), ``vfe_lp`` (29) and ``vfe_r16`` (29). Every own
+       check passed but the spare check on release 1.5's layout (47 spare
+       flops behind a pair of inverters on the scan enable), a fault of the
+       check mended in 758ad34, after which it passes there. No release run
+       was made.
 
 The reset fix
 -------------
@@ -101,8 +104,7 @@ Every other check of ``vfe``, ``vfe_eco``, ``vfe_1200`` and ``vfe_compact``
 in derate-1 passed, except ``rebuilt``, whose views were not yet
 committed.
 
-Sign-off figures of the six configurations that signoff-21 had finished,
-against their own release runs:
+Sign-off figures of signoff-21 against each release's own release run:
 
 .. list-table::
    :header-rows: 1
@@ -143,6 +145,16 @@ against their own release runs:
      - +4.0, +4.3 ps
      - 66.74, 66.55 mW
      - 986
+   * - 1.5
+     - +44.5, +42.7 ps
+     - +3.7, +2.9 ps
+     - 43.73, 44.38 mW
+     - 915
+   * - 1.6
+     - new, +40.8 ps
+     - new, +4.2 ps
+     - new, 44.89 mW
+     - 815
 
 The Liberty views
 -----------------
@@ -164,6 +176,9 @@ layouts of this change and are held by each configuration's rebuilt check.
 
 Not checked
 -----------
+
+``make signoff`` was not run again on a clean checkout after the spare
+check's mend, and release 1.6 had no release run.
 
 The sweep's check that the point stream stays closed has failed only on a
 broken copy of the bench. The fix was not tried on release 1.0 to 1.5's

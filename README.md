@@ -17,34 +17,40 @@ the die in two flop stages.
 
 ![Routed layout of release 1.6, its spare cells in white and the nine SRAM clock gates in magenta, run signoff-21](runs/layout_1_6.png)
 
-**Release 1.6: open, sign-off running.** Release 1.6 is release 1.5
-with `CTRL.enable` cleared at E0 of `lite_rst_n`, a `lite_clk` cycle ahead
-of the pitches and shifts. In releases 1.0 to 1.5 a header taken at the
-second or third core clock edge after E0 opened a tile that ran with the
-pitches and shifts at 0. In release 1.6 IDLE takes no beat after E0 + 1, so
-a header is taken with the configuration written before the reset or waits
-until `enable` is written again (`eco/release_1_6`). A sweep of `lite_rst_n`
-around a header at the end of the testbench's `lite_reset` run checks it
-and fails on release 1.5's RTL. The same change restores the SRAMs' 10%
-derate on their setup and hold values in both modes, for every
-configuration, and writes each Liberty view's own corner into its header,
-so every release was laid out again. `make signoff SIGNOFF_FLAGS=--record`
-on a clean checkout of commit f10f67a (run signoff-21) built all eight
-layouts, ran both ECOs, and at the time of this commit had given SIGNOFF
-PASS for seven configurations (`vfe`, `vfe_eco`, `vfe_1200`, `vfe_compact`,
-`vfe_spare`, `vfe_metal` and `vfe_lp`) with their own checks passing, while
-`vfe_r16` was still running. Release 1.6 is therefore not yet signed
-off, and no release run was made of it. Its first layout (run r16-1) passed
-the sign-off checks slack, electrical, power and clocks: 44.89 mW at TT
-(limit 50 mW), setup +40.8 ps at SS, hold +4.2 ps. Releases 1.0 to 1.5 keep
-the `lite_rst_n` fault, as the known limits below say. The runs are in
-[runs/release_1_6.rst](runs/release_1_6.rst).
+**Release 1.6: SIGNOFF PASS in run signoff-21, with one own check mended
+after it.** Release 1.6 is release 1.5 with `CTRL.enable` cleared at E0 of
+`lite_rst_n`, a `lite_clk` cycle ahead of the pitches and shifts. In
+releases 1.0 to 1.5 a header taken at the second or third core clock edge
+after E0 opened a tile that ran with the pitches and shifts at 0. In
+release 1.6 IDLE takes no beat after E0 + 1, so a header is taken with the
+configuration written before the reset or waits until `enable` is written
+again (`eco/release_1_6`). A sweep of `lite_rst_n` around a header at the
+end of the testbench's `lite_reset` run checks it and fails on release
+1.5's RTL. The same change restores the SRAMs' 10% derate on their setup
+and hold values in both modes, for every configuration, and writes each
+Liberty view's own corner into its header, so every release was laid out
+again. `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
+f10f67a (run signoff-21, 205 min, beside CI runs) built all eight layouts,
+ran both ECOs and gave SIGNOFF PASS for all eight configurations (`vfe`,
+`vfe_eco`, `vfe_1200`, `vfe_compact`, `vfe_spare`, `vfe_metal`, `vfe_lp`
+and `vfe_r16`), with the recorded figures committed as d782158. Every own
+check passed on the eight layouts but one: the spare check failed release
+1.5's layout, where repair had put a pair of inverters on the scan enable
+in front of 47 spare flops, which the check did not pass. The check now
+passes a scan enable behind an even count of inverters and fails an odd
+count (commit 758ad34, with a new damaged copy), and passes the
+four spare layouts of signoff-21. `make signoff` was not run again on a
+clean checkout after that mend, and no release run (`--release`) was made
+of release 1.6; both are open. Release 1.6 draws 44.89 mW at TT (limit
+50 mW), with setup +40.8 ps at SS and hold +4.2 ps at FF. Releases 1.0 to
+1.5 keep the `lite_rst_n` fault, as the known limits below say. The runs are
+in [runs/release_1_6.rst](runs/release_1_6.rst). Nothing of the sign-off
+command is open, so there is no `signoff/pending`.
 
 The paragraphs below give each earlier release as it was signed off at its
 own commit. Run signoff-21 laid every one of them out again with the
-derated SRAM checks; [runs/release_1_6.rst](runs/release_1_6.rst) gives
-that run's figures beside each release's own, and the table under Targets
-and results still gives the figures of each release's own run. Three faults of the project came up on
+derated SRAM checks and signed each off; the table under Targets and
+results gives that run's figures. Three faults of the project came up on
 the way and were mended: release 1.0's pins moved with its new netlist and
 are now placed from its committed pin order, the release 1.1 ECO's frozen
 check named the removed cells by their former names, and the ECO stage put
@@ -205,64 +211,50 @@ flow needs, with their versions and the step each runs, are in
 
 ## Targets and results
 
-Release 1.0's figures come from run signoff-5 (a clean checkout of commit
-eb47815), its release run release-1 and the project's own checks on that
-layout; signoff-7 and the release 1.0 half of signoff-8 gave the same.
-Release 1.1's come from the ECO half of run signoff-8, which signoff-10 and
-release-2 repeated, and release 1.2's from the grade's part of run signoff-13,
-which release-3 and signoff-14 repeated, release 1.3's from the compact
-part of run signoff-16 and release-4, and releases 1.4 and 1.4.1's from the
-sign-off tries spare-try2 and metal-try1, which the spare and metal parts of
-run signoff-18 repeated, and release 1.5's from the sign-off try lp-try on
-the layout of run lp-2 (built from commit 47a10a4, rebuilt from c67b1e9 byte
-for byte), which the release's part of run signoff-19 and release-7
-repeated, with the own checks and the clock report of the same layouts. SRAM paths, power and IR drop rest on typical-only SRAM views and the
-assumed macro powers, so they are estimates.
+Every column's figures come from run signoff-21 (`make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of commit f10f67a), which laid
+every release out again with the SRAMs' setup and hold values derated by
+10%, with the own checks and the clock report of the same layouts; each
+release's figures at its own release run are in its run record. SRAM paths,
+power and IR drop rest on typical-only SRAM views and the assumed macro
+powers, so they are estimates.
 
-| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 (1.2 GHz) | Release 1.3 (compact) | Release 1.4 (spares) | Release 1.4.1 (metal fix) | Release 1.5 (low power) |
-|---|---|---|---|---|---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 0.9375 ns (release 1.2: 0.8333 ns), setup slack >= 0 | +32.6 ps (func), +5,574 ps (shift) | +32.6 ps (func), +5,574 ps (shift) | 0.8333 ns: +27.7 ps (func), +5,617 ps (shift) | +42.1 ps (func), +5,577 ps (shift) | +31.9 ps (func), +5,564 ps (shift) | +32.0 ps (func), +5,564 ps (shift) | +44.5 ps (func), +5,600 ps (shift) |
-| hold at SS and FF | slack >= 0, 8 ps uncertainty | +18.7 ps at SS, +5.0 ps at FF | +18.9 ps at SS, +5.0 ps at FF | +21.2 ps at SS, +3.9 ps at FF | +18.3 ps at SS, +5.0 ps at FF | +22.2 ps at SS, +3.9 ps at FF | +22.2 ps at SS, +4.0 ps at FF | +18.9 ps at SS, +3.7 ps at FF |
-| port budgets, 5% OCV, uncertainty | as the limits | sdc and clocks checks passed, port-register skew 32.4 ps of 46.9 | the same checks passed, port-register skew 32.4 ps | the grade's budgets (373, 418, 458, 666 ps outside), the same checks passed, port-register skew 30.5 ps of 41.7 | the same checks passed, port-register skew 32.8 ps of 46.9 | the same checks passed, port-register skew 26.3 ps of 46.9 | the same, 26.3 ps | the same checks passed, port-register skew 36.7 ps of 46.9 |
-| cycles per point at 32 lanes | 80 (13.3 M points/s) | 80 on the RTL, the synthesized and the routed netlist | 80 on all three | 80 on all three, at 0.8333 ns (15.0 M points/s) | 80 on all three | 80 on all three | 80 on all three | 80 on all three |
-| point latency | at most 110, identical for every point | 106 for every point, on all three | 106 for every point, on all three | 106 for every point (88.3 ns), on all three | 106 for every point, on all three | 106 for every point, on all three | 106 for every point, on all three | 106 for every point, on all three |
-| crossing-bus latency | exactly 2 cycles | 2, on all three | 2, on all three | 2, on all three | 2, on all three | 2, on all three | 2, on all three | 2, on all three |
-| compact patches (release 1.1) | no probe-cap drop for 16 x 16 patches in the three axis planes and 8 x 8 x 4 boxes at any offset | up to 36 of 256 voxels lost (model's count) | none lost (model's count, `planes` and `boxes` runs) | none lost (`planes` and `boxes` runs at 0.8333 ns) | none lost (`planes` and `boxes` runs) | none lost (`planes` and `boxes` runs) | none lost | none lost |
-| random tiles (release 1.1) | mean loss within two standard errors of release 1.0's | 1.123 voxels of 256 | 1.160 (+0.036, standard error 0.040) | as release 1.1, whose RTL it is | as release 1.1, whose RTL it is | as release 1.1, whose RTL it is | as release 1.1 | as release 1.1 |
-| SLVT share | at most 32% of cells | 4.5% (own check) | 4.6% (own check) | 8.5%, every flop and clock gate LVT (own check) | 4.3%, every flop and clock gate LVT (own check) | 5.9%, every flop and clock gate LVT (own check) | the same (own check) | 6.8%, every flop and clock gate LVT (own check) |
-| broadcast and lane-control loads | at most 16 after routing | 16 at most, 117 drivers (own check) | 16 at most (own check) | 16 at most, 116 drivers (own check) | 15 at most, 116 drivers (own check) | 15 at most, 116 drivers (own check) | the same (own check) | 15 at most, 115 drivers (own check) |
-| outline | 3:2, long side east-west, 53% at start, fixed at RTL freeze (release 1.3: the smaller slot) | 213.03 x 142.02 um die (30,254.5 um2), 53.15% at floorplan, 57.4% routed | the same outline, 57.4% routed | release 1.1's die, macro places and pins, 57.8% routed | 192.78 x 128.52 um die (24,776.1 um2, the slot's goal 24,770 to 24,780), 65.06% at floorplan, 70.3% routed; release 1.1's pin order and layers (own check) | release 1.3's die, SRAM places, pins (held by its pin file) and bumps, 65.06% at floorplan and 0.39 points of spares, 70.9% routed | release 1.4's layout: no cell added, removed, moved or resized, the tree and V0 kept, 18 nets rerouted (frozen check) | release 1.3's die, SRAM places, pins (held by its pin file) and bumps, 70.7% routed |
-| signal routing | M1 to M7, M8 and M9 for power | M2 to M7, nothing above M7 | the same | the same | the same | the same | the same | the same |
-| static IR drop | 2% per rail | 1.24% VDD, 1.20% VSS | 1.24% VDD, 1.20% VSS | 1.36% VDD, 1.30% VSS | 1.11% VDD, 0.93% VSS | 1.05% VDD, 0.99% VSS | 1.05% VDD, 0.99% VSS | 1.01% on the worst rail |
-| size | about 48,000 cells planned | 37,453 synthesized, 42,223 placed, 799 of them hold cells | 42,274 placed (32 removed, 83 added) | 38,050 synthesized, 42,886 placed, 805 of them hold cells | 36,848 synthesized (release 1.1's netlist), 41,633 placed, 900 of them hold cells | 36,848 synthesized (release 1.1's netlist), 43,046 placed with 822 spares, 1,701 hold cells | 36,913 synthesized (patched RTL), 43,046 placed, 5 spares used, 817 left | 36,850 synthesized (patched RTL, nine more clock gates), 42,556 placed with 822 spares, 694 hold cells |
-| DRC, LVS | no marker beyond a stock block's | 0 markers on the deck's 66 windows, none on M8, LVS passed | 0 markers, none on M8, LVS passed | 0 markers, none on M8, LVS passed | 0 markers, none on M8, LVS passed | 0 markers, none of an M8 rule, LVS passed | the same | 0 markers, none of an M8 rule, LVS passed |
-| coverage | 90% of lines and branches | 99.8% and 98.9% | 99.8% and 98.9% | 99.8% and 98.9% | 99.8% and 98.9% | 99.8% and 98.9% | 99.8% and 98.9% | 99.8% and 98.9% |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20; the three survivors proved equivalent (own proofs) | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
-| scan | full scan, 16 chains on clk, one on lite_clk | 17 chains, 9,750 flops, shift simulation clean (own check) | 17 chains, shift simulation clean | 17 chains, shift simulation clean | 17 chains, shift simulation clean | 17 chains, 9,811 flops with the 62 spare flops, shift simulation clean | the same | 17 chains, 9,811 flops with the 62 spare flops, shift simulation clean |
-| reset | no control output unknown after reset | none on the RTL, the synthesized and the final netlist (own check) | none on the RTL and both netlists | none on the RTL and both netlists | none on the RTL and both netlists | none on the RTL and both netlists | none on the patched RTL and both netlists | none on the patched RTL and both netlists |
-| power, TT, sustained workload | none (release 1.2: 80 mW, release 1.3: 67 mW, release 1.5: 50 mW) | 66.4 mW, 48.3 mW of it in the SRAMs | 66.4 mW | 72.4 mW (budget 80 mW), 75.0 mW with the assumed SRAM power scaled to the clock | 66.5 mW (66.49, goal at most 67) | 66.7 mW (66.74, goal at most 67) | 66.7 mW (66.74) | 43.7 mW (43.73, limit 50), 4.36 mW of it the nine SRAMs by Liberty and 21 mW their assumed term |
-| spare cells (release 1.4) | about 1.5 to 2% of the placed cells, tied, open, out of the keep-outs, pin fronts and the band's hot spot | none | none | none | none | 822 (2.0%), plan met (own spare check) | 817 left, the 5 used at their places (own spare check) | 822 (2.0%), plan met, all unused (own spare check) |
-| SRAM clocks (release 1.5) | each of the nine clocked through a gate of its own, only in the cycles of its accesses | none | none | none | none | none | none | nine gates, each enabled with its SRAM's `ce_in`, open in shift; read data used only in the cycle after a read (RTL assertions in every bench run); SRAM clock pins 27.3 to 66.9 ps ahead of their registers at FF |
-| STATUS bit 4, `drops` (release 1.4.1) | set within 24 cycles of a dropped point, cleared by the next header and `rst_n` | none | none | none | none | none (the patched testbench fails on it) | checked on 3,217 reads by the patched testbench, on the RTL and both netlists | in the RTL: checked on 3,217 reads, and set within 24 cycles of each drop by an RTL assertion in every bench run |
+| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 (1.2 GHz) | Release 1.3 (compact) | Release 1.4 (spares) | Release 1.4.1 (metal fix) | Release 1.5 (low power) | Release 1.6 (reset fix) |
+|---|---|---|---|---|---|---|---|---|---|
+| clock at SS, 0.63 V, 100 C | 0.9375 ns (release 1.2: 0.8333 ns), setup slack >= 0, SRAM setup and hold derated by 10% | +37.6 ps (func), +5,622 ps (shift) | +37.6 ps (func), +5,622 ps (shift) | 0.8333 ns: +25.8 ps (func), +5,639 ps (shift) | +42.9 ps (func), +5,596 ps (shift) | +42.0 ps (func), +5,645 ps (shift) | +42.0 ps (func), +5,643 ps (shift) | +42.7 ps (func), +5,586 ps (shift) | +40.8 ps (func), +5,628 ps (shift) |
+| hold at SS and FF | slack >= 0, 8 ps uncertainty | +17.3 ps at SS, +4.3 ps at FF | +17.3 ps at SS, +4.5 ps at FF | +13.2 ps at SS, +3.7 ps at FF | +14.7 ps at SS, +4.7 ps at FF | +18.6 ps at SS, +4.3 ps at FF | +18.6 ps at SS, +4.3 ps at FF | +18.3 ps at SS, +2.9 ps at FF | +11.9 ps at SS, +4.2 ps at FF |
+| port budgets, 5% OCV, uncertainty | as the limits | sdc and clocks checks passed, port-register skew 32.2 ps of 46.9 | sdc and clocks checks passed, port-register skew 32.2 ps of 46.9 | sdc and clocks checks passed, port-register skew 26.8 ps of 41.7 | sdc and clocks checks passed, port-register skew 36.4 ps of 46.9 | sdc and clocks checks passed, port-register skew 33.5 ps of 46.9 | sdc and clocks checks passed, port-register skew 33.5 ps of 46.9 | sdc and clocks checks passed, port-register skew 35.7 ps of 46.9 | sdc and clocks checks passed, port-register skew 25.9 ps of 46.9 |
+| cycles per point at 32 lanes | 80 (13.3 M points/s) | 80 on the RTL, the synthesized and the routed netlist | 80 on all three | 80 on all three | 80 on all three | 80 on all three | 80 on all three | 80 on all three | 80 on all three |
+| point latency | at most 110, identical for every point | 106 for every point, on all three | 106 for every point, on all three | 106 for every point, on all three | 106 for every point, on all three | 106 for every point, on all three | 106 for every point, on all three | 106 for every point, on all three | 106 for every point, on all three |
+| crossing-bus latency | exactly 2 cycles | 2, on all three | 2, on all three | 2, on all three | 2, on all three | 2, on all three | 2, on all three | 2, on all three | 2, on all three |
+| compact patches (release 1.1) | no probe-cap drop for 16 x 16 patches in the three axis planes and 8 x 8 x 4 boxes at any offset | up to 36 of 256 voxels lost (model's count) | none lost (`planes` and `boxes` runs) | none lost (`planes` and `boxes` runs) | none lost (`planes` and `boxes` runs) | none lost (`planes` and `boxes` runs) | none lost (`planes` and `boxes` runs) | none lost (`planes` and `boxes` runs) | none lost (`planes` and `boxes` runs) |
+| random tiles (release 1.1) | mean loss within two standard errors of release 1.0's | 1.123 voxels of 256 | 1.160 (+0.036, standard error 0.040) | as release 1.1, whose hash it has | as release 1.1, whose hash it has | as release 1.1, whose hash it has | as release 1.1, whose hash it has | as release 1.1, whose hash it has | as release 1.1, whose hash it has |
+| SLVT share | at most 32% of cells | 4.3%, every flop and clock gate LVT (own check) | 4.3%, every flop and clock gate LVT (own check) | 6.3%, every flop and clock gate LVT (own check) | 6.7%, every flop and clock gate LVT (own check) | 4.4%, every flop and clock gate LVT (own check) | 4.4%, every flop and clock gate LVT (own check) | 6.5%, every flop and clock gate LVT (own check) | 6.4%, every flop and clock gate LVT (own check) |
+| broadcast and lane-control loads | at most 16 after routing | 16 at most, 117 drivers (own check) | 16 at most, 117 drivers (own check) | 16 at most, 115 drivers (own check) | 15 at most, 116 drivers (own check) | 15 at most, 116 drivers (own check) | 15 at most, 116 drivers (own check) | 15 at most, 115 drivers (own check) | 15 at most, 115 drivers (own check) |
+| outline | 3:2, long side east-west, 53% at start, fixed at RTL freeze (release 1.3: the smaller slot) | 213.03 x 142.02 um die, release 1.0's pins (its pin file), 57.4% routed | 213.03 x 142.02 um die, release 1.0's pins (its pin file), 57.4% routed | 213.03 x 142.02 um die, release 1.0's pins (its pin file), 57.8% routed | 192.78 x 128.52 um die, release 1.3's pins (its pin file), 70.2% routed | 192.78 x 128.52 um die, release 1.3's pins (its pin file), 70.6% routed | 192.78 x 128.52 um die, release 1.3's pins (its pin file), 70.6% routed | 192.78 x 128.52 um die, release 1.3's pins (its pin file), 70.9% routed | 192.78 x 128.52 um die, release 1.3's pins (its pin file), 70.9% routed |
+| signal routing | M1 to M7, M8 and M9 for power | M2 to M7, nothing above M7 | the same | the same | the same | the same | the same | the same | the same |
+| static IR drop | 2% per rail | 1.25% VDD, 1.14% VSS | 1.25% VDD, 1.14% VSS | 1.39% VDD, 1.32% VSS | 1.00% VDD, 0.90% VSS | 1.26% VDD, 1.00% VSS | 1.26% VDD, 1.00% VSS | 1.32% VDD, 0.81% VSS | 1.13% VDD, 0.92% VSS |
+| size | about 48,000 cells planned | 37,452 synthesized, 41,774 placed, 787 hold cells | 36,848 synthesized, 41,828 placed | 38,068 synthesized, 42,718 placed, 624 hold cells | 36,848 synthesized, 41,560 placed, 758 hold cells | 36,848 synthesized, 42,389 placed, 986 hold cells | 36,913 synthesized, 42,389 placed, 986 hold cells | 36,840 synthesized, 42,955 placed, 915 hold cells | 36,926 synthesized, 43,063 placed, 815 hold cells |
+| DRC, LVS | no marker beyond a stock block's | 0 markers on the deck's 66 windows, none of an M8 rule, LVS passed | 0 markers on the deck's 66 windows, none of an M8 rule, LVS passed | 0 markers on the deck's 66 windows, none of an M8 rule, LVS passed | 0 markers on the deck's 66 windows, none of an M8 rule, LVS passed | 0 markers on the deck's 66 windows, none of an M8 rule, LVS passed | 0 markers on the deck's 66 windows, none of an M8 rule, LVS passed | 0 markers on the deck's 66 windows, none of an M8 rule, LVS passed | 0 markers on the deck's 66 windows, none of an M8 rule, LVS passed |
+| coverage | 90% of lines and branches | 99.8% and 98.9% | 99.8% and 98.9% | 99.8% and 98.9% | 99.8% and 98.9% | 99.8% and 98.9% | 99.8% and 98.9% | 99.8% and 98.9% | 99.8% and 98.9% |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20; the three survivors proved equivalent (own proofs) | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| scan | full scan, 16 chains on clk, one on lite_clk | 17 chains, shift simulation clean (own check) | 17 chains, shift simulation clean (own check) | 17 chains, shift simulation clean (own check) | 17 chains, shift simulation clean (own check) | 17 chains, shift simulation clean (own check) | 17 chains, shift simulation clean (own check) | 17 chains, shift simulation clean (own check) | 17 chains, shift simulation clean (own check) |
+| reset | no control output unknown after reset | none on the RTL, the synthesized and the final netlist (own check) | none on the RTL and both netlists | none on the RTL and both netlists | none on the RTL and both netlists | none on the RTL and both netlists | none on the RTL and both netlists | none on the RTL and both netlists | none on the RTL and both netlists |
+| power, TT, sustained workload | none (release 1.2: 80 mW, releases 1.3 to 1.4.1: 67 mW, releases 1.5 and 1.6: 50 mW) | 66.43 mW | 66.43 mW | 72.49 mW | 66.56 mW | 66.55 mW | 66.55 mW | 44.38 mW | 44.89 mW |
+| spare cells (release 1.4) | about 1.5 to 2% of the placed cells, tied, open, out of the keep-outs, pin fronts and the band's hot spot | none | none | none | none | 822 (2.0%), plan met (own spare check) | 817 left, the 5 used at their places (own spare check) | 822, plan met, all unused (own spare check) | 822, plan met, all unused (own spare check) |
+| SRAM clocks (release 1.5) | each of the nine clocked through a gate of its own, only in the cycles of its accesses | none | none | none | none | none | none | nine gates, each enabled with its SRAM's `ce_in`, open in shift; read data used only in the cycle after a read (RTL assertions); SRAM clock pins 34.9 to 61.0 ps ahead of their registers at FF | nine gates, each enabled with its SRAM's `ce_in`, open in shift; read data used only in the cycle after a read (RTL assertions); SRAM clock pins 40.4 to 67.6 ps ahead of their registers at FF |
+| STATUS bit 4, `drops` (release 1.4.1) | set within 24 cycles of a dropped point, cleared by the next header and `rst_n` | none | none | none | none | none (the patched testbench fails on it) | checked on 3,217 reads by the patched testbench | in the RTL, checked on 3,217 reads and by an RTL assertion | as release 1.5 |
+| `lite_rst_n` and a header (release 1.6) | no tile runs with the reset configuration unless `enable` was set after the reset | a header taken at E0 + 2 or E0 + 3 runs with pitches and shifts 0 (known limit) | a header taken at E0 + 2 or E0 + 3 runs with pitches and shifts 0 (known limit) | a header taken at E0 + 2 or E0 + 3 runs with pitches and shifts 0 (known limit) | a header taken at E0 + 2 or E0 + 3 runs with pitches and shifts 0 (known limit) | a header taken at E0 + 2 or E0 + 3 runs with pitches and shifts 0 (known limit) | a header taken at E0 + 2 or E0 + 3 runs with pitches and shifts 0 (known limit) | the same; the release 1.6 sweep fails on it | 108 cases of the sweep pass, headers taken up to E0 + 1 |
 
-The clock report of the same layout (`make clock-report`) gives a mean
-insertion of 246.3 ps for `clk` and 254.3 ps for `lite_clk` at SS (149.0 and
-143.8 ps at FF), 25.1 ps of skew across the lane array at SS, SRAM clock pins
-38.9 to 57.8 ps ahead of the registers that drive them at FF, where hold needs
-36 ps, and 3.5 mW of clock network power. The required figures are derived
-beside the measured ones in the specification's clock tree section
-([doc/plan.rst](doc/plan.rst)). For the grade's layout it gives 266.4 and
-283.8 ps at SS (166.0 and 161.5 ps at FF), 24.9 ps of skew across the lane
-array, SRAM clock pins 46.0 to 61.8 ps ahead at FF and 4.3 mW of clock power.
-For release 1.3's layout it gives 248.7 and 247.0 ps at SS (149.6 and
-143.2 ps at FF), so `lite_clk` arrives 1.7 ps before `clk` at SS, 15.3 ps
-of skew across the lane array, SRAM clock pins 32.3 to 53.7 ps ahead at FF
-and 3.7 mW of clock power, and at SS the clocks of its ten worst setup
-paths (launch 38.6 to 50.4 ps after capture, 8.7 to 31.9 ps of it given back
-as common path). For release 1.5's layout it gives 256.9 and 266.3 ps at SS
-(155.9 and 151.9 ps at FF), 26.2 ps of skew across the lane array at SS,
-SRAM clock pins 27.3 to 66.9 ps ahead at FF, 3.6 mW of clock power and 694
-hold cells (release 1.4: 1,701).
+The clock report of the same layouts (`make clock-report`) gives a mean
+`clk` insertion at SS of 258.4 ps for release 1.0, 252.6 ps for the grade,
+260.1 ps for release 1.3, 270.7 ps for releases 1.4 and 1.4.1, 274.4 ps for
+release 1.5 and 265.4 ps for release 1.6, SRAM clock pins 31.7 to 77.9 ps
+ahead of the registers that drive them at FF (release 1.6: 40.4 to 67.6 ps),
+where hold needs 36 ps before the derate, and clock power of 3.6 to 4.6 mW
+(release 1.6: 4.63 mW). The required figures are derived beside the
+measured ones in the specification's clock tree section
+([doc/plan.rst](doc/plan.rst)).
 
 The planned size of 48,000 cells was 22% high: the first synthesis counted
 37,453, and the outline was sized from that count. The first signed-off layout
@@ -276,10 +268,11 @@ Every check of the sign-off command passed for release 1.0 in signoff-5 and
 release-1, for release 1.1 in signoff-8 and release-2, for release 1.2 in
 signoff-13, release-3 and signoff-14, for release 1.3 in signoff-16 and
 release-4, for releases 1.4 and 1.4.1 in signoff-18, release-5 and release-6,
-for release 1.5 in signoff-19 and release-7, and for releases 1.0 to 1.4.1
-again, laid out with the derated SRAM checks, in signoff-21, with every own
-check passing on their six layouts. Releases 1.5 and 1.6 were still in
-signoff-21 at this commit, so release 1.6 is open. The own checks are:
+for release 1.5 in signoff-19 and release-7, and for every release again,
+laid out with the derated SRAM checks, in signoff-21. In that run every own
+check passed on the eight layouts but the spare check on release 1.5's,
+which failed for a fault of the check, mended after the run and passing
+on that layout since. The own checks are:
 the floorplan and chain check, the scan shift simulation through all 17
 chains, the four-state reset simulation on the RTL and on both netlists, the
 SLVT share with every flop and clock gate LVT and the broadcast loads, and for
@@ -291,8 +284,11 @@ on the SRAMs' read data, each seen to fail on its damaged copy, and for
 release 1.6 the reset sweep, seen to fail on release 1.5's RTL. Nothing is
 open in the sign-off. The following limits stand, and are
 listed with their cause in [doc/verification.rst](doc/verification.rst) and
-in the run records:
+in the run records. Where an item gives a release's figures, they are
+those of its own release run; signoff-21's are in the table above.
 
+- `make signoff` has not been run on a clean checkout since the spare
+  check's mend, and release 1.6 has had no release run.
 - The SRAMs have typical-only timing views and no layout in the kit's GDS, so
   SRAM path timing, power and IR drop are estimates and the SRAMs are black
   boxes in DRC and LVS. The sign-off DRC deck checks 66 of the die's 330
