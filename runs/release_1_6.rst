@@ -45,8 +45,10 @@ Runs
        ``vfe_metal`` (30), ``vfe_lp`` (29) and ``vfe_r16`` (29). Every own
        check passed but the spare check on release 1.5's layout (47 spare
        flops behind a pair of inverters on the scan enable), a fault of the
-       check mended in 758ad34, after which it passes there. No release run
-       was made.
+       check mended in 758ad34, after which it passes there.
+   * - release-8
+     - ``signoff run signoff/vfe_r16.toml --release`` in the same clone at
+       07bdd52: SIGNOFF PASS, 30 passed, record included.
 
 The reset fix
 -------------
@@ -178,7 +180,7 @@ Not checked
 -----------
 
 ``make signoff`` was not run again on a clean checkout after the spare
-check's mend, and release 1.6 had no release run.
+check's mend.
 
 The sweep's check that the point stream stays closed has failed only on a
 broken copy of the bench. The fix was not tried on release 1.0 to 1.5's

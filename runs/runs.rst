@@ -77,6 +77,7 @@ g1200-eco   2e99266  sign-off slack  +25.8   0      +3.7    0         n/a    n/a
 signoff-20  d6b8cbf  sign-off        +37.6   0      +4.3    0         0      6,930  *Release 1.6*
 spare-32    cefeb29  sign-off slack  +42.0   0      +4.3    0         n/a    n/a    *Release 1.6*
 signoff-21  f10f67a  sign-off        +40.8   0      +4.2    0         0      7,104  *Release 1.6*
+release-8   07bdd52  sign-off        +40.8   0      +4.2    0         0      7,104  *Release 1.6*
 ==========  =======  ==============  ======  =====  ======  ========  =====  =====  ===========================================
 
 The synthesis estimate of syn-1 met the clock with no margin; place-1's hold
@@ -157,4 +158,5 @@ and spare-32 release 1.4's layout with leaves of up to 32 sinks; these three
 ran the sign-off checks slack, electrical and (spare-32) power and clocks.
 signoff-20 was stopped after ``vfe_eco`` failed its frozen check. The
 derate-1 and signoff-20 rows give release 1.0's layout in that run, and
-signoff-21's row release 1.6's; no release run of release 1.6 was made.
+signoff-21's row release 1.6's; release-8 is the release run of
+``vfe_r16`` on that build.

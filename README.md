@@ -40,8 +40,9 @@ in front of 47 spare flops, which the check did not pass. The check now
 passes a scan enable behind an even count of inverters and fails an odd
 count (commit 758ad34, with a new damaged copy), and passes the
 four spare layouts of signoff-21. `make signoff` was not run again on a
-clean checkout after that mend, and no release run (`--release`) was made
-of release 1.6; both are open. Release 1.6 draws 44.89 mW at TT (limit
+clean checkout after that mend, which stays open. The sign-off command's
+release run on `signoff/vfe_r16.toml` (run release-8, same clone, after
+pulling commit 07bdd52) gave SIGNOFF PASS, 30 passed, record included. Release 1.6 draws 44.89 mW at TT (limit
 50 mW), with setup +40.8 ps at SS and hold +4.2 ps at FF. Releases 1.0 to
 1.5 keep the `lite_rst_n` fault, as the known limits below say. The runs are
 in [runs/release_1_6.rst](runs/release_1_6.rst). Nothing of the sign-off
@@ -288,7 +289,7 @@ in the run records. Where an item gives a release's figures, they are
 those of its own release run; signoff-21's are in the table above.
 
 - `make signoff` has not been run on a clean checkout since the spare
-  check's mend, and release 1.6 has had no release run.
+  check's mend.
 - The SRAMs have typical-only timing views and no layout in the kit's GDS, so
   SRAM path timing, power and IR drop are estimates and the SRAMs are black
   boxes in DRC and LVS. The sign-off DRC deck checks 66 of the die's 330
