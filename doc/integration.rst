@@ -1255,9 +1255,10 @@ committed in ``views/release_1_6/``; its pin file is release 1.3's. Test
 patterns must be made on release 1.6's own netlist.
 
 Every release's views were written anew by run signoff-21, which laid each
-release out again with the SRAMs' setup and hold values derated by 10%.
-The pin orders and LEF abstracts did not change. The figures of each
-release in that run are:
+release out again with the SRAMs' setup and hold values derated by 10%;
+run signoff-22, on a clean checkout of a later commit, rebuilt the same
+views and layouts byte for byte. The pin orders and LEF abstracts did not
+change. The figures of each release in those runs are:
 
 .. list-table::
    :header-rows: 1

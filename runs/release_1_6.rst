@@ -5,8 +5,10 @@ Release 1.6 is release 1.5 with ``CTRL.enable`` cleared at E0 of
 ``lite_rst_n``. The same change of the project derates the SRAMs' setup and
 hold checks by 10%, in both modes and for every configuration, and writes
 each Liberty view's own corner into its header, so every release was laid
-out again. The sign-off figures below come from run signoff-21 (``make
-signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit f10f67a).
+out again. The sign-off figures below come from run signoff-22 (``make
+signoff SIGNOFF_FLAGS=--record`` on a clean checkout of commit 5ad2b0f),
+whose layouts and figures are byte for byte those of run signoff-21 on
+commit f10f67a.
 
 Runs
 ----
@@ -49,6 +51,34 @@ Runs
    * - release-8
      - ``signoff run signoff/vfe_r16.toml --release`` in the same clone at
        07bdd52: SIGNOFF PASS, 30 passed, record included.
+   * - signoff-22
+     - ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
+       5ad2b0f, 207 min, make exit 0: SIGNOFF PASS for all eight
+       configurations with the same counts as signoff-21, and every own
+       check passing on the eight layouts, the spare check on release 1.5's
+       layout among them. Every routed DEF, layout picture, clock report,
+       fanout log and ``runs/signoff.csv`` equals signoff-21's byte for
+       byte, and each report's figures equal signoff-21's but the run
+       times.
+
+The verdict and spare check lines of signoff-22's make log::
+
+    SIGNOFF PASS vfe: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS vfe_eco: 30 passed; not applicable: antenna, levels, faults, record
+    SIGNOFF PASS vfe_1200: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    SIGNOFF PASS vfe_compact: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    spares: 822 cells, 0 used, 822 left, 44 islands, 6 lite_clk flops
+    spares: plan met
+    SIGNOFF PASS vfe_spare: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    spares: 822 cells, 5 used, 817 left, 44 islands, 6 lite_clk flops
+    spares: plan met
+    SIGNOFF PASS vfe_metal: 30 passed; not applicable: antenna, levels, faults, record
+    spares: 822 cells, 0 used, 822 left, 44 islands, 6 lite_clk flops
+    spares: plan met
+    SIGNOFF PASS vfe_lp: 29 passed; not applicable: frozen, antenna, levels, faults, record
+    spares: 822 cells, 0 used, 822 left, 44 islands, 6 lite_clk flops
+    spares: plan met
+    SIGNOFF PASS vfe_r16: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
 The reset fix
 -------------
@@ -106,7 +136,8 @@ Every other check of ``vfe``, ``vfe_eco``, ``vfe_1200`` and ``vfe_compact``
 in derate-1 passed, except ``rebuilt``, whose views were not yet
 committed.
 
-Sign-off figures of signoff-21 against each release's own release run:
+Sign-off figures of signoff-22 (equal to signoff-21's) against each
+release's own release run:
 
 .. list-table::
    :header-rows: 1
@@ -178,9 +209,6 @@ layouts of this change and are held by each configuration's rebuilt check.
 
 Not checked
 -----------
-
-``make signoff`` was not run again on a clean checkout after the spare
-check's mend.
 
 The sweep's check that the point stream stays closed has failed only on a
 broken copy of the bench. The fix was not tried on release 1.0 to 1.5's

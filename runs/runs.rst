@@ -78,6 +78,7 @@ signoff-20  d6b8cbf  sign-off        +37.6   0      +4.3    0         0      6,9
 spare-32    cefeb29  sign-off slack  +42.0   0      +4.3    0         n/a    n/a    *Release 1.6*
 signoff-21  f10f67a  sign-off        +40.8   0      +4.2    0         0      7,104  *Release 1.6*
 release-8   07bdd52  sign-off        +40.8   0      +4.2    0         0      7,104  *Release 1.6*
+signoff-22  5ad2b0f  sign-off        +40.8   0      +4.2    0         0      7,104  *Release 1.6*
 ==========  =======  ==============  ======  =====  ======  ========  =====  =====  ===========================================
 
 The synthesis estimate of syn-1 met the clock with no margin; place-1's hold
@@ -159,4 +160,6 @@ ran the sign-off checks slack, electrical and (spare-32) power and clocks.
 signoff-20 was stopped after ``vfe_eco`` failed its frozen check. The
 derate-1 and signoff-20 rows give release 1.0's layout in that run, and
 signoff-21's row release 1.6's; release-8 is the release run of
-``vfe_r16`` on that build.
+``vfe_r16`` on that build. signoff-22, ``make signoff`` on a clean checkout
+after the spare check's mend, repeated signoff-21's layouts and figures
+byte for byte, with every own check passing.

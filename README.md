@@ -15,10 +15,10 @@ gated by their accesses, which release 1.6 revises for a fault at the
 control port's reset. It carries the camera ISP's 288-bit stream across
 the die in two flop stages.
 
-![Routed layout of release 1.6, its spare cells in white and the nine SRAM clock gates in magenta, run signoff-21](runs/layout_1_6.png)
+![Routed layout of release 1.6, its spare cells in white and the nine SRAM clock gates in magenta, runs signoff-21 and signoff-22](runs/layout_1_6.png)
 
-**Release 1.6: SIGNOFF PASS in run signoff-21, with one own check mended
-after it.** Release 1.6 is release 1.5 with `CTRL.enable` cleared at E0 of
+**Release 1.6: SIGNOFF PASS in run signoff-22, every own check passing.**
+Release 1.6 is release 1.5 with `CTRL.enable` cleared at E0 of
 `lite_rst_n`, a `lite_clk` cycle ahead of the pitches and shifts. In
 releases 1.0 to 1.5 a header taken at the second or third core clock edge
 after E0 opened a tile that ran with the pitches and shifts at 0. In
@@ -30,28 +30,24 @@ end of the testbench's `lite_reset` run checks it and fails on release
 and hold values in both modes, for every configuration, and writes each
 Liberty view's own corner into its header, so every release was laid out
 again. `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
-f10f67a (run signoff-21, 205 min, beside CI runs) built all eight layouts,
-ran both ECOs and gave SIGNOFF PASS for all eight configurations (`vfe`,
-`vfe_eco`, `vfe_1200`, `vfe_compact`, `vfe_spare`, `vfe_metal`, `vfe_lp`
-and `vfe_r16`), with the recorded figures committed as d782158. Every own
-check passed on the eight layouts but one: the spare check failed release
-1.5's layout, where repair had put a pair of inverters on the scan enable
-in front of 47 spare flops, which the check did not pass. The check now
-passes a scan enable behind an even count of inverters and fails an odd
-count (commit 758ad34, with a new damaged copy), and passes the
-four spare layouts of signoff-21. `make signoff` was not run again on a
-clean checkout after that mend, which stays open. The sign-off command's
-release run on `signoff/vfe_r16.toml` (run release-8, same clone, after
-pulling commit 07bdd52) gave SIGNOFF PASS, 30 passed, record included. Release 1.6 draws 44.89 mW at TT (limit
-50 mW), with setup +40.8 ps at SS and hold +4.2 ps at FF. Releases 1.0 to
-1.5 keep the `lite_rst_n` fault, as the known limits below say. The runs are
-in [runs/release_1_6.rst](runs/release_1_6.rst). Nothing of the sign-off
+5ad2b0f (run signoff-22, 207 min) built all eight layouts, ran both ECOs,
+gave SIGNOFF PASS for all eight configurations (`vfe`, `vfe_eco`,
+`vfe_1200`, `vfe_compact`, `vfe_spare`, `vfe_metal`, `vfe_lp` and
+`vfe_r16`) and ran every own check on the eight layouts, all passing; make
+exited 0. Its layouts, views, pictures, clock reports and sign-off figures
+are byte for byte those of run signoff-21 on commit f10f67a. The sign-off command's release run on
+`signoff/vfe_r16.toml` (run release-8, in signoff-21's clone after pulling
+commit 07bdd52) gave SIGNOFF PASS, 30 passed, record included. Release 1.6
+draws 44.89 mW at TT (limit 50 mW), with setup +40.8 ps at SS and hold
++4.2 ps at FF. Releases 1.0 to 1.5 keep the `lite_rst_n` fault, as the
+known limits below say. The runs are in
+[runs/release_1_6.rst](runs/release_1_6.rst). Nothing of the sign-off
 command is open, so there is no `signoff/pending`.
 
 The paragraphs below give each earlier release as it was signed off at its
-own commit. Run signoff-21 laid every one of them out again with the
-derated SRAM checks and signed each off; the table under Targets and
-results gives that run's figures. Three faults of the project came up on
+own commit. Runs signoff-21 and signoff-22 laid every one of them out
+again with the derated SRAM checks and signed each off; the table under
+Targets and results gives their figures. Three faults of the project came up on
 the way and were mended: release 1.0's pins moved with its new netlist and
 are now placed from its committed pin order, the release 1.1 ECO's frozen
 check named the removed cells by their former names, and the ECO stage put
@@ -86,7 +82,7 @@ lead their registers by less than the 36 ps that the specification asks
 (27.3 to 32.7 ps at FF), after three attempts; their inputs meet hold.
 
 **Releases 1.4 and 1.4.1: commit e8da294, SIGNOFF PASS.** Both are still
-signed off by every `make signoff` (signoff-21 too). Release 1.4 is
+signed off by every `make signoff` (signoff-22 too). Release 1.4 is
 release 1.3's implementation with 822 spare cells (2.0% of the placed cells:
 inverters, buffers, hold buffers, NAND/NOR, AOI/OAI, XOR/XNOR, ties and 62
 scan flops, 6 of them on `lite_clk`) in 28 islands and 16 small ones, placed
@@ -212,8 +208,9 @@ flow needs, with their versions and the step each runs, are in
 
 ## Targets and results
 
-Every column's figures come from run signoff-21 (`make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of commit f10f67a), which laid
+Every column's figures come from run signoff-22 (`make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of commit 5ad2b0f; run
+signoff-21 on commit f10f67a gave the same layouts and figures), which laid
 every release out again with the SRAMs' setup and hold values derated by
 10%, with the own checks and the clock report of the same layouts; each
 release's figures at its own release run are in its run record. SRAM paths,
@@ -270,26 +267,23 @@ release-1, for release 1.1 in signoff-8 and release-2, for release 1.2 in
 signoff-13, release-3 and signoff-14, for release 1.3 in signoff-16 and
 release-4, for releases 1.4 and 1.4.1 in signoff-18, release-5 and release-6,
 for release 1.5 in signoff-19 and release-7, and for every release again,
-laid out with the derated SRAM checks, in signoff-21. In that run every own
-check passed on the eight layouts but the spare check on release 1.5's,
-which failed for a fault of the check, mended after the run and passing
-on that layout since. The own checks are:
+laid out with the derated SRAM checks, in signoff-21 and signoff-22, and
+every own check passed on the eight layouts in signoff-22. The own checks
+are:
 the floorplan and chain check, the scan shift simulation through all 17
 chains, the four-state reset simulation on the RTL and on both netlists, the
 SLVT share with every flop and clock gate LVT and the broadcast loads, and for
 release 1.1 the home register over all 2^25 keys and the model's count of
-lost voxels, for releases 1.3, 1.4 and 1.4.1 the pin order and layers
-against release 1.1's, for releases 1.4, 1.4.1 and 1.5 the spare check
-against the plan, for release 1.5 the RTL's assertions on STATUS.drops and
+lost voxels, for releases 1.3 to 1.6 the pin order and layers against
+release 1.1's, for releases 1.4 to 1.6 the spare check against
+the plan, for releases 1.5 and 1.6 the RTL's assertions on STATUS.drops and
 on the SRAMs' read data, each seen to fail on its damaged copy, and for
 release 1.6 the reset sweep, seen to fail on release 1.5's RTL. Nothing is
 open in the sign-off. The following limits stand, and are
 listed with their cause in [doc/verification.rst](doc/verification.rst) and
 in the run records. Where an item gives a release's figures, they are
-those of its own release run; signoff-21's are in the table above.
+those of its own release run; signoff-22's are in the table above.
 
-- `make signoff` has not been run on a clean checkout since the spare
-  check's mend.
 - The SRAMs have typical-only timing views and no layout in the kit's GDS, so
   SRAM path timing, power and IR drop are estimates and the SRAMs are black
   boxes in DRC and LVS. The sign-off DRC deck checks 66 of the die's 330
