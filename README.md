@@ -420,9 +420,10 @@ the equivalence proofs of its synthesized netlist and of its placed netlist
 against the cloned one; release 1.6's testbench with its reset sweep, the
 sweep failing on release 1.5's RTL, and the same flow, checks and proofs as
 release 1.5's on release 1.6's source; and a parse of the documents. It took
-20.4 minutes on a clean checkout of commit 758ad34, with an empty HOME and
-only the system directories on the PATH, while a sign-off run shared the
-machine (19.9 minutes on commit 496c2c6). Its run on commit f10f67a failed in the layout group, whose
+19.4 minutes on a clean checkout of commit bf85aad, with an empty HOME and
+only the system directories on the PATH and no other run on the machine
+(20.4 minutes on commit 758ad34 and 19.9 on commit 496c2c6, each beside a
+sign-off run). Its run on commit f10f67a failed in the layout group, whose
 floorplan negative test found release 1.0's pins FIXED rather than PLACED
 (mended in 496c2c6). Earlier runs took 7.1 minutes with nine groups on
 commit 400849a (7.5 minutes on commit 41f2acf, 8.0 minutes with
