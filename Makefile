@@ -119,12 +119,12 @@ docs:
 # synthesis, placement, early sign-off and equivalence, the same for the
 # compact outline of release 1.3 with its pin order, the same for release
 # 1.4 with its spare check and the bench of release 1.4.1, the benches,
-# flows and checks of releases 1.5 and 1.6, and the documents; the ten groups
-# are independent and run side by side
-CI_GROUPS := ci-signoff ci-layout ci-proofs ci-eco ci-grade ci-compact ci-spare ci-lp ci-r16 docs
+# flows and checks of releases 1.5 to 1.8, and the documents; the twelve
+# groups are independent and run side by side
+CI_GROUPS := ci-signoff ci-layout ci-proofs ci-eco ci-grade ci-compact ci-spare ci-lp ci-r16 ci-r17 ci-r18 docs
 .PHONY: $(CI_GROUPS) ci-eco-bench
 ci:
-	$(MAKE) eco-source metal-source lp-source r16-source
+	$(MAKE) eco-source metal-source lp-source r16-source r17-source
 	$(MAKE) -j $(words $(CI_GROUPS)) --output-sync=target $(CI_GROUPS)
 
 ci-signoff:
@@ -154,15 +154,16 @@ ci-eco-bench:
 # the clock report and the bench figures read the sign-off run's power table
 # and netlist simulations, so they come last. The layouts of release 1.0
 # and the 1.2 GHz grade are built side by side, then those of the compact
-# outline and its spares, then those of releases 1.5 and 1.6; the ECOs of
-# releases 1.1 and 1.4.1 start from releases 1.0 and 1.4, and the sign-off
-# runs go one at a time
+# outline and its spares, then those of releases 1.5 and 1.6, then those of
+# releases 1.7 and 1.8; the ECOs of releases 1.1 and 1.4.1 start from
+# releases 1.0 and 1.4, and the sign-off runs go one at a time
 .PHONY: release-layout
 signoff:
-	$(MAKE) eco-source metal-source lp-source r16-source
+	$(MAKE) eco-source metal-source lp-source r16-source r17-source
 	$(MAKE) -j 2 release-layout grade-build
 	$(MAKE) -j 2 compact-build spare-build
 	$(MAKE) -j 2 lp-build r16-build
+	$(MAKE) -j 2 r17-build r18-build
 	status=0; \
 	$(MAKE) check CHECK_STAGE=placed CHECK_DEF=$(LATE_DIR)/final.def || status=1; \
 	$(MAKE) checks CHECKS_BASE=$(LATE_DIR)/final || status=1; \
@@ -176,6 +177,8 @@ signoff:
 	$(MAKE) metal-signoff || status=1; \
 	$(MAKE) lp-signoff || status=1; \
 	$(MAKE) r16-signoff || status=1; \
+	$(MAKE) r17-signoff || status=1; \
+	$(MAKE) r18-signoff || status=1; \
 	exit $$status
 
 # release 1.0's layout, built beside the grade's
@@ -846,3 +849,126 @@ ci-r16: r16-source
 	signoff run signoff/vfe_r16.toml -j 2 --only design,bench --out $(BUILD)/signoff/ci-r16
 	$(MAKE) test-r16-bench
 	$(MAKE) r16-placed-checks
+
+# release 1.7: release 1.1's patched source with the patches of
+# eco/release_1_7 on top (CTRL.enable cleared at E0 of lite_rst_n), in
+# build/r17/src, laid out anew by release 1.0's rules in the standard
+# footprint with release 1.1's pins, in build/r17; make r17-TARGET makes
+# TARGET there
+R17 := r17
+R17_BUILD := $(BUILD)/$(R17)
+R17_SRC := $(R17_BUILD)/src
+R17_LATE := $(R17_BUILD)/late
+R17_SIGNOFF := $(BUILD)/signoff/vfe_r17
+R17_PATCHES := $(sort $(wildcard eco/release_1_7/*.patch))
+R17_RTL_FILES := $(patsubst rtl/%,$(R17_SRC)/rtl/%,$(RTL_FILES))
+R17_MAKE = $(MAKE) BUILD=$(R17_BUILD) RTL_FILES="$(R17_RTL_FILES)" FLOW_GRADE=$(R17) XSTATE_SYNTH_NETLIST=$(R17_BUILD)/syn/vfe_top.v
+.PHONY: r17-source r17-build r17-signoff r17-committed-views test-r17-bench r17-placed-checks ci-r17
+r17-source: $(R17_SRC)/applied
+$(R17_SRC)/applied: $(ECO_SRC)/applied $(R17_PATCHES) scripts/eco_design.py
+	$(call patched_source,$(ECO_SRC),$(R17_BUILD),$(R17_PATCHES))
+	python3 scripts/eco_design.py --rtl-from $(ECO_SRC) $(R17_SRC)/design.json $(R17_SRC) $(R17_BUILD)/design_release_1_1.json
+	touch $@
+
+r17-%: r17-source
+	$(R17_MAKE) $*
+
+# release 1.7's layout, views and picture
+r17-build: r17-source
+	$(R17_MAKE) finish views layout-image
+
+# the own scripts on release 1.7's layout, its sign-off run, clock report and
+# bench figures
+r17-signoff: r17-build
+	status=0; \
+	$(R17_MAKE) check CHECK_STAGE=placed CHECK_DEF=$(R17_LATE)/final.def || status=1; \
+	$(R17_MAKE) check-pin-order || status=1; \
+	$(R17_MAKE) checks CHECKS_BASE=$(R17_LATE)/final XSTATE_RTL="$(R17_RTL_FILES)" || status=1; \
+	signoff run signoff/vfe_r17.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(R17_MAKE) clock-report CLOCK_POWER=$(R17_SIGNOFF)/power/instances.tsv || status=1; \
+	python3 scripts/bench_figures.py $(R17_SIGNOFF) || status=1; \
+	exit $$status
+
+r17-committed-views:
+	@for file in $(COMMITTED_VIEWS); do \
+	  test -s $(R17_LATE)/views/$$file || { echo "FAIL views: $(R17_LATE)/views/$$file is missing or empty"; exit 1; }; \
+	done
+	mkdir -p views/release_1_7
+	cp $(addprefix $(R17_LATE)/views/,$(filter-out vfe_top.pins,$(COMMITTED_VIEWS))) views/release_1_7/
+
+# the bench of release 1.7 on release 1.1's RTL: the sweep of lite_rst_n
+# must fail on a tile that ran with the reset configuration
+test-r17-bench: r17-source
+	signoff run signoff/vfe_r17.toml -j 4 --only bench -D r17_design=$(R17_BUILD)/design_release_1_1.json \
+	  --out $(BUILD)/signoff/r17-bench-release-1-1 > $(R17_BUILD)/bench_release_1_1.log 2>&1 || true
+	python3 scripts/expect_failed.py --says "tile ran with the reset configuration" \
+	  $(BUILD)/signoff/r17-bench-release-1-1/report.json bench run/test=lite_reset,seed=6
+
+# the flow through placement with the floorplan and pin order checks, the
+# early sign-off and equivalence of the synthesized and placed netlists
+r17-placed-checks: r17-source
+	$(R17_MAKE) repair_place
+	$(R17_MAKE) check CHECK_STAGE=placed CHECK_DEF=$(R17_BUILD)/pnr/repair_place.def
+	$(R17_MAKE) check-pin-order PIN_ORDER_FILE=$(R17_BUILD)/pnr/floorplan.pins
+	$(R17_MAKE) early EARLY_CONFIG=signoff/vfe_r17.toml
+	$(R17_MAKE) equivalence
+
+# CI: release 1.7's bench with the sweep, the sweep's failure on release
+# 1.1's RTL, and the placed checks
+ci-r17: r17-source
+	signoff run signoff/vfe_r17.toml -j 2 --only design,bench --out $(BUILD)/signoff/ci-r17
+	$(MAKE) test-r17-bench
+	$(MAKE) r17-placed-checks
+
+# release 1.8: the 1.2 GHz grade of release 1.7, a new implementation of its
+# source by the grade's rules (those of release 1.2) in build/r18; make
+# r18-TARGET makes TARGET there
+R18 := r18
+R18_BUILD := $(BUILD)/$(R18)
+R18_LATE := $(R18_BUILD)/late
+R18_SIGNOFF := $(BUILD)/signoff/vfe_r18
+R18_DESIGN := $(R18_BUILD)/design.json
+R18_MAKE = $(MAKE) BUILD=$(R18_BUILD) RTL_FILES="$(R17_RTL_FILES)" VFE_GRADE=1200 FLOW_GRADE=$(GRADE) \
+  XSTATE_SYNTH_NETLIST=$(R18_BUILD)/syn/vfe_top.v
+.PHONY: r18-description r18-build r18-signoff r18-committed-views r18-placed-checks ci-r18
+r18-%: r17-source
+	$(R18_MAKE) $*
+
+# release 1.7's design with the grade's clocks, which the bench runs take as
+# +period_ns
+r18-description: $(R18_DESIGN)
+$(R18_DESIGN): $(R17_SRC)/applied scripts/eco_design.py
+	mkdir -p $(R18_BUILD)
+	python3 scripts/eco_design.py --clock clk=0.8333 --clock lite_clk=1.6666 $(R17_SRC)/design.json $(R17_SRC) $@
+
+r18-build: r17-source
+	$(R18_MAKE) finish views layout-image
+
+r18-signoff: r18-build $(R18_DESIGN)
+	status=0; \
+	$(R18_MAKE) check CHECK_STAGE=placed CHECK_DEF=$(R18_LATE)/final.def || status=1; \
+	$(R18_MAKE) check-pin-order || status=1; \
+	$(R18_MAKE) checks CHECKS_BASE=$(R18_LATE)/final XSTATE_RTL="$(R17_RTL_FILES)" || status=1; \
+	signoff run signoff/vfe_r18.toml -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(R18_MAKE) clock-report CLOCK_POWER=$(R18_SIGNOFF)/power/instances.tsv || status=1; \
+	python3 scripts/bench_figures.py --period 0.8333 $(R18_SIGNOFF) || status=1; \
+	exit $$status
+
+r18-committed-views:
+	@for file in $(COMMITTED_VIEWS); do \
+	  test -s $(R18_LATE)/views/$$file || { echo "FAIL views: $(R18_LATE)/views/$$file is missing or empty"; exit 1; }; \
+	done
+	mkdir -p views/release_1_8
+	cp $(addprefix $(R18_LATE)/views/,$(filter-out vfe_top.pins,$(COMMITTED_VIEWS))) views/release_1_8/
+
+r18-placed-checks: $(R18_DESIGN)
+	$(R18_MAKE) repair_place
+	$(R18_MAKE) check CHECK_STAGE=placed CHECK_DEF=$(R18_BUILD)/pnr/repair_place.def
+	$(R18_MAKE) check-pin-order PIN_ORDER_FILE=$(R18_BUILD)/pnr/floorplan.pins
+	$(R18_MAKE) early EARLY_CONFIG=signoff/vfe_r18.toml
+	$(R18_MAKE) equivalence
+
+# CI: release 1.8's bench at the grade's clocks and its placed checks
+ci-r18: $(R18_DESIGN)
+	signoff run signoff/vfe_r18.toml -j 2 --only design,bench --out $(BUILD)/signoff/ci-r18
+	$(MAKE) r18-placed-checks
