@@ -161,6 +161,52 @@ vfe_r16,setup_slack_ns,0.040831
 vfe_r16,synth_cells,36926
 vfe_r16,timed_endpoints,40789
 vfe_r16,wire_length_um,421416
+vfe_r17,bench_crossing_latency,2
+vfe_r17,bench_cycles_per_point,80
+vfe_r17,bench_drain_cycles,1792
+vfe_r17,bench_lanes,32
+vfe_r17,bench_latency_max,106
+vfe_r17,bench_latency_min,106
+vfe_r17,bench_shape_drops,0
+vfe_r17,cell_area_um2,6943.55
+vfe_r17,core_area_um2,29341.2
+vfe_r17,die_area_um2,30254.5
+vfe_r17,excepted_endpoints,0
+vfe_r17,exceptions,2
+vfe_r17,hold_slack_ns,0.00607
+vfe_r17,latency_over_rate,26
+vfe_r17,latency_spread,0
+vfe_r17,period_ns,0.9375
+vfe_r17,point_rate,2560
+vfe_r17,power_mw,66.7133
+vfe_r17,r17_latency_spread,0
+vfe_r17,setup_slack_ns,0.025566
+vfe_r17,synth_cells,36920
+vfe_r17,timed_endpoints,42437
+vfe_r17,wire_length_um,439554
+vfe_r18,bench_crossing_latency,2
+vfe_r18,bench_cycles_per_point,80
+vfe_r18,bench_drain_cycles,1792
+vfe_r18,bench_lanes,32
+vfe_r18,bench_latency_max,106
+vfe_r18,bench_latency_min,106
+vfe_r18,bench_shape_drops,0
+vfe_r18,cell_area_um2,7026.23
+vfe_r18,core_area_um2,29341.2
+vfe_r18,die_area_um2,30254.5
+vfe_r18,excepted_endpoints,0
+vfe_r18,exceptions,2
+vfe_r18,hold_slack_ns,0.005469
+vfe_r18,latency_over_rate,26
+vfe_r18,latency_spread,0
+vfe_r18,period_ns,0.8333
+vfe_r18,point_rate,2560
+vfe_r18,power_mw,72.2837
+vfe_r18,r18_latency_spread,0
+vfe_r18,setup_slack_ns,0.030101
+vfe_r18,synth_cells,38040
+vfe_r18,timed_endpoints,42461
+vfe_r18,wire_length_um,447949
 vfe_spare,bench_crossing_latency,2
 vfe_spare,bench_cycles_per_point,80
 vfe_spare,bench_drain_cycles,1792
