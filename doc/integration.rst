@@ -1319,6 +1319,62 @@ change. The figures of each release in those runs are:
      - 1.13%
      - 43,063
 
+Releases 1.7 and 1.8
+====================
+
+Release 1.7 is release 1.1 with ``CTRL.enable`` cleared at E0 of
+``lite_rst_n``, the change that release 1.6 makes to release 1.5, and
+release 1.8 is its 1.2 GHz speed grade, as release 1.2 is release 1.1's.
+Each is a new layout of the patched RTL in the standard footprint. The die
+(213.03 x 142.02 um), the macro places, the LEF outline and the bumps are
+those of release 1.1, and every pin is at release 1.1's place on the same
+layer, so the pin order file of both is release 1.1's
+(``views/release_1_1/vfe_top.pins``). Release 1.7 has release 1.1's clocks
+and port budgets, and release 1.8 those of release 1.2. The sparse
+convolution engine sees release 1.1's voxel hash and slot map, and the
+throughput (80 cycles a point), the point latency (106 cycles) and the
+crossing latency (two cycles) are those of release 1.1. What changes for the
+SoC is the ``lite_rst_n`` row of *Euphrates-VFE interface*, section Where
+requests meet, which reads as in release 1.6, and the views. Release 1.7's
+views are built into ``build/r17/late/views/`` and committed in
+``views/release_1_7/``, and release 1.8's are built into
+``build/r18/late/views/`` and committed in ``views/release_1_8/``. An SoC
+must time each with its own views. Test patterns must be made on each
+release's own netlist, whose scan chains are stitched anew.
+
+Release 1.7 takes the place of release 1.1 in the standard footprint at
+1.0667 GHz, and so of release 1.0, whose place release 1.1 took with its new
+home slot. Release 1.8 takes the place of release 1.2 at 1.2 GHz.
+
+The figures of both from run signoff-23 are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Release
+     - Setup at SS
+     - Hold at FF
+     - Power at TT
+     - IR drop, worst rail
+     - Placed cells
+   * - 1.7
+     - +25.6 ps
+     - +6.1 ps
+     - 66.71 mW
+     - 1.25%
+     - 41,601
+   * - 1.8
+     - +30.1 ps
+     - +5.5 ps
+     - 72.28 mW
+     - 1.36%
+     - 42,664
+
+Release 1.8's power includes the limits' assumed 21 mW for the SRAMs, as
+release 1.2's does, and its port-register skew at SS is 37.8 ps of the
+41.7 ps that its budgets allow (release 1.2: 26.8 ps).
+
 Known limits
 ============
 
@@ -1352,5 +1408,8 @@ Known limits
   opens a tile that runs with the pitches and shifts at 0, so that every
   point lands in voxel (0, 0, 0), and TILES counts the tile. Software that
   writes CTRL = 0 and has the write answered before it asserts
-  ``lite_rst_n`` avoids it, because no header is then taken in IDLE. Release
-  1.6 clears ``enable`` at E0.
+  ``lite_rst_n`` avoids it, because no header is then taken in IDLE.
+  Releases 1.6 to 1.8 clear ``enable`` at E0. Release 1.6 takes the place of
+  releases 1.3, 1.4, 1.4.1 and 1.5 in the compact footprint, release 1.7 that
+  of releases 1.0 and 1.1 in the standard footprint at 1.0667 GHz, and
+  release 1.8 that of release 1.2 at 1.2 GHz.

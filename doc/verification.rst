@@ -607,6 +607,20 @@ runs the release 1.6 bench on release 1.5's RTL and requires the failure. On rel
 1.6 every case passes: headers were taken with the configuration from before
 the reset up to the first edge after E0, and later ones waited for CTRL = 1.
 
+Releases 1.7 and 1.8
+====================
+
+Release 1.7 runs release 1.1's testbench with the same sweep at the end of
+its ``lite_reset`` run, made by ``eco/release_1_7/reset_bench.patch``, which
+is release 1.6's bench patch at release 1.1's line numbers. Release 1.8 runs
+release 1.7's testbench at the grade's clocks, as release 1.2 runs release
+1.1's. ``make test-r17-bench`` (CI) runs the release 1.7 bench on release
+1.1's RTL and requires the failure, which comes at case 10 with the same
+message as on release 1.5's RTL. On release 1.7 every one of the 108 cases
+passes: 63 headers were taken with the configuration from before the reset,
+the latest at the first edge after E0, and 45 waited for CTRL = 1, with 38
+empty tiles drained to move the phase.
+
 Weaknesses
 ==========
 
@@ -692,4 +706,7 @@ Weaknesses
   expected one fails on the bench's usual beat mismatch, not on the sweep's
   message. Resets more than 9 edges after the header, a ``rst_n`` or a window
   access at the same time as the reset are not in the sweep.
+- Releases 1.7 and 1.8: the sweep's limits are release 1.6's. Release 1.8's
+  sweep runs at the grade's clock periods with zero delay, so the grade's
+  timing around the reset is checked by the sign-off timing alone.
 

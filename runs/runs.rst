@@ -79,6 +79,12 @@ spare-32    cefeb29  sign-off slack  +42.0   0      +4.3    0         n/a    n/a
 signoff-21  f10f67a  sign-off        +40.8   0      +4.2    0         0      7,104  *Release 1.6*
 release-8   07bdd52  sign-off        +40.8   0      +4.2    0         0      7,104  *Release 1.6*
 signoff-22  5ad2b0f  sign-off        +40.8   0      +4.2    0         0      7,104  *Release 1.6*
+r17-1       6e545ed  sign-off slack  +25.6   0      +6.1    0         n/a    n/a    *Releases 1.7 and 1.8*
+r17-1       6e545ed  sign-off slack  +30.1   0      +5.5    0         n/a    n/a    *Releases 1.7 and 1.8*
+signoff-23  6e545ed  sign-off        +25.6   0      +6.1    0         0      6,944  *Releases 1.7 and 1.8*
+signoff-23  6e545ed  sign-off        +30.1   0      +5.5    0         0      7,026  *Releases 1.7 and 1.8*
+release-9   7fad3c6  sign-off        +25.6   0      +6.1    0         0      6,944  *Releases 1.7 and 1.8*
+release-10  7fad3c6  sign-off        +30.1   0      +5.5    0         0      7,026  *Releases 1.7 and 1.8*
 ==========  =======  ==============  ======  =====  ======  ========  =====  =====  ===========================================
 
 The synthesis estimate of syn-1 met the clock with no margin; place-1's hold
@@ -163,3 +169,12 @@ signoff-21's row release 1.6's; release-8 is the release run of
 ``vfe_r16`` on that build. signoff-22, ``make signoff`` on a clean checkout
 after the spare check's mend, repeated signoff-21's layouts and figures
 byte for byte, with every own check passing.
+
+The rows from r17-1 on are the work of releases 1.7 and 1.8, the first row
+of each run giving release 1.7's layout and the second release 1.8's. r17-1
+is their first layouts in the working tree, with the sign-off checks slack,
+corners, clocks, sdc and electrical of both and power, ir and size of
+release 1.7; signoff-23 is ``make signoff`` on a clean checkout, which
+repeated r17-1's layouts byte for byte and signed off all ten
+configurations; release-9 and release-10 are the release runs of
+``vfe_r17`` and ``vfe_r18`` on that build.

@@ -12,14 +12,69 @@ in the same footprint, and in a smaller footprint of 192.78 x 128.52 um at
 1.0667 GHz, which also carries 822 spare cells for fixes in the metal layers
 and one such fix, and, in its low-power revision, the nine SRAM clocks
 gated by their accesses, which release 1.6 revises for a fault at the
-control port's reset. It carries the camera ISP's 288-bit stream across
+control port's reset, as releases 1.7 and 1.8 revise releases 1.1 and 1.2
+in the standard footprint. It carries the camera ISP's 288-bit stream across
 the die in two flop stages.
 
-![Routed layout of release 1.6, its spare cells in white and the nine SRAM clock gates in magenta, runs signoff-21 and signoff-22](runs/layout_1_6.png)
+![Routed layout of release 1.7, run signoff-23](runs/layout_1_7.png)
 
-**Release 1.6: SIGNOFF PASS in run signoff-22, every own check passing.**
-Release 1.6 is release 1.5 with `CTRL.enable` cleared at E0 of
-`lite_rst_n`, a `lite_clk` cycle ahead of the pitches and shifts. In
+**Releases 1.7 and 1.8: SIGNOFF PASS in run signoff-23, every own check
+passing.** Release 1.7 is release 1.1 with `CTRL.enable` cleared at E0 of
+`lite_rst_n`, the change that release 1.6 makes to release 1.5
+(`eco/release_1_7`), laid out anew in the standard footprint at 1.0667 GHz
+with release 1.1's die, SRAM places, pins, pin order, bumps, clocks and port
+budgets. Release 1.8 is its 1.2 GHz speed grade, laid out anew by release
+1.2's rules with release 1.2's clocks and port budgets in the same die, pins
+and bumps. In releases 1.1 and 1.2, as in 1.0 and 1.3 to 1.5, a header taken
+at the second or third core clock edge after E0 opens a tile that runs with
+the pitches and shifts at 0; in releases 1.7 and 1.8 IDLE takes no beat
+after E0 + 1, so a header is taken with the configuration written before the
+reset or waits until `enable` is written again. The sweep of `lite_rst_n`
+around a header, added to release 1.1's testbench at the end of its
+`lite_reset` run, passes all 108 cases on release 1.7 and on release 1.8 at
+the grade's clocks and fails on release 1.1's RTL. Both are new layouts and
+need no ECO script; the hash ECO of release 1.1 and the metal fix of release
+1.4.1 still run in every `make signoff`, for those releases. `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of commit 6e545ed (run
+signoff-23, 151 min) built all ten layouts, ran both ECOs, gave SIGNOFF
+PASS for all ten configurations (`vfe`, `vfe_eco`, `vfe_1200`,
+`vfe_compact`, `vfe_spare`, `vfe_metal`, `vfe_lp`, `vfe_r16`, `vfe_r17` and
+`vfe_r18`) and ran every own check on the ten layouts, all passing; make
+exited 0. For the eight earlier configurations its recorded figures equal
+signoff-22's in `runs/signoff.csv`, and each rebuilt check held the
+committed views; the layouts, views and pictures of releases 1.7 and 1.8
+equal those of their first layouts in the working tree (run r17-1) byte for
+byte. The sign-off command's release runs on `signoff/vfe_r17.toml` and
+`signoff/vfe_r18.toml` (runs release-9 and release-10, in signoff-23's clone
+after pulling commit 7fad3c6, which records its figures) gave SIGNOFF PASS,
+30 passed each, record included. Release 1.7 has setup +25.6 ps at SS and
+hold +6.1 ps at FF and draws 66.71 mW at TT; release 1.8 has setup +30.1 ps
+and hold +5.5 ps at 0.8333 ns and draws 72.28 mW (limit 80 mW). Release 1.7
+takes the place of releases 1.0 and 1.1 in the standard footprint at
+1.0667 GHz, release 1.8 that of release 1.2 at 1.2 GHz, and release 1.6
+that of releases 1.3, 1.4, 1.4.1 and 1.5 in the compact footprint, as the
+known limits below say. The runs are in
+[runs/release_1_7.rst](runs/release_1_7.rst), and the picture of release
+1.8 is [runs/layout_1_8.png](runs/layout_1_8.png). Nothing of the sign-off
+command is open, so there is no `signoff/pending`.
+
+The paragraphs below give each earlier release as it was signed off at its
+own commit. Runs signoff-21 and signoff-22 laid every one of them out
+again with the derated SRAM checks and signed each off, and run signoff-23
+signed each off again; the table under Targets and results gives their
+figures. Three faults of the project came up on
+the way and were mended: release 1.0's pins moved with its new netlist and
+are now placed from its committed pin order, the release 1.1 ECO's frozen
+check named the removed cells by their former names, and the ECO stage put
+the hold cells of SRAM inputs at the macro's corner, far from the pin.
+Release 1.4's tree took 0.3 mW over its power goal and now fills its
+leaves up to 32 sinks.
+
+**Release 1.6: commit bf85aad, SIGNOFF PASS.** Release 1.6 is still signed
+off by every `make signoff` (signoff-23 too), and its layout picture is
+[runs/layout_1_6.png](runs/layout_1_6.png). Release 1.6 is release 1.5
+with `CTRL.enable` cleared at E0 of `lite_rst_n`, a `lite_clk` cycle ahead
+of the pitches and shifts. In
 releases 1.0 to 1.5 a header taken at the second or third core clock edge
 after E0 opened a tile that ran with the pitches and shifts at 0. In
 release 1.6 IDLE takes no beat after E0 + 1, so a header is taken with the
@@ -39,21 +94,8 @@ are byte for byte those of run signoff-21 on commit f10f67a. The sign-off comman
 `signoff/vfe_r16.toml` (run release-8, in signoff-21's clone after pulling
 commit 07bdd52) gave SIGNOFF PASS, 30 passed, record included. Release 1.6
 draws 44.89 mW at TT (limit 50 mW), with setup +40.8 ps at SS and hold
-+4.2 ps at FF. Releases 1.0 to 1.5 keep the `lite_rst_n` fault, as the
-known limits below say. The runs are in
-[runs/release_1_6.rst](runs/release_1_6.rst). Nothing of the sign-off
-command is open, so there is no `signoff/pending`.
-
-The paragraphs below give each earlier release as it was signed off at its
-own commit. Runs signoff-21 and signoff-22 laid every one of them out
-again with the derated SRAM checks and signed each off; the table under
-Targets and results gives their figures. Three faults of the project came up on
-the way and were mended: release 1.0's pins moved with its new netlist and
-are now placed from its committed pin order, the release 1.1 ECO's frozen
-check named the removed cells by their former names, and the ECO stage put
-the hold cells of SRAM inputs at the macro's corner, far from the pin.
-Release 1.4's tree took 0.3 mW over its power goal and now fills its
-leaves up to 32 sinks.
++4.2 ps at FF. The runs are in
+[runs/release_1_6.rst](runs/release_1_6.rst).
 
 **Release 1.5: commit 6d255ca, SIGNOFF PASS.** Release 1.5 is the
 low-power revision of the compact block: release 1.4.1's function from its
@@ -208,49 +250,51 @@ flow needs, with their versions and the step each runs, are in
 
 ## Targets and results
 
-Every column's figures come from run signoff-22 (`make signoff
-SIGNOFF_FLAGS=--record` on a clean checkout of commit 5ad2b0f; run
-signoff-21 on commit f10f67a gave the same layouts and figures), which laid
-every release out again with the SRAMs' setup and hold values derated by
-10%, with the own checks and the clock report of the same layouts; each
+Every column's figures come from run signoff-23 (`make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of commit 6e545ed), with the own
+checks and the clock report of the same layouts. For releases 1.0 to 1.6
+they equal those of runs signoff-21 and signoff-22, which laid every release
+out again with the SRAMs' setup and hold values derated by 10%; each
 release's figures at its own release run are in its run record. SRAM paths,
 power and IR drop rest on typical-only SRAM views and the assumed macro
 powers, so they are estimates.
 
-| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 (1.2 GHz) | Release 1.3 (compact) | Release 1.4 (spares) | Release 1.4.1 (metal fix) | Release 1.5 (low power) | Release 1.6 (reset fix) |
-|---|---|---|---|---|---|---|---|---|---|
-| clock at SS, 0.63 V, 100 C | 0.9375 ns (release 1.2: 0.8333 ns), setup slack >= 0, SRAM setup and hold derated by 10% | +37.6 ps (func), +5,622 ps (shift) | +37.6 ps (func), +5,622 ps (shift) | 0.8333 ns: +25.8 ps (func), +5,639 ps (shift) | +42.9 ps (func), +5,596 ps (shift) | +42.0 ps (func), +5,645 ps (shift) | +42.0 ps (func), +5,643 ps (shift) | +42.7 ps (func), +5,586 ps (shift) | +40.8 ps (func), +5,628 ps (shift) |
-| hold at SS and FF | slack >= 0, 8 ps uncertainty | +17.3 ps at SS, +4.3 ps at FF | +17.3 ps at SS, +4.5 ps at FF | +13.2 ps at SS, +3.7 ps at FF | +14.7 ps at SS, +4.7 ps at FF | +18.6 ps at SS, +4.3 ps at FF | +18.6 ps at SS, +4.3 ps at FF | +18.3 ps at SS, +2.9 ps at FF | +11.9 ps at SS, +4.2 ps at FF |
-| port budgets, 5% OCV, uncertainty | as the limits | sdc and clocks checks passed, port-register skew 32.2 ps of 46.9 | sdc and clocks checks passed, port-register skew 32.2 ps of 46.9 | sdc and clocks checks passed, port-register skew 26.8 ps of 41.7 | sdc and clocks checks passed, port-register skew 36.4 ps of 46.9 | sdc and clocks checks passed, port-register skew 33.5 ps of 46.9 | sdc and clocks checks passed, port-register skew 33.5 ps of 46.9 | sdc and clocks checks passed, port-register skew 35.7 ps of 46.9 | sdc and clocks checks passed, port-register skew 25.9 ps of 46.9 |
-| cycles per point at 32 lanes | 80 (13.3 M points/s) | 80 on the RTL, the synthesized and the routed netlist | 80 on all three | 80 on all three | 80 on all three | 80 on all three | 80 on all three | 80 on all three | 80 on all three |
-| point latency | at most 110, identical for every point | 106 for every point, on all three | 106 for every point, on all three | 106 for every point, on all three | 106 for every point, on all three | 106 for every point, on all three | 106 for every point, on all three | 106 for every point, on all three | 106 for every point, on all three |
-| crossing-bus latency | exactly 2 cycles | 2, on all three | 2, on all three | 2, on all three | 2, on all three | 2, on all three | 2, on all three | 2, on all three | 2, on all three |
-| compact patches (release 1.1) | no probe-cap drop for 16 x 16 patches in the three axis planes and 8 x 8 x 4 boxes at any offset | up to 36 of 256 voxels lost (model's count) | none lost (`planes` and `boxes` runs) | none lost (`planes` and `boxes` runs) | none lost (`planes` and `boxes` runs) | none lost (`planes` and `boxes` runs) | none lost (`planes` and `boxes` runs) | none lost (`planes` and `boxes` runs) | none lost (`planes` and `boxes` runs) |
-| random tiles (release 1.1) | mean loss within two standard errors of release 1.0's | 1.123 voxels of 256 | 1.160 (+0.036, standard error 0.040) | as release 1.1, whose hash it has | as release 1.1, whose hash it has | as release 1.1, whose hash it has | as release 1.1, whose hash it has | as release 1.1, whose hash it has | as release 1.1, whose hash it has |
-| SLVT share | at most 32% of cells | 4.3%, every flop and clock gate LVT (own check) | 4.3%, every flop and clock gate LVT (own check) | 6.3%, every flop and clock gate LVT (own check) | 6.7%, every flop and clock gate LVT (own check) | 4.4%, every flop and clock gate LVT (own check) | 4.4%, every flop and clock gate LVT (own check) | 6.5%, every flop and clock gate LVT (own check) | 6.4%, every flop and clock gate LVT (own check) |
-| broadcast and lane-control loads | at most 16 after routing | 16 at most, 117 drivers (own check) | 16 at most, 117 drivers (own check) | 16 at most, 115 drivers (own check) | 15 at most, 116 drivers (own check) | 15 at most, 116 drivers (own check) | 15 at most, 116 drivers (own check) | 15 at most, 115 drivers (own check) | 15 at most, 115 drivers (own check) |
-| outline | 3:2, long side east-west, 53% at start, fixed at RTL freeze (release 1.3: the smaller slot) | 213.03 x 142.02 um die, release 1.0's pins (its pin file), 57.4% routed | 213.03 x 142.02 um die, release 1.0's pins (its pin file), 57.4% routed | 213.03 x 142.02 um die, release 1.0's pins (its pin file), 57.8% routed | 192.78 x 128.52 um die, release 1.3's pins (its pin file), 70.2% routed | 192.78 x 128.52 um die, release 1.3's pins (its pin file), 70.6% routed | 192.78 x 128.52 um die, release 1.3's pins (its pin file), 70.6% routed | 192.78 x 128.52 um die, release 1.3's pins (its pin file), 70.9% routed | 192.78 x 128.52 um die, release 1.3's pins (its pin file), 70.9% routed |
-| signal routing | M1 to M7, M8 and M9 for power | M2 to M7, nothing above M7 | the same | the same | the same | the same | the same | the same | the same |
-| static IR drop | 2% per rail | 1.25% VDD, 1.14% VSS | 1.25% VDD, 1.14% VSS | 1.39% VDD, 1.32% VSS | 1.00% VDD, 0.90% VSS | 1.26% VDD, 1.00% VSS | 1.26% VDD, 1.00% VSS | 1.32% VDD, 0.81% VSS | 1.13% VDD, 0.92% VSS |
-| size | about 48,000 cells planned | 37,452 synthesized, 41,774 placed, 787 hold cells | 36,848 synthesized, 41,828 placed | 38,068 synthesized, 42,718 placed, 624 hold cells | 36,848 synthesized, 41,560 placed, 758 hold cells | 36,848 synthesized, 42,389 placed, 986 hold cells | 36,913 synthesized, 42,389 placed, 986 hold cells | 36,840 synthesized, 42,955 placed, 915 hold cells | 36,926 synthesized, 43,063 placed, 815 hold cells |
-| DRC, LVS | no marker beyond a stock block's | 0 markers on the deck's 66 windows, none of an M8 rule, LVS passed | 0 markers on the deck's 66 windows, none of an M8 rule, LVS passed | 0 markers on the deck's 66 windows, none of an M8 rule, LVS passed | 0 markers on the deck's 66 windows, none of an M8 rule, LVS passed | 0 markers on the deck's 66 windows, none of an M8 rule, LVS passed | 0 markers on the deck's 66 windows, none of an M8 rule, LVS passed | 0 markers on the deck's 66 windows, none of an M8 rule, LVS passed | 0 markers on the deck's 66 windows, none of an M8 rule, LVS passed |
-| coverage | 90% of lines and branches | 99.8% and 98.9% | 99.8% and 98.9% | 99.8% and 98.9% | 99.8% and 98.9% | 99.8% and 98.9% | 99.8% and 98.9% | 99.8% and 98.9% | 99.8% and 98.9% |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20; the three survivors proved equivalent (own proofs) | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
-| scan | full scan, 16 chains on clk, one on lite_clk | 17 chains, shift simulation clean (own check) | 17 chains, shift simulation clean (own check) | 17 chains, shift simulation clean (own check) | 17 chains, shift simulation clean (own check) | 17 chains, shift simulation clean (own check) | 17 chains, shift simulation clean (own check) | 17 chains, shift simulation clean (own check) | 17 chains, shift simulation clean (own check) |
-| reset | no control output unknown after reset | none on the RTL, the synthesized and the final netlist (own check) | none on the RTL and both netlists | none on the RTL and both netlists | none on the RTL and both netlists | none on the RTL and both netlists | none on the RTL and both netlists | none on the RTL and both netlists | none on the RTL and both netlists |
-| power, TT, sustained workload | none (release 1.2: 80 mW, releases 1.3 to 1.4.1: 67 mW, releases 1.5 and 1.6: 50 mW) | 66.43 mW | 66.43 mW | 72.49 mW | 66.56 mW | 66.55 mW | 66.55 mW | 44.38 mW | 44.89 mW |
-| spare cells (release 1.4) | about 1.5 to 2% of the placed cells, tied, open, out of the keep-outs, pin fronts and the band's hot spot | none | none | none | none | 822 (2.0%), plan met (own spare check) | 817 left, the 5 used at their places (own spare check) | 822, plan met, all unused (own spare check) | 822, plan met, all unused (own spare check) |
-| SRAM clocks (release 1.5) | each of the nine clocked through a gate of its own, only in the cycles of its accesses | none | none | none | none | none | none | nine gates, each enabled with its SRAM's `ce_in`, open in shift; read data used only in the cycle after a read (RTL assertions); SRAM clock pins 34.9 to 61.0 ps ahead of their registers at FF | nine gates, each enabled with its SRAM's `ce_in`, open in shift; read data used only in the cycle after a read (RTL assertions); SRAM clock pins 40.4 to 67.6 ps ahead of their registers at FF |
-| STATUS bit 4, `drops` (release 1.4.1) | set within 24 cycles of a dropped point, cleared by the next header and `rst_n` | none | none | none | none | none (the patched testbench fails on it) | checked on 3,217 reads by the patched testbench | in the RTL, checked on 3,217 reads and by an RTL assertion | as release 1.5 |
-| `lite_rst_n` and a header (release 1.6) | no tile runs with the reset configuration unless `enable` was set after the reset | a header taken at E0 + 2 or E0 + 3 runs with pitches and shifts 0 (known limit) | a header taken at E0 + 2 or E0 + 3 runs with pitches and shifts 0 (known limit) | a header taken at E0 + 2 or E0 + 3 runs with pitches and shifts 0 (known limit) | a header taken at E0 + 2 or E0 + 3 runs with pitches and shifts 0 (known limit) | a header taken at E0 + 2 or E0 + 3 runs with pitches and shifts 0 (known limit) | a header taken at E0 + 2 or E0 + 3 runs with pitches and shifts 0 (known limit) | the same; the release 1.6 sweep fails on it | 108 cases of the sweep pass, headers taken up to E0 + 1 |
+| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 (1.2 GHz) | Release 1.3 (compact) | Release 1.4 (spares) | Release 1.4.1 (metal fix) | Release 1.5 (low power) | Release 1.6 (reset fix) | Release 1.7 (reset fix, standard) | Release 1.8 (reset fix, 1.2 GHz) |
+|---|---|---|---|---|---|---|---|---|---|---|---|
+| clock at SS, 0.63 V, 100 C | 0.9375 ns (releases 1.2 and 1.8: 0.8333 ns), setup slack >= 0, SRAM setup and hold derated by 10% | +37.6 ps (func), +5,622 ps (shift) | +37.6 ps (func), +5,622 ps (shift) | 0.8333 ns: +25.8 ps (func), +5,639 ps (shift) | +42.9 ps (func), +5,596 ps (shift) | +42.0 ps (func), +5,645 ps (shift) | +42.0 ps (func), +5,643 ps (shift) | +42.7 ps (func), +5,586 ps (shift) | +40.8 ps (func), +5,628 ps (shift) | +25.6 ps (func), +5,595 ps (shift) | 0.8333 ns: +30.1 ps (func), +5,639 ps (shift) |
+| hold at SS and FF | slack >= 0, 8 ps uncertainty | +17.3 ps at SS, +4.3 ps at FF | +17.3 ps at SS, +4.5 ps at FF | +13.2 ps at SS, +3.7 ps at FF | +14.7 ps at SS, +4.7 ps at FF | +18.6 ps at SS, +4.3 ps at FF | +18.6 ps at SS, +4.3 ps at FF | +18.3 ps at SS, +2.9 ps at FF | +11.9 ps at SS, +4.2 ps at FF | +13.2 ps at SS, +6.1 ps at FF | +19.4 ps at SS, +5.5 ps at FF |
+| port budgets, 5% OCV, uncertainty | as the limits | sdc and clocks checks passed, port-register skew 32.2 ps of 46.9 | sdc and clocks checks passed, port-register skew 32.2 ps of 46.9 | sdc and clocks checks passed, port-register skew 26.8 ps of 41.7 | sdc and clocks checks passed, port-register skew 36.4 ps of 46.9 | sdc and clocks checks passed, port-register skew 33.5 ps of 46.9 | sdc and clocks checks passed, port-register skew 33.5 ps of 46.9 | sdc and clocks checks passed, port-register skew 35.7 ps of 46.9 | sdc and clocks checks passed, port-register skew 25.9 ps of 46.9 | sdc and clocks checks passed, port-register skew 23.5 ps of 46.9 | sdc and clocks checks passed, port-register skew 37.8 ps of 41.7 |
+| cycles per point at 32 lanes | 80 (13.3 M points/s) | 80 on the RTL, the synthesized and the routed netlist | 80 on all three | 80 on all three | 80 on all three | 80 on all three | 80 on all three | 80 on all three | 80 on all three | 80 on all three | 80 on all three |
+| point latency | at most 110, identical for every point | 106 for every point, on all three | 106 for every point, on all three | 106 for every point, on all three | 106 for every point, on all three | 106 for every point, on all three | 106 for every point, on all three | 106 for every point, on all three | 106 for every point, on all three | 106 for every point, on all three | 106 for every point, on all three |
+| crossing-bus latency | exactly 2 cycles | 2, on all three | 2, on all three | 2, on all three | 2, on all three | 2, on all three | 2, on all three | 2, on all three | 2, on all three | 2, on all three | 2, on all three |
+| compact patches (release 1.1) | no probe-cap drop for 16 x 16 patches in the three axis planes and 8 x 8 x 4 boxes at any offset | up to 36 of 256 voxels lost (model's count) | none lost (`planes` and `boxes` runs) | none lost (`planes` and `boxes` runs) | none lost (`planes` and `boxes` runs) | none lost (`planes` and `boxes` runs) | none lost (`planes` and `boxes` runs) | none lost (`planes` and `boxes` runs) | none lost (`planes` and `boxes` runs) | none lost (`planes` and `boxes` runs) | none lost (`planes` and `boxes` runs) |
+| random tiles (release 1.1) | mean loss within two standard errors of release 1.0's | 1.123 voxels of 256 | 1.160 (+0.036, standard error 0.040) | as release 1.1, whose hash it has | as release 1.1, whose hash it has | as release 1.1, whose hash it has | as release 1.1, whose hash it has | as release 1.1, whose hash it has | as release 1.1, whose hash it has | as release 1.1, whose hash it has | as release 1.1, whose hash it has |
+| SLVT share | at most 32% of cells | 4.3%, every flop and clock gate LVT (own check) | 4.3%, every flop and clock gate LVT (own check) | 6.3%, every flop and clock gate LVT (own check) | 6.7%, every flop and clock gate LVT (own check) | 4.4%, every flop and clock gate LVT (own check) | 4.4%, every flop and clock gate LVT (own check) | 6.5%, every flop and clock gate LVT (own check) | 6.4%, every flop and clock gate LVT (own check) | 4.9%, every flop and clock gate LVT (own check) | 9.4%, every flop and clock gate LVT (own check) |
+| broadcast and lane-control loads | at most 16 after routing | 16 at most, 117 drivers (own check) | 16 at most, 117 drivers (own check) | 16 at most, 115 drivers (own check) | 15 at most, 116 drivers (own check) | 15 at most, 116 drivers (own check) | 15 at most, 116 drivers (own check) | 15 at most, 115 drivers (own check) | 15 at most, 115 drivers (own check) | 16 at most, 108 drivers (own check) | 15 at most, 114 drivers (own check) |
+| outline | 3:2, long side east-west, 53% at start, fixed at RTL freeze (release 1.3: the smaller slot) | 213.03 x 142.02 um die, release 1.0's pins (its pin file), 57.4% routed | 213.03 x 142.02 um die, release 1.0's pins (its pin file), 57.4% routed | 213.03 x 142.02 um die, release 1.0's pins (its pin file), 57.8% routed | 192.78 x 128.52 um die, release 1.3's pins (its pin file), 70.2% routed | 192.78 x 128.52 um die, release 1.3's pins (its pin file), 70.6% routed | 192.78 x 128.52 um die, release 1.3's pins (its pin file), 70.6% routed | 192.78 x 128.52 um die, release 1.3's pins (its pin file), 70.9% routed | 192.78 x 128.52 um die, release 1.3's pins (its pin file), 70.9% routed | 213.03 x 142.02 um die, release 1.1's pins (its pin file), 57.6% routed | 213.03 x 142.02 um die, release 1.1's pins (its pin file), 57.8% routed |
+| signal routing | M1 to M7, M8 and M9 for power | M2 to M7, nothing above M7 | the same | the same | the same | the same | the same | the same | the same | the same | the same |
+| static IR drop | 2% per rail | 1.25% VDD, 1.14% VSS | 1.25% VDD, 1.14% VSS | 1.39% VDD, 1.32% VSS | 1.00% VDD, 0.90% VSS | 1.26% VDD, 1.00% VSS | 1.26% VDD, 1.00% VSS | 1.32% VDD, 0.81% VSS | 1.13% VDD, 0.92% VSS | 1.25% VDD, 1.16% VSS | 1.36% VDD, 1.28% VSS |
+| size | about 48,000 cells planned | 37,452 synthesized, 41,774 placed, 787 hold cells | 36,848 synthesized, 41,828 placed | 38,068 synthesized, 42,718 placed, 624 hold cells | 36,848 synthesized, 41,560 placed, 758 hold cells | 36,848 synthesized, 42,389 placed, 986 hold cells | 36,913 synthesized, 42,389 placed, 986 hold cells | 36,840 synthesized, 42,955 placed, 915 hold cells | 36,926 synthesized, 43,063 placed, 815 hold cells | 36,920 synthesized, 41,601 placed, 847 hold cells | 38,040 synthesized, 42,664 placed, 549 hold cells |
+| DRC, LVS | no marker beyond a stock block's | 0 markers on the deck's 66 windows, none of an M8 rule, LVS passed | 0 markers on the deck's 66 windows, none of an M8 rule, LVS passed | 0 markers on the deck's 66 windows, none of an M8 rule, LVS passed | 0 markers on the deck's 66 windows, none of an M8 rule, LVS passed | 0 markers on the deck's 66 windows, none of an M8 rule, LVS passed | 0 markers on the deck's 66 windows, none of an M8 rule, LVS passed | 0 markers on the deck's 66 windows, none of an M8 rule, LVS passed | 0 markers on the deck's 66 windows, none of an M8 rule, LVS passed | 0 markers on the deck's 66 windows, none of an M8 rule, LVS passed | 0 markers on the deck's 66 windows, none of an M8 rule, LVS passed |
+| coverage | 90% of lines and branches | 99.8% and 98.9% | 99.8% and 98.9% | 99.8% and 98.9% | 99.8% and 98.9% | 99.8% and 98.9% | 99.8% and 98.9% | 99.8% and 98.9% | 99.8% and 98.9% | 99.8% and 98.9% | 99.8% and 98.9% |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20; the three survivors proved equivalent (own proofs) | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| scan | full scan, 16 chains on clk, one on lite_clk | 17 chains, shift simulation clean (own check) | 17 chains, shift simulation clean (own check) | 17 chains, shift simulation clean (own check) | 17 chains, shift simulation clean (own check) | 17 chains, shift simulation clean (own check) | 17 chains, shift simulation clean (own check) | 17 chains, shift simulation clean (own check) | 17 chains, shift simulation clean (own check) | 17 chains, shift simulation clean (own check) | 17 chains, shift simulation clean (own check) |
+| reset | no control output unknown after reset | none on the RTL, the synthesized and the final netlist (own check) | none on the RTL and both netlists | none on the RTL and both netlists | none on the RTL and both netlists | none on the RTL and both netlists | none on the RTL and both netlists | none on the RTL and both netlists | none on the RTL and both netlists | none on the RTL and both netlists | none on the RTL and both netlists |
+| power, TT, sustained workload | none (releases 1.2 and 1.8: 80 mW, releases 1.3 to 1.4.1: 67 mW, releases 1.5 and 1.6: 50 mW) | 66.43 mW | 66.43 mW | 72.49 mW | 66.56 mW | 66.55 mW | 66.55 mW | 44.38 mW | 44.89 mW | 66.71 mW | 72.28 mW |
+| spare cells (release 1.4) | about 1.5 to 2% of the placed cells, tied, open, out of the keep-outs, pin fronts and the band's hot spot | none | none | none | none | 822 (2.0%), plan met (own spare check) | 817 left, the 5 used at their places (own spare check) | 822, plan met, all unused (own spare check) | 822, plan met, all unused (own spare check) | none | none |
+| SRAM clocks (release 1.5) | each of the nine clocked through a gate of its own, only in the cycles of its accesses | none | none | none | none | none | none | nine gates, each enabled with its SRAM's `ce_in`, open in shift; read data used only in the cycle after a read (RTL assertions); SRAM clock pins 34.9 to 61.0 ps ahead of their registers at FF | nine gates, each enabled with its SRAM's `ce_in`, open in shift; read data used only in the cycle after a read (RTL assertions); SRAM clock pins 40.4 to 67.6 ps ahead of their registers at FF | none | none |
+| STATUS bit 4, `drops` (release 1.4.1) | set within 24 cycles of a dropped point, cleared by the next header and `rst_n` | none | none | none | none | none (the patched testbench fails on it) | checked on 3,217 reads by the patched testbench | in the RTL, checked on 3,217 reads and by an RTL assertion | as release 1.5 | none | none |
+| `lite_rst_n` and a header (releases 1.6 to 1.8) | no tile runs with the reset configuration unless `enable` was set after the reset | a header taken at E0 + 2 or E0 + 3 runs with pitches and shifts 0 (known limit); replaced by release 1.7 | the same; the release 1.7 sweep fails on it; replaced by release 1.7 | the same; replaced by release 1.8 | the same; replaced by release 1.6 | the same; replaced by release 1.6 | the same; replaced by release 1.6 | the same; the release 1.6 sweep fails on it; replaced by release 1.6 | 108 cases of the sweep pass, headers taken up to E0 + 1 | 108 cases of the sweep pass, headers taken up to E0 + 1 | 108 cases of the sweep pass at 0.8333 ns, headers taken up to E0 + 1 |
 
 The clock report of the same layouts (`make clock-report`) gives a mean
 `clk` insertion at SS of 258.4 ps for release 1.0, 252.6 ps for the grade,
 260.1 ps for release 1.3, 270.7 ps for releases 1.4 and 1.4.1, 274.4 ps for
-release 1.5 and 265.4 ps for release 1.6, SRAM clock pins 31.7 to 77.9 ps
-ahead of the registers that drive them at FF (release 1.6: 40.4 to 67.6 ps),
-where hold needs 36 ps before the derate, and clock power of 3.6 to 4.6 mW
-(release 1.6: 4.63 mW). The required figures are derived beside the
+release 1.5, 265.4 ps for release 1.6, 253.3 ps for release 1.7 and 257.7 ps
+for release 1.8, SRAM clock pins 31.7 to 77.9 ps ahead of the registers that
+drive them at FF (release 1.6: 40.4 to 67.6 ps, release 1.7: 39.6 to
+54.9 ps, release 1.8: 40.7 to 66.8 ps), where hold needs 36 ps before the
+derate, and clock power of 3.6 to 4.6 mW (release 1.6: 4.63 mW, release 1.7:
+3.99 mW, release 1.8: 4.11 mW). The required figures are derived beside the
 measured ones in the specification's clock tree section
 ([doc/plan.rst](doc/plan.rst)).
 
@@ -266,23 +310,26 @@ Every check of the sign-off command passed for release 1.0 in signoff-5 and
 release-1, for release 1.1 in signoff-8 and release-2, for release 1.2 in
 signoff-13, release-3 and signoff-14, for release 1.3 in signoff-16 and
 release-4, for releases 1.4 and 1.4.1 in signoff-18, release-5 and release-6,
-for release 1.5 in signoff-19 and release-7, and for every release again,
-laid out with the derated SRAM checks, in signoff-21 and signoff-22, and
-every own check passed on the eight layouts in signoff-22. The own checks
+for release 1.5 in signoff-19 and release-7, for release 1.6 in
+signoff-21, release-8 and signoff-22, for releases 1.7 and 1.8 in
+signoff-23, release-9 and release-10, and for every release again, laid out
+with the derated SRAM checks, in signoff-21, signoff-22 and signoff-23, and
+every own check passed on the ten layouts in signoff-23. The own checks
 are:
 the floorplan and chain check, the scan shift simulation through all 17
 chains, the four-state reset simulation on the RTL and on both netlists, the
 SLVT share with every flop and clock gate LVT and the broadcast loads, and for
 release 1.1 the home register over all 2^25 keys and the model's count of
-lost voxels, for releases 1.3 to 1.6 the pin order and layers against
+lost voxels, for releases 1.3 to 1.8 the pin order and layers against
 release 1.1's, for releases 1.4 to 1.6 the spare check against
 the plan, for releases 1.5 and 1.6 the RTL's assertions on STATUS.drops and
 on the SRAMs' read data, each seen to fail on its damaged copy, and for
-release 1.6 the reset sweep, seen to fail on release 1.5's RTL. Nothing is
+releases 1.6 to 1.8 the reset sweep, seen to fail on release 1.5's RTL
+with release 1.6's bench and on release 1.1's RTL with release 1.7's. Nothing is
 open in the sign-off. The following limits stand, and are
 listed with their cause in [doc/verification.rst](doc/verification.rst) and
 in the run records. Where an item gives a release's figures, they are
-those of its own release run; signoff-22's are in the table above.
+those of its own release run; signoff-23's are in the table above.
 
 - The SRAMs have typical-only timing views and no layout in the kit's GDS, so
   SRAM path timing, power and IR drop are estimates and the SRAMs are black
@@ -377,14 +424,23 @@ those of its own release run; signoff-22's are in the table above.
   second or third core clock edge after E0 opens a tile that runs with the
   pitches and shifts at 0 (every point in voxel (0, 0, 0), counted in
   TILES). Software that writes CTRL = 0 and has the write answered before it
-  asserts `lite_rst_n` avoids it. Release 1.6 mends it; the earlier releases
-  keep it.
-- Release 1.6's reset sweep covers resets that fall from 8 edges before a
-  header to 9 after it, with no `rst_n` or window access at the same time;
-  its check that the point stream stays closed was seen to fail only on a
-  broken copy of the bench.
+  asserts `lite_rst_n` avoids it. Releases 1.0, 1.1, 1.2, 1.3, 1.4, 1.4.1
+  and 1.5 keep the fault. Releases 1.6 to 1.8 mend it, and each of the
+  releases that keep it has a successor in its slot: release 1.7 replaces
+  releases 1.0 and 1.1 (standard footprint, 1.0667 GHz), release 1.8
+  replaces release 1.2 (standard footprint, 1.2 GHz), and release 1.6
+  replaces releases 1.3, 1.4, 1.4.1 and 1.5 (compact footprint, 1.0667 GHz).
+  Release 1.7 has release 1.1's hash, so an SoC that moves to it from release
+  1.0 takes release 1.1's home slot as well.
+- The reset sweep of releases 1.6 to 1.8 covers resets that fall from 8
+  edges before a header to 9 after it, with no `rst_n` or window access at
+  the same time; its check that the point stream stays closed was seen to
+  fail only on a broken copy of the bench. Release 1.8's runs at the grade's
+  clock periods with zero delay, so its timing around the reset is checked
+  by the sign-off timing alone.
 - The mutant proofs of `make prove-mutants` read release 1.0's RTL. Releases
-  1.1 and 1.2 change only the hash, outside the three mutants' modules, and
+  1.1 and 1.2 change only the hash, and releases 1.7 and 1.8 the hash and
+  the clear of `CTRL.enable`, outside the three mutants' modules, and they
   were not proved apart.
 
 ## Building and testing
@@ -393,7 +449,7 @@ The test command, which CI runs on every landing through `.ci/run`, is
 
     make ci
 
-It runs ten independent groups side by side: the sign-off command's lock,
+It runs twelve independent groups side by side: the sign-off command's lock,
 design, bench, coverage and mutant checks; synthesis and the flow through
 global placement with its clones and chains, the floorplan check and its
 negative test, the early sign-off of the placed design, the equivalence proofs
@@ -419,11 +475,16 @@ the spare check, the floorplan and pin order checks, its early sign-off and
 the equivalence proofs of its synthesized netlist and of its placed netlist
 against the cloned one; release 1.6's testbench with its reset sweep, the
 sweep failing on release 1.5's RTL, and the same flow, checks and proofs as
-release 1.5's on release 1.6's source; and a parse of the documents. It took
-19.4 minutes on a clean checkout of commit bf85aad, with an empty HOME and
-only the system directories on the PATH and no other run on the machine
-(20.4 minutes on commit 758ad34 and 19.9 on commit 496c2c6, each beside a
-sign-off run). Its run on commit f10f67a failed in the layout group, whose
+release 1.5's on release 1.6's source; release 1.7's testbench with its
+reset sweep, the sweep failing on release 1.1's RTL, and its synthesis and
+flow through placement with the floorplan and pin order checks, its early
+sign-off and the equivalence proofs of its synthesized and placed netlists;
+release 1.8's testbench at the grade's clocks and the same flow, checks and
+proofs on its own synthesis; and a parse of the documents. With ten
+groups it took 19.4 minutes on a clean checkout of commit bf85aad, with an
+empty HOME, only the system directories on the PATH and no other run on the
+machine (20.4 minutes on commit 758ad34 and 19.9 on commit 496c2c6, each
+beside a sign-off run). Its run on commit f10f67a failed in the layout group, whose
 floorplan negative test found release 1.0's pins FIXED rather than PLACED
 (mended in 496c2c6). Earlier runs took 7.1 minutes with nine groups on
 commit 400849a (7.5 minutes on commit 41f2acf, 8.0 minutes with
@@ -469,7 +530,15 @@ order, own and spare checks, the spares' reach, its whole sign-off run with
 lp-TARGET` makes any target there). Beside it, it applies the patches of
 `eco/release_1_6` on top of release 1.5's in `build/r16/src` and does the
 same for release 1.6 in `build/r16/late/` with `signoff/vfe_r16.toml`
-(`make r16-TARGET` makes `lp-TARGET` there). `make
+(`make r16-TARGET` makes `lp-TARGET` there). Last it applies the
+patches of `eco/release_1_7` to a copy of release 1.1's patched sources in
+`build/r17/src`, builds release 1.7's layout in `build/r17/late/` by
+release 1.0's rules with `flow/settings/r17` (release 1.1's core and pin
+file), and beside it release 1.8's in `build/r18/late/` by the grade's rules,
+each from its own synthesis, and runs for each the floorplan, pin order and
+own checks, its whole sign-off run with `signoff/vfe_r17.toml` or
+`signoff/vfe_r18.toml`, its clock report and its bench figures (`make
+r17-TARGET` and `make r18-TARGET` make any target of the flow there). `make
 grade-TARGET` makes any target of the flow for the grade in `build/g1200`
 (`make grade-synth`, `grade-place`, `grade-finish`), and `make
 compact-TARGET` the same for the compact layout in `build/compact`, from
@@ -482,13 +551,16 @@ SDC of each release are also committed, release 1.0's in `views/`, release
 (whose pin order is release 1.1's), release 1.3's in `views/release_1_3/`,
 release 1.4's, 1.4.1's, 1.5's and 1.6's in `views/release_1_4/`,
 `views/release_1_4_1/`, `views/release_1_5/` and `views/release_1_6/`
-(whose pin order is release 1.3's), and each sign-off run holds them equal
-to the built ones. Release 1.0's floorplan places its pins from
-`views/vfe_top.pins`, and those of the grade from release 1.1's file. After
+(whose pin order is release 1.3's), release 1.7's and 1.8's in
+`views/release_1_7/` and `views/release_1_8/` (whose pin order is release
+1.1's), and each sign-off run holds them equal to the built ones. Release
+1.0's floorplan places its pins from `views/vfe_top.pins`, and those of
+releases 1.2, 1.7 and 1.8 from release 1.1's file. After
 a layout that changes them,
 
     make committed-views eco-committed-views grade-committed-views compact-committed-views
     make spare-committed-views metal-committed-views lp-committed-views r16-committed-views
+    make r17-committed-views r18-committed-views
 
 copies the built ones there to be committed.
 
@@ -508,16 +580,16 @@ committed.
 ## Repository
 
 | Folder | Contents |
-|---|---|---|
+|---|---|
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `sim/` | the project's models of the four SRAM types and of the clock gate |
 | `model/`, `tb/` | the reference model and the self-checking testbench |
 | `constraints/` | SDC for the functional and scan-shift modes, with the clocks and port budgets of both speed grades |
-| `flow/` | the layout stages from floorplan to hand-off, with settings by stage, the 1.2 GHz grade's in `flow/settings/g1200/` and the compact layout's in `flow/settings/compact/`; the spare stage with its plan `flow/spare_plan.txt` and the metal fix of release 1.4.1 |
+| `flow/` | the layout stages from floorplan to hand-off, with settings by stage, the 1.2 GHz grade's in `flow/settings/g1200/`, the compact layout's in `flow/settings/compact/` and release 1.7's in `flow/settings/r17/`; the spare stage with its plan `flow/spare_plan.txt` and the metal fix of release 1.4.1 |
 | `tools/` | everything that names the four tools: make includes and the synthesis script |
 | `scripts/`, `tests/` | the project's own checks and their benches, the hash analysis of release 1.1, and the spare plan, spare check and cone query of releases 1.4 and 1.4.1 |
-| `signoff/` | the sign-off configurations of release 1.0, of the release 1.1 ECO, of the 1.2 GHz grade, of the compact layout and of releases 1.4 to 1.6, the bumps of each die, and the locked limits |
-| `views/` | the committed hand-off views: pin order, LEF abstract, Liberty at SS and FF, SDC; release 1.1's in `views/release_1_1/`, release 1.2's in `views/release_1_2/`, release 1.3's in `views/release_1_3/`, and those of releases 1.4 to 1.6 in `views/release_1_4/`, `views/release_1_4_1/`, `views/release_1_5/` and `views/release_1_6/` |
-| `eco/` | the release 1.1 patches to the RTL, the model, the testbench and the documents, and those of releases 1.4.1, 1.5 and 1.6 in `eco/release_1_4_1/`, `eco/release_1_5/` and `eco/release_1_6/` |
+| `signoff/` | the sign-off configurations of release 1.0, of the release 1.1 ECO, of the 1.2 GHz grade, of the compact layout and of releases 1.4 to 1.8, the bumps of each die, and the locked limits |
+| `views/` | the committed hand-off views: pin order, LEF abstract, Liberty at SS and FF, SDC; release 1.1's in `views/release_1_1/`, release 1.2's in `views/release_1_2/`, release 1.3's in `views/release_1_3/`, and those of releases 1.4 to 1.8 in `views/release_1_4/`, `views/release_1_4_1/`, `views/release_1_5/`, `views/release_1_6/`, `views/release_1_7/` and `views/release_1_8/` |
+| `eco/` | the release 1.1 patches to the RTL, the model, the testbench and the documents, and those of releases 1.4.1, 1.5, 1.6 and 1.7 in `eco/release_1_4_1/`, `eco/release_1_5/`, `eco/release_1_6/` and `eco/release_1_7/` |
 | `doc/` | specification, interface, point schedule, design review, verification, integration notes and the release 1.1 ECO |
 | `runs/` | the table of runs, a record of each run that decided something, pictures |
