@@ -480,10 +480,11 @@ reset sweep, the sweep failing on release 1.1's RTL, and its synthesis and
 flow through placement with the floorplan and pin order checks, its early
 sign-off and the equivalence proofs of its synthesized and placed netlists;
 release 1.8's testbench at the grade's clocks and the same flow, checks and
-proofs on its own synthesis; and a parse of the documents. With ten
-groups it took 19.4 minutes on a clean checkout of commit bf85aad, with an
-empty HOME, only the system directories on the PATH and no other run on the
-machine (20.4 minutes on commit 758ad34 and 19.9 on commit 496c2c6, each
+proofs on its own synthesis; and a parse of the documents. It took 11.5
+minutes on a clean checkout of commit 6c1d8f0, with an empty HOME, only the
+system directories on the PATH and no other run on the machine. With ten
+groups it took 19.4 minutes on a clean checkout of commit bf85aad in the
+same way (20.4 minutes on commit 758ad34 and 19.9 on commit 496c2c6, each
 beside a sign-off run). Its run on commit f10f67a failed in the layout group, whose
 floorplan negative test found release 1.0's pins FIXED rather than PLACED
 (mended in 496c2c6). Earlier runs took 7.1 minutes with nine groups on
