@@ -114,7 +114,8 @@ docs:
 	for file in $(DOCS); do python3 -m docutils --halt=warning $$file /dev/null || exit 1; done
 
 # every landing: bench, coverage and mutants, the flow through global placement with
-# its checks and proofs, the reset checks on RTL and gates, the own checks'
+# its checks and proofs, the mutant proofs and the extra bench on the faults
+# that the testbench once missed, the reset checks on RTL and gates, the own checks'
 # negative tests, the release 1.1 bench and hash checks, the 1.2 GHz grade's
 # synthesis, placement, early sign-off and equivalence, the same for the
 # compact outline of release 1.3 with its pin order, the same for release
@@ -140,6 +141,7 @@ ci-layout:
 
 ci-proofs:
 	$(MAKE) prove-mutants test-prove-mutants
+	$(MAKE) test-bench-mutants
 
 ci-eco:
 	$(MAKE) ci-eco-bench
@@ -281,6 +283,41 @@ test-prove-mutants: $(MUTANT_DIR)/design.il $(MUTANT_DIR)/m24/mutant.il $(MUTANT
 	grep -q 'was asserted in frame' $(MUTANT_DIR)/mnoreset/bad.abc
 	grep -q 'was asserted in frame' $(MUTANT_DIR)/m21/bad.abc
 	grep -q '^Networks are UNDECIDED' $(MUTANT_DIR)/m1/upper.abc
+
+# one-line faults that once passed every run of the testbench, each with the
+# run of an extra bench that must pass on the design and fail on the fault
+# with the given text; the mutated RTL is made as for the proofs
+BENCH_MUTANTS := origin_z
+origin_z_BENCH := tests/bench/vfe_origin_tb.sv
+origin_z_TOP := vfe_origin_tb
+origin_z_ARGS := +test=far_origins +seed=20
+origin_z_SAYS := no feature write for the point accepted
+BENCH_MUTANT_DIR := $(BUILD)/bench_mutants
+
+# RTL files, bench, top, plusargs, log; the packages come first
+define extra_bench_run
+	$(CHECK_SIM_RUN) --top $(3) $(SRAM_MODELS) sim/ICGx1_ASAP7_75t_L.sv $(filter %/vfe_pkg.sv,$(1)) \
+	  model/vfe_model_pkg.sv tb/vfe_bench_pkg.sv $(filter-out %/vfe_pkg.sv,$(1)) $(2) $(4) > $(5) 2>&1
+endef
+
+.PHONY: test-bench-mutants
+test-bench-mutants: $(foreach mutant,$(BENCH_MUTANTS),$(MUTANT_DIR)/m$(mutant)/rtl/vfe_top.sv)
+	mkdir -p $(BENCH_MUTANT_DIR)
+	$(foreach mutant,$(BENCH_MUTANTS),$(call bench_mutant,$(mutant)))
+
+define bench_mutant
+	$(call extra_bench_run,$(RTL_FILES),$($(1)_BENCH),$($(1)_TOP),$($(1)_ARGS),$(BENCH_MUTANT_DIR)/$(1)_design.log); \
+	  status=$$?; grep -h 'BENCH\|ERROR\|%Error' $(BENCH_MUTANT_DIR)/$(1)_design.log | head -5; \
+	  [ $$status -eq 0 ] && grep -q '^BENCH PASS$$' $(BENCH_MUTANT_DIR)/$(1)_design.log && \
+	  ! grep -q 'BENCH FAIL\|%Error' $(BENCH_MUTANT_DIR)/$(1)_design.log || \
+	  { echo "FAIL bench mutant $(1): $($(1)_TOP) $($(1)_ARGS) does not pass on the design"; exit 1; }
+	$(call extra_bench_run,$(patsubst rtl/%,$(MUTANT_DIR)/m$(1)/rtl/%,$(RTL_FILES)),$($(1)_BENCH),$($(1)_TOP),$($(1)_ARGS),$(BENCH_MUTANT_DIR)/$(1)_mutant.log); \
+	  grep -h 'BENCH\|ERROR\|%Error' $(BENCH_MUTANT_DIR)/$(1)_mutant.log | head -5; \
+	  grep -q 'BENCH FAIL' $(BENCH_MUTANT_DIR)/$(1)_mutant.log && grep -q '$($(1)_SAYS)' $(BENCH_MUTANT_DIR)/$(1)_mutant.log || \
+	  { echo "FAIL bench mutant $(1): $($(1)_TOP) $($(1)_ARGS) does not fail with '$($(1)_SAYS)' on the mutant"; exit 1; }
+	@echo "bench mutant $(1): $($(1)_TOP) $($(1)_ARGS) passes on the design and fails on the mutant"
+
+endef
 
 # release 1.1: the hash ECO on the routed database of release 1.0; the patches
 # in eco/ are applied to a copy of the sources in build/eco/src

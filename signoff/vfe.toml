@@ -1,6 +1,13 @@
 include = ["signoff/vfe.limits.toml", "signoff/vfe_modes.toml", "signoff/vfe_block.toml", "signoff/vfe_bumps.toml"]
 design = "design.json"
 
+# tiles whose origin has bit 14 unlike its sign bit, on the testbench's class;
+# run in the coverage and mutant checks (doc/verification.rst)
+[[extra_bench]]
+top = "vfe_origin_tb"
+files = ["sim/sram_log_pkg.sv", "model/vfe_model_pkg.sv", "tb/vfe_bench_pkg.sv", "tests/bench/vfe_origin_tb.sv"]
+plusargs = ["+test=far_origins +seed=20"]
+
 [files]
 synth = "build/syn/vfe_top.v"
 def = "build/late/final.def"

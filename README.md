@@ -456,7 +456,9 @@ negative test, the early sign-off of the placed design, the equivalence proofs
 of the synthesized netlist and of the netlist after global placement, the
 four-state reset checks of the RTL, the stitched netlist and the synthesized
 netlist and the negative tests of the project's own checks; the sequential
-proofs of the surviving mutants with their negative cases; the release 1.1
+proofs of the surviving mutants with their negative cases, and an extra
+bench passing on the design and failing on each one-line fault that the
+testbench once missed; the release 1.1
 testbench on its patched copy, the same testbench failing on release 1.0's
 hash, the home-register check over all keys with its negative case and the
 model's count of lost voxels with its negative case; the 1.2 GHz grade's
