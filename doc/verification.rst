@@ -63,6 +63,26 @@ periods from the edge of its handshake to the edge of its last feature write.
 
 All nine runs take about 2 s at RTL in the sign-off command's simulator.
 
+The testbench in ``tb/`` is locked, so a run that it lacks is added as an extra
+bench of ``vfe_top`` in ``tests/bench/``, listed in ``signoff/vfe.toml``. An
+extra bench drives and checks the block with the testbench's class and the
+model, so it compares every output beat, latency and counter in the same way.
+The sign-off command runs extra benches in its coverage and mutant checks, not
+in its bench check and not at a release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 70 10
+
+   * - Run
+     - Content
+     - Cycles
+   * - ``far_origins`` (``vfe_origin_tb``)
+     - a tile at the standard origin, then the same voxels, 16 points each, under four origins whose bit 14 differs from the sign bit on every axis, near both ends of the two such ranges (z at 0x4000, 0x7E00, 0x8000 and 0xBFF0; x and y at 0x4000, 0x5000, 0x8000 and 0xBFF0)
+     - 19,700
+
+The cycle count is that of ``make test-bench-mutants`` on commit ecf7b0e.
+
 Assertions
 ==========
 
@@ -333,6 +353,38 @@ Before the cut of the arithmetic cells, ``make prove-mutant-1`` ended
 undecided with ``pdr`` stopped at 600 s in frame 1 (805 s in all). The CI run
 on a clean checkout of 0e6df0c gave the same results for every proof and bad
 input.
+
+Faults that the testbench once missed
+-------------------------------------
+
+Each fault below passed every run of the testbench, and an extra bench run was
+added that shows it. ``make test-bench-mutants`` makes each fault from
+``tests/mutants/mutants.tsv`` as for the proofs and runs that extra bench run
+with the simulator, on the design and on the mutated copy. It fails unless the
+run passes on the design (``BENCH PASS``, no failure) and fails on the mutant
+with the listed text. CI runs it in the proofs group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 18 40
+
+   * - Mutant
+     - Change
+     - Run that fails
+     - How it shows at the ports
+   * - ``origin_z``
+     - ``vfe_quant.sv:98``, the tile origin's z widened to 17 bits with bit
+       14 as its sign instead of bit 15
+     - ``far_origins``
+     - For an origin whose bit 14 differs from bit 15 the corner is off by
+       65,536 cm, so the difference changes its sign bit and q moves by
+       2\ :sup:`16` times the pitch. At the standard z pitch every point of
+       such a tile leaves the z range and is dropped, and the bench stops with
+       "no feature write for the point accepted at edge ...".
+
+The target was seen to fail on two bad inputs: a copy of the extra bench with
+its origins moved near 0, on which the mutant passes, and a run name that the
+bench lacks, which fails on the design.
 
 Project checks
 ==============
@@ -639,6 +691,12 @@ Weaknesses
 - The idle pattern of ``pt_tready`` is checked only as low after an accept and
   an accept within 32 cycles. The hash clear is checked as 256 to 280 cycles,
   and the drain length only in the ``patches`` run.
+- No run of the testbench sends an origin whose bit 14 differs from the sign
+  bit on z (``random`` draws z within 2,000 cm of 0). Only the extra bench's
+  ``far_origins`` does, with 16 points of one shape per origin at the standard
+  pitches. The sign-off command does not run it at a release, and the
+  configurations of releases 1.1 to 1.8, whose quantizer is release 1.0's, do
+  not list it.
 - The 16-bit tile counts never saturate and the 32-bit counters never wrap in
   any run. The ``random`` run has no probe or voxel drops.
 - The four-state check covers one seed and one order of traffic. On gates it
