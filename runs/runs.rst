@@ -85,6 +85,7 @@ signoff-23  6e545ed  sign-off        +25.6   0      +6.1    0         0      6,9
 signoff-23  6e545ed  sign-off        +30.1   0      +5.5    0         0      7,026  *Releases 1.7 and 1.8*
 release-9   7fad3c6  sign-off        +25.6   0      +6.1    0         0      6,944  *Releases 1.7 and 1.8*
 release-10  7fad3c6  sign-off        +30.1   0      +5.5    0         0      7,026  *Releases 1.7 and 1.8*
+signoff-24  662cb0e  sign-off        +37.6   0      +4.3    0         0      6,930  *Sign-off with the extra bench*
 ==========  =======  ==============  ======  =====  ======  ========  =====  =====  ===========================================
 
 The synthesis estimate of syn-1 met the clock with no margin; place-1's hold
@@ -178,3 +179,7 @@ release 1.7; signoff-23 is ``make signoff`` on a clean checkout, which
 repeated r17-1's layouts byte for byte and signed off all ten
 configurations; release-9 and release-10 are the release runs of
 ``vfe_r17`` and ``vfe_r18`` on that build.
+
+signoff-24 is ``make signoff`` on a clean checkout after the extra bench
+``vfe_origin_tb`` was added to ``signoff/vfe.toml``; its row gives release
+1.0's layout, and all ten configurations kept signoff-23's figures.

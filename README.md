@@ -58,6 +58,20 @@ known limits below say. The runs are in
 1.8 is [runs/layout_1_8.png](runs/layout_1_8.png). Nothing of the sign-off
 command is open, so there is no `signoff/pending`.
 
+**Extra bench.** The testbench in `tb/` is locked, and none of its runs
+sends a tile origin whose bit 14 differs from its sign bit on z, so a
+one-line fault of the quantizer's sign extension of origin z passed every
+test. The extra bench `tests/bench/vfe_origin_tb.sv`, on the testbench's
+class and model, sends such origins on every axis and catches it; the
+sign-off command runs it in the coverage and mutant checks of `vfe`, not at
+a release, and `make test-bench-mutants` (CI) requires it to pass on the
+design and fail on the fault (doc/verification.rst). `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of commit 662cb0e (run
+signoff-24, 121 min) gave SIGNOFF PASS for all ten configurations with every
+recorded figure unchanged and every own check passing
+([runs/signoff_24.rst](runs/signoff_24.rst)). The release configurations do
+not list the extra bench, though their quantizer is release 1.0's.
+
 The paragraphs below give each earlier release as it was signed off at its
 own commit. Runs signoff-21 and signoff-22 laid every one of them out
 again with the derated SRAM checks and signed each off, and run signoff-23
@@ -252,7 +266,8 @@ flow needs, with their versions and the step each runs, are in
 
 Every column's figures come from run signoff-23 (`make signoff
 SIGNOFF_FLAGS=--record` on a clean checkout of commit 6e545ed), with the own
-checks and the clock report of the same layouts. For releases 1.0 to 1.6
+checks and the clock report of the same layouts; run signoff-24 (the same on
+commit 662cb0e) gave the same recorded figures. For releases 1.0 to 1.6
 they equal those of runs signoff-21 and signoff-22, which laid every release
 out again with the SRAMs' setup and hold values derated by 10%; each
 release's figures at its own release run are in its run record. SRAM paths,
@@ -482,9 +497,10 @@ reset sweep, the sweep failing on release 1.1's RTL, and its synthesis and
 flow through placement with the floorplan and pin order checks, its early
 sign-off and the equivalence proofs of its synthesized and placed netlists;
 release 1.8's testbench at the grade's clocks and the same flow, checks and
-proofs on its own synthesis; and a parse of the documents. It took 11.5
-minutes on a clean checkout of commit 6c1d8f0, with an empty HOME, only the
-system directories on the PATH and no other run on the machine. With ten
+proofs on its own synthesis; and a parse of the documents. It took 10.7
+minutes on a clean checkout of commit 662cb0e, with an empty HOME and only
+the system directories on the PATH, beside a sign-off run, and 11.5
+minutes on commit 6c1d8f0 with no other run on the machine. With ten
 groups it took 19.4 minutes on a clean checkout of commit bf85aad in the
 same way (20.4 minutes on commit 758ad34 and 19.9 on commit 496c2c6, each
 beside a sign-off run). Its run on commit f10f67a failed in the layout group, whose
@@ -586,11 +602,11 @@ committed.
 |---|---|
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `sim/` | the project's models of the four SRAM types and of the clock gate |
-| `model/`, `tb/` | the reference model and the self-checking testbench |
+| `model/`, `tb/` | the reference model and the self-checking testbench (both locked) |
 | `constraints/` | SDC for the functional and scan-shift modes, with the clocks and port budgets of both speed grades |
 | `flow/` | the layout stages from floorplan to hand-off, with settings by stage, the 1.2 GHz grade's in `flow/settings/g1200/`, the compact layout's in `flow/settings/compact/` and release 1.7's in `flow/settings/r17/`; the spare stage with its plan `flow/spare_plan.txt` and the metal fix of release 1.4.1 |
 | `tools/` | everything that names the four tools: make includes and the synthesis script |
-| `scripts/`, `tests/` | the project's own checks and their benches, the hash analysis of release 1.1, and the spare plan, spare check and cone query of releases 1.4 and 1.4.1 |
+| `scripts/`, `tests/` | the project's own checks and their benches, the extra bench in `tests/bench/`, the hash analysis of release 1.1, and the spare plan, spare check and cone query of releases 1.4 and 1.4.1 |
 | `signoff/` | the sign-off configurations of release 1.0, of the release 1.1 ECO, of the 1.2 GHz grade, of the compact layout and of releases 1.4 to 1.8, the bumps of each die, and the locked limits |
 | `views/` | the committed hand-off views: pin order, LEF abstract, Liberty at SS and FF, SDC; release 1.1's in `views/release_1_1/`, release 1.2's in `views/release_1_2/`, release 1.3's in `views/release_1_3/`, and those of releases 1.4 to 1.8 in `views/release_1_4/`, `views/release_1_4_1/`, `views/release_1_5/`, `views/release_1_6/`, `views/release_1_7/` and `views/release_1_8/` |
 | `eco/` | the release 1.1 patches to the RTL, the model, the testbench and the documents, and those of releases 1.4.1, 1.5, 1.6 and 1.7 in `eco/release_1_4_1/`, `eco/release_1_5/`, `eco/release_1_6/` and `eco/release_1_7/` |
